@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their cover
+.. ===========================================================================
+
+=======================================
+Olomao-SCD design review
+=======================================
+
+1. Findings
+===========
+
+The plan was checked against the requirements by working concrete cases
+through it. Each finding below has a failing case, a severity, the fix that
+the plan now carries and the test or run that covers it.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+DR-1    Bitmap window with bits 0 to 4 and 16 to 18 at   high      Lane valid bits on the free clock load valid    Bench run ``collision``; Murphi pipeline model
+        W = 8 gives banks 0 to 4, 0, 1, 2. With the                and not granted; only payload, aligner and
+        whole lane register behind the stall's clock               expander are gated.
+        gate, lanes 0 to 4 are written every cycle and
+        lanes 5 to 7 never issue.
+DR-2    A single spike register with a registered        medium    Two-entry skid buffer with a registered         Bench run ``workload`` (back-to-back spikes)
+        ready takes a spike every other cycle, so                  ``spk_ready``.
+        8-target lists give 4 updates a cycle.
+DR-3    Segments {0, 4}, {100, 4}, {200, 4} gave one     medium    Run-length targets are packed across the words  Bench run ``workload`` with segments of 4, 12,
+        word a cycle, 4 updates a cycle at W = 8.                  of a list, two words are read a cycle.          20 and longer, ``FIGURE updates_per_cycle``
+DR-4    Port-1 pins lie on three macro edges. The        high      Channels derived from the pin map; every macro  Floorplan check (pin sides, orientation);
+        plan's channels left the high read-address                 uses the gap to its east for its read address;  placed timing of the descriptor-to-weight-address
+        bits in the thin edge channels, and the                    slots reassigned; a weight address register     and weight-address-to-macro paths in runs/
+        descriptor-to-W1 path was 2.9 mm.                          in the court splits the long path.
+DR-5    Segment {1020, 8} emits 1020 to 1023 and 0 to    medium    Weights are stored in emission order, across    Bench run ``wrap``
+        3. Weights in ascending target order pair                  segments and the wrap.
+        target 1020 with target 0's weight.
+DR-6    Enable write pending when ``rst_n`` falls ends   high      The core acts only on a rising edge of its      Bench run ``core_reset``; Murphi handshake model
+        with an error, but ``req`` stays high and the              synchronized ``req``, whose previous value
+        core carries the write out after its reset.                resets to 1; a core-reset flag in the ``pclk``
+                                                                   domain ends the transfer and drops ``req``.
+DR-7    ``presetn`` asserts between the core's           medium    The request registers have no reset.            Bench run ``apb_reset`` with a table readback
+        synchronizer edges; request fields clear
+        unevenly and the core writes descriptor 0x054
+        instead of 0x155.
+DR-8    ``rst_n`` clears the port-0 address registers    low       The registers on the address, data and mask     Bench run ``core_reset`` during table loading,
+        inside the macro's setup window and another                pins have no reset.                             then a full readback
+        list word is overwritten.
+DR-9    In shift mode the flops that drive ``csb0`` and  low       The memory wrapper holds both chip selects      Scan shift simulation followed by a table
+        ``web0`` take shifted data and write random                inactive while ``scan_mode`` is high.           readback
+        words.
+DR-10   At 0.40 mm2 of cells the 45% core is 2,250 x     high      Outline and channels are derived from the       Floorplan stage and the floorplan check
+        1,406 um and the drawn array is 3.1 um too                 synthesized area, the pin map and the grid
+        tall; two R0 rows cannot both keep the SRAM                rule; a failure to fit is reported as a
+        edge grid rule.                                            floorplan miss without changing utilization.
+DR-11   W = 7 gives at most 7 updates a cycle, below     medium    The throughput goal is 0.95 W at the chosen     Sizing record in runs/
+        7.6.                                                       width.
+DR-12   An SDC without the end-of-life derate and with   medium    The constraints apply the grade change at each  Constraint target check, seen to fail on an SDC
+        10% on the SRAMs passes the sign-off derate                corner, and a project check holds them to the   without the end-of-life derate
+        bars.                                                      specification.
+======  ===============================================  ========  ==============================================  ================================================
+
+2. Second review
+================
+
+A second reading of the plan gave the four cases below. Their status follows
+the table.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+SR-1    A routed path of 11.3 ns of cell delay passes    high      A project timing check of the routed netlist    Grade-change timing script on the routed design
+        at 5% OCV but fails by 0.5 ns with the 6%                  with extracted parasitics and every derate at
+        end-of-life derate; a clock net at 0.6 ns                  both corners, failing on negative slack or a
+        transition passes the 0.8 ns limit. Sign-off               clock transition above 0.4 ns.
+        alone can pass without the grade change.
+SR-2    ``rst_n`` falls while the APB side captures a    high      The core's response registers have no reset     Bench run ``core_reset``; Murphi handshake model
+        read response; the cleared response reaches                and are loaded only when a new response is
+        the master with ``apb_pslverr`` low.                       produced, before ``ack`` rises.
+SR-3    After an abort, the acknowledge of the aborted   high      After an abort the APB side ends new transfers  Bench run ``core_reset``; Murphi handshake model
+        request arrives after the next transfer has                with an error for a quiet period of 8 ``pclk``
+        raised ``req`` and completes it with old data.             cycles after the flag clears.
+SR-4    Segments of 9, 1, 9, 1 targets give 8, 2, 8, 2   medium    The expander packs from three words (the        Bench run ``workload``, which includes the 9, 1
+        updates a cycle when packing uses two words.               partly used word and the next two) and retires  pattern
+                                                                   up to two words a cycle.
+======  ===============================================  ========  ==============================================  ================================================
