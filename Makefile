@@ -1,0 +1,152 @@
+# ==============================================================================
+# Makefile  Synthesis, layout stages and checks of the scd block
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON          ?= python3
+OPENROAD        ?= openroad
+FLOW_DIR        ?= build/flow
+CONSTRAINTS_DIR ?= constraints
+SYNTH_AREA      ?= $(dir $(SYNTH_NETLIST))area.json
+PICTURE         ?= doc/images/scd_placement.png
+
+export FLOW_DIR SYNTH_NETLIST CONSTRAINTS_DIR
+
+STAMPS      := $(FLOW_DIR)/stamps
+SRAM_VIEW   := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+FLOW_COMMON := flow/settings.tcl flow/scripts/lib.tcl
+FLOW_PYTHON := flow/readers.py flow/floorplan.py flow/pins.py
+CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
+
+.PHONY: synth floorplan place ci-flow check-place check-floorplan check-floorplan-bad \
+        timing-place picture clean FORCE
+
+# ---- Content stamps ----------------------------------------------------------
+
+# A stamp holds the hashes of a step's inputs and is rewritten only when they
+# change, so steps rerun on new content and never on new dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   echo '$(PNR) | $(SYNTH_NETLIST) | $(CONSTRAINTS_DIR)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1): stage name
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$SECONDS; \
+	$(PNR) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log; \
+	echo "$(1): $$((SECONDS - start)) s" | tee -a $(FLOW_DIR)/logs/$(1).log
+endef
+
+# ---- Synthesis ---------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+# ---- Run-time views ----------------------------------------------------------
+
+$(SRAM_VIEW): scripts/sram_liberty.py
+	$(PYTHON) scripts/sram_liberty.py $@
+
+# ---- Floorplan ---------------------------------------------------------------
+
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) $(FLOW_PYTHON) flow/settings.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/pins.tcl &: $(STAMPS)/floorplan.sum
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --area $(SYNTH_AREA) --out $(FLOW_DIR)
+	$(PYTHON) flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_DIR)/floorplan.json \
+	    --out $(FLOW_DIR)/pins.tcl
+
+$(STAMPS)/1_floorplan.sum: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(SYNTH_NETLIST) $(SRAM_VIEW) \
+        $(FLOW_COMMON) flow/scripts/1_floorplan.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(STAMPS)/1_floorplan.sum
+	$(call run_stage,1_floorplan)
+
+$(STAMPS)/2_power_grid.sum: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/floorplan.tcl $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(FLOW_COMMON) flow/scripts/2_power_grid.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/2_power_grid.odb $(FLOW_DIR)/2_power_grid.def &: $(STAMPS)/2_power_grid.sum
+	$(call run_stage,2_power_grid)
+
+floorplan: $(FLOW_DIR)/2_power_grid.odb
+
+# ---- Placement ---------------------------------------------------------------
+
+$(STAMPS)/3_scan_swap.sum: $(FLOW_DIR)/2_power_grid.odb $(FLOW_COMMON) flow/scripts/3_scan_swap.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/3_scan_swap.def &: $(STAMPS)/3_scan_swap.sum
+	$(call run_stage,3_scan_swap)
+
+$(STAMPS)/4_place_global.sum: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/floorplan.tcl $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(FLOW_COMMON) flow/scripts/4_place_global.tcl flow/scripts/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_place_global.odb $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/4_place_global.v \
+        $(FLOW_DIR)/scan_chains.json &: $(STAMPS)/4_place_global.sum
+	$(call run_stage,4_place_global)
+
+$(STAMPS)/5_place_detail.sum: $(FLOW_DIR)/4_place_global.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(FLOW_COMMON) flow/scripts/5_place_detail.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_place_detail.odb $(FLOW_DIR)/5_place_detail.def &: $(STAMPS)/5_place_detail.sum
+	$(call run_stage,5_place_detail)
+
+place: $(FLOW_DIR)/5_place_detail.odb
+
+timing-place: $(FLOW_DIR)/5_place_detail.odb
+	@sed -n '1,4p' $(FLOW_DIR)/reports/5_timing_slow.rpt
+	@echo "paths: $(FLOW_DIR)/reports/5_timing_slow.rpt"
+
+# ---- Checks ------------------------------------------------------------------
+
+ci-flow: check-place check-floorplan check-floorplan-bad
+
+check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR) flow/scripts/check_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_place.log
+
+check-floorplan: $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/scan_chains.json
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/4_place_global.def \
+	    --chains $(FLOW_DIR)/scan_chains.json
+
+# The check must fail on a placement that breaks its rules; exit 1 is that
+# failure, and any other status means the check did not run.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	    --chains tests/cases/scan_chains_bad.json > $(FLOW_DIR)/logs/check_floorplan_bad.log || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    cat $(FLOW_DIR)/logs/check_floorplan_bad.log; \
+	    echo "check-floorplan-bad: the check ended with $$status on a broken input, not 1"; exit 1; \
+	fi; \
+	echo "check-floorplan-bad: $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_floorplan_bad.log) failures" \
+	    "on the broken input, as there must be"
+
+# ---- Picture -----------------------------------------------------------------
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_DIR)/5_place_detail.def flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+# ---- Housekeeping ------------------------------------------------------------
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,55 @@
+# ==============================================================================
+# 4_place_global.tcl  Global placement and scan chains by place
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/scripts/lib.tcl
+
+load_stage 3_scan_swap
+source $flow_dir/floorplan.tcl
+read_timing_views $timing_corner
+read_constraints $timing_mode $timing_corner
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ---- Channel mouths ----------------------------------------------------------
+
+# Soft blockages where channels A and B open into the inner gaps keep the
+# placer from filling the mouths that global routing needs.
+if {$mouth_blockages} {
+    foreach channel [lrange $channel_area 1 2] {
+        lassign $channel y1 y2
+        foreach gap [lrange $gap_area 1 2] {
+            lassign $gap x1 x2
+            set blockage [odb::dbBlockage_create $block \
+                [dbu [expr {$x1 - $mouth_blockage_depth}]] [dbu $y1] \
+                [dbu [expr {$x2 + $mouth_blockage_depth}]] [dbu $y2]]
+            $blockage setSoft
+        }
+    }
+}
+
+# ---- Global placement --------------------------------------------------------
+
+# Repair waits for detailed placement, so this database still holds the
+# scan-inserted netlist and its starting utilization.
+set place_options [list -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0]
+if {$place_timing_driven} {
+    lappend place_options -timing_driven -virtual_cts
+}
+global_placement {*}$place_options
+
+# ---- Scan chains -------------------------------------------------------------
+
+source flow/scripts/scan_stitch.tcl
+
+# ---- Legal places ------------------------------------------------------------
+
+# Global placement leaves some cells over the macros. The early sign-off
+# check reads this database for taps, so its cells are made legal here.
+set_cell_padding
+detailed_placement
+
+save_stage 4_place_global
+write_verilog -remove_cells [list $tap_cell] $flow_dir/4_place_global.v

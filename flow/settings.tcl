@@ -1,0 +1,155 @@
+# ==============================================================================
+# settings.tcl  Layout flow settings by stage
+# ==============================================================================
+
+proc setting_from_env {name fallback} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $fallback
+}
+
+# ---- Design and kit ----------------------------------------------------------
+
+set design_name            scd
+set flow_dir               [setting_from_env FLOW_DIR build/flow]
+set synth_netlist          [setting_from_env SYNTH_NETLIST build/synth/scd.v]
+set constraints_dir        [setting_from_env CONSTRAINTS_DIR constraints]
+
+set platform_dir           $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef               $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef               $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set track_script           $platform_dir/make_tracks.tcl
+set rc_script              $platform_dir/setRC.tcl
+set cell_lib_dir           $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+set sram_master            sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+# The kit's SRAM view caps address and mask slew at 0.04 ns, which no cell
+# meets, so timing reads a run-time copy with the cap raised.
+set sram_lib               $flow_dir/kit/${sram_master}_TT_1p8V_25C.lib
+
+# corner  role
+set corners {
+    ss_100C_1v60  slow
+    tt_025C_1v80  typical
+    ff_n40C_1v95  fast
+}
+set timing_corner          ss_100C_1v60
+set timing_mode            func
+
+set power_net              VPWR
+set ground_net             VGND
+set power_pins             {^(VPWR|VPB|vccd1)$}
+set ground_pins            {^(VGND|VNB|vssd1)$}
+
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# ---- Floorplan ---------------------------------------------------------------
+
+set site_name              unithd
+set utilization            0.45
+set utilization_tolerance  0.01
+set aspect_ratio           1.6
+
+# south edge, channel B, channel A, north edge (um)
+set channel_first          {15 57 70 15}
+# west gap, gap 1/2, gap 2/3, east gap (um)
+set gap_first              {30 45 45 80}
+
+# SRAM top edges sit this far above a multiple of the pitch; 2.5 and 3.6 um
+# overflowed in global routing.
+set sram_edge_pitch        6.9
+set sram_edge_window       {0.8 1.5}
+
+# slot  row  column  orientation
+set macro_slots {
+    P0  {north  west    MX}
+    W2  {north  middle  MX}
+    W0  {north  east    MX}
+    L0  {middle west    R0}
+    L1  {middle middle  R0}
+    P1  {south  west    R0}
+    W3  {south  middle  R0}
+    W1  {south  east    R0}
+}
+
+# x y (um), placement only
+set macro_halo             {4.0 4.0}
+set row_min_width          14.0
+set tap_cell               sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance           14
+
+# ---- Pins --------------------------------------------------------------------
+
+set pin_layer_north        met2
+set pin_layer_side         met3
+set pin_pitch_north        2.76
+set pin_pitch_west         2.72
+# empty pin places between two banks on the east edge
+set bank_pin_gap           1
+
+# ---- Power grid --------------------------------------------------------------
+
+set rail_layer             met1
+set rail_width             0.48
+
+# met4 straps go in VGND VPWR pairs over the channels of each column and in
+# every gap that has rows, since nothing else feeds a row piece in a gap.
+set strap_layer            met4
+set strap_width            1.6
+set strap_spacing          2.0
+set strap_pitch            54.28
+
+set mesh_layer             met5
+set mesh_width             1.6
+set mesh_pitch             27.2
+set mesh_offset            13.6
+set macro_grid_halo        {2.0 2.0 2.0 2.0}
+
+# IR-drop estimate; cut resistances (ohm) are the kit's nominal technology
+# LEF values, which the flow's technology LEF leaves out.
+set sram_power_w           0.005
+set supply_v               1.8
+set ir_drop_limit          0.03
+set cut_resistance         {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# ---- Scan --------------------------------------------------------------------
+
+# flop or clock gate -> scan twin
+set scan_swap_pattern      {^(sky130_fd_sc_hd__)(df|edf|dlclkp)}
+set scan_swap_replacement  {\1s\2}
+set scan_flop_pattern      {^sky130_fd_sc_hd__s(df|edf)}
+set clock_gate_pattern     {^sky130_fd_sc_hd__s?dlclkp_}
+set clock_pass_pattern     {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal)}
+set tie_cell_pattern       {^sky130_fd_sc_hd__conb_}
+
+set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+# clock port  chains
+set scan_chains            {clk 7 pclk 1}
+set sync_modules           {scd_sync scd_reset_sync}
+set sync_flop_pattern      {stage[12]}
+# band height of the serpentine that orders flops by place (um)
+set scan_band_height       40.0
+
+# ---- Placement ---------------------------------------------------------------
+
+set signal_layers          met1-met4
+set clock_layers           met3-met4
+set place_density          0.60
+set place_timing_driven    1
+set place_seed             1
+set mouth_blockages        1
+set mouth_blockage_depth   30.0
+# master  left  right (sites)
+set placement_padding      {sky130_fd_sc_hd__conb_1 1 1}
+
+# ---- Timing report -----------------------------------------------------------
+
+set report_path_count      20
