@@ -30,7 +30,20 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bitmap",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=collision",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=table_reset",
+      "+test=table_access",
+      "+test=wrap"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/scd_model.py",
