@@ -41,8 +41,8 @@ DR-7    ``presetn`` asserts between the core's           medium    The request r
         synchronizer edges; request fields clear
         unevenly and the core writes descriptor 0x054
         instead of 0x155.
-DR-8    ``rst_n`` clears the port-0 address registers    low       The registers on the address, data and mask     Bench run ``core_reset`` during table loading,
-        inside the macro's setup window and another                pins have no reset.                             then a full readback
+DR-8    ``rst_n`` clears the port-0 address registers    low       The registers on the address, data and mask     Bench run ``table_reset`` (core reset during
+        inside the macro's setup window and another                pins have no reset.                             table loading), then a full readback
         list word is overwritten.
 DR-9    In shift mode the flops that drive ``csb0`` and  low       The memory wrapper holds both chip selects      Scan shift simulation followed by a table
         ``web0`` take shifted data and write random                inactive while ``scan_mode`` is high.           readback
@@ -75,8 +75,8 @@ SR-1    A routed path of 11.3 ns of cell delay passes    high      A project tim
 SR-2    ``rst_n`` falls while the APB side captures a    high      The core's response registers have no reset     Bench run ``core_reset``; Murphi handshake model
         read response; the cleared response reaches                and are loaded only when a new response is
         the master with ``apb_pslverr`` low.                       produced, before ``ack`` rises.
-SR-3    After an abort, the acknowledge of the aborted   high      After an abort the APB side ends new transfers  Bench run ``core_reset``; Murphi handshake model
-        request arrives after the next transfer has                with an error for a quiet period of 8 ``pclk``
+SR-3    After an abort, the acknowledge of the aborted   high      After an abort the APB side holds new           Bench run ``core_reset``; Murphi handshake model
+        request arrives after the next transfer has                transfers for a quiet period of 8 ``pclk``
         raised ``req`` and completes it with old data.             cycles after the flag clears.
 SR-4    Segments of 9, 1, 9, 1 targets give 8, 2, 8, 2   medium    The expander packs from three words (the        Bench run ``workload``, which includes the 9, 1
         updates a cycle when packing uses two words.               partly used word and the next two) and retires  pattern

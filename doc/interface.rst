@@ -187,9 +187,13 @@ different banks.
 ----------------------------
 
 The decoder expands a list in lane groups of up to W targets, taken in emission
-order. The targets of a run-length list are packed across its words, so that
-every group of the list holds W targets except the last. The targets of each
-bitmap map word form groups of their own. A new list always starts a new group.
+order. The targets of a run-length list are packed across its words, and a
+group holds fewer than W targets only at the end of the list or when the next
+words of the list have not yet been read. The targets of each bitmap map word
+form groups of their own. A new list always starts a new group. Because the
+split of a run-length list into groups can depend on when its words arrive,
+the COLLISIONS count of a run-length list is not fixed by the tables alone. It
+is fixed for bitmap lists.
 
 The W lanes of a group are checked against the bank queues in one cycle. Lane k
 is granted when no lower lane of the group with an update still to issue
@@ -219,7 +223,8 @@ first such transfer to the last, inclusive.
 The latency of a spike is the number of rising edges of ``clk`` from the edge at
 which it is accepted to the edge at which its first update is transferred at a
 bank port, when the block was idle and every ``bank_ready`` is high. It is at
-most 10 cycles.
+most 10 cycles for every list that emits a target, whatever its encoding and
+segment lengths.
 
 7. Registers
 ============
@@ -297,7 +302,9 @@ The port is an APB4 slave without ``pprot``. A transfer has a setup phase and an
 access phase, and the access phase lasts until ``apb_pready`` is high. Every
 transfer is passed to the core clock domain and back, so a transfer takes
 several ``pclk`` cycles. Without a reset, every transfer completes within 16
-``pclk`` cycles of its setup phase. ``apb_prdata`` carries the read data in the
+``pclk`` cycles of its setup phase. The handshake needs at least three rising
+edges of ``clk`` in every ``pclk`` period, which the 80 MHz and 25 MHz clocks
+give. ``apb_prdata`` carries the read data in the
 cycle in which ``apb_pready`` is high for a read that ends without an error, and
 is 0 otherwise. ``apb_pslverr`` is only high together with ``apb_pready``.
 
@@ -319,12 +326,14 @@ enabled again, and the tables keep their contents. A table write that is under
 way when ``rst_n`` falls either completes or has no effect, and no other word
 changes.
 
-An APB transfer that is open when ``rst_n`` falls, or that starts while the
-core is in reset or within 10 ``pclk`` cycles after ``rst_n`` rises, ends with
-``apb_pslverr``. A write that ends so may or may not have taken effect. A read
+An APB transfer that is open when ``rst_n`` falls completes normally if the
+core had answered it before the reset, and otherwise ends with
+``apb_pslverr``. A transfer that starts while the core is in reset or within 2
+``pclk`` cycles after ``rst_n`` rises ends with ``apb_pslverr``. A write that ends so may or may not have taken effect. A read
 that ends without an error always returns the addressed word. Transfers that
-start 16 or more ``pclk`` cycles after ``rst_n`` rises are carried out
-normally.
+start 5 or more ``pclk`` cycles after ``rst_n`` rises are carried out
+normally, although the first of them can wait up to 8 ``pclk`` cycles longer
+than usual while an acknowledge of an aborted request dies away.
 
 9.2 APB reset
 -------------
@@ -337,7 +346,7 @@ their values. While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and
 abandoned. If it was a write, it either takes effect at its own address or has
 no effect, and no other word changes. The first transfer after ``presetn``
 rises, even one whose setup phase is in the first ``pclk`` cycle, is carried
-out normally.
+out normally, although it can wait up to 8 ``pclk`` cycles longer than usual.
 
 10. Requests that meet
 ======================

@@ -194,14 +194,19 @@ response data and error     registers without reset, loaded before ``ack`` rises
 ``ack`` synchronizer        resets to 1 on the APB side
 core-reset flag             ``pclk`` register set asynchronously by ``rst_n``, then
                             synchronized; ends open transfers with an error
-quiet period                8 ``pclk`` cycles after the flag clears, in which new
-                            transfers end at once with an error
+quiet period                8 ``pclk`` cycles after the flag clears and after an APB
+                            reset, in which a new transfer waits before it raises
+                            ``req``
 ==========================  ========================================================
 
 The quiet period covers an acknowledge that is still coming back from an
-aborted request. Without it, a core reset that ends just after an abort lets
-the late acknowledge complete the next transfer with the old data. Both rules
-were checked with a Murphi model of the handshake (section 11).
+aborted or abandoned request. Without it, a core reset that ends just after an
+abort lets the late acknowledge complete the next transfer with the old data.
+After an APB reset it also covers a core that takes up to 16 ``clk`` edges to
+answer a request that it had already accepted. Transfers that meet the core
+reset itself end at once with an error. These rules were checked with a Murphi
+model of the handshake (section 11), which also shows that the handshake needs
+at least three ``clk`` edges in every ``pclk`` period.
 
 The only signals that cross the domains are ``req``, ``ack``, the core-reset
 flag and the request and response fields. Every crossing is bounded by a
