@@ -150,3 +150,24 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# ---- Constraints -------------------------------------------------------------
+
+.PHONY: check-constraints
+check-constraints: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_constraints.py --netlist $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_constraints.py --netlist $(SYNTH_NETLIST) \
+	    --sdc-dir tests/cases/sdc_without_end_of_life --modes func --expect-miss
+
+# ---- Continuous integration --------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# ---- Protocol models ---------------------------------------------------------
+
+# Outside CI: needs the rumur package.
+.PHONY: model
+model:
+	formal/run_models.sh
