@@ -1,0 +1,79 @@
+// ===========================================================================
+// scd_sram.sv : table memory macro with its pin registers
+// ===========================================================================
+
+module scd_sram (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        read,
+    input  logic [8:0]  read_addr,
+    output logic [31:0] read_data,
+
+    input  logic        write,
+    input  logic [8:0]  write_addr,
+    input  logic [31:0] write_data,
+    input  logic [3:0]  write_mask
+);
+
+    logic        write_strobe;
+    logic [8:0]  write_addr_pin;
+    logic [31:0] write_data_pin;
+    logic [3:0]  write_mask_pin;
+    logic [31:0] read_port;
+    logic [31:0] write_port_unused;
+
+    // -----------------------------------------------------------------------
+    // Write port registers
+    // -----------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_strobe <= 1'b0;
+        end else begin
+            write_strobe <= write;
+        end
+    end
+
+    // The address, data and mask registers have no reset. A core reset can
+    // then drop a write but cannot move it to another word.
+    always_ff @(posedge clk) begin
+        if (write) begin
+            write_addr_pin <= write_addr;
+            write_data_pin <= write_data;
+            write_mask_pin <= write_mask;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Read capture
+    // -----------------------------------------------------------------------
+
+    // Read data settles after the falling edge. It is captured at the next
+    // rising edge with no logic in front of the register.
+    always_ff @(posedge clk) begin
+        read_data <= read_port;
+    end
+
+    // -----------------------------------------------------------------------
+    // Macro
+    // -----------------------------------------------------------------------
+
+    // Both chip selects are held inactive in scan mode to keep shift and
+    // capture away from the table.
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~write_strobe | scan_mode),
+        .web0   (1'b0),
+        .wmask0 (write_mask_pin),
+        .addr0  (write_addr_pin),
+        .din0   (write_data_pin),
+        .dout0  (write_port_unused),
+        .clk1   (clk),
+        .csb1   (~read | scan_mode),
+        .addr1  (read_addr),
+        .dout1  (read_port)
+    );
+
+endmodule
