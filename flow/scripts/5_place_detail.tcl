@@ -34,7 +34,7 @@ close $file
 report_worst_slack -max >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count $report_path_count -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count $report_path_count -sort_by_slack -fields {slew cap fanout} \
     -digits 3 >> $report
 
 # ---- Area --------------------------------------------------------------------
