@@ -80,3 +80,15 @@ eqcheck: $(EQ_NETLIST)
 	cp -r $(EQ_HINTS) build/eqcheck/in/stages
 	cp tools/eqcheck.yaml build/eqcheck/job.yaml
 	cd $$(readlink -f build/eqcheck) && $(EQCHECK) --config job.yaml
+
+# ---------------------------------------------------------------------------
+# Installation
+# ---------------------------------------------------------------------------
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) laypnr poppy $(EQCHECK); do \
+	    command -v $$tool >/dev/null || { echo "tools.mk: $$tool is not installed"; exit 1; }; \
+	done
+	@$(SYNTH) --version
+	@$(EQCHECK) --version
