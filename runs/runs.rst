@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+=======================================
+Olomao-SCD runs
+=======================================
+
+1. Table
+========
+
+Every run of the flow that decided something is listed below, with the
+commit it ran from. Timing is the slow corner in mode ``func`` with every
+grade-change derate and uncertainty applied. Hold, overflow and DRC are given
+once the stage that measures them has been reached.
+
+=====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
+Run    Commit     Stage reached   WNS ns    TNS ns      Hold    Overflow  DRC    Cell area     Record
+=====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
+S1     fbd548b    synthesis       ..        ..          ..      ..        ..     319,775 um2   ``r01_sizing.rst``
+P1     (tree)     placement       -1.46     -112.09     ..      ..        ..     379,463 um2   ``r02_first_placement.rst``
+P2     fbd548b    placement       -0.13     -0.28       ..      ..        ..     393,699 um2   ``r02_first_placement.rst``
+=====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
+
+Run P1 used the RTL as it stood in the working tree before its first commit,
+so it cannot be rebuilt. It is kept because it decided the expander change.
