@@ -67,10 +67,10 @@ the table.
 ======  ===============================================  ========  ==============================================  ================================================
 Ref     Failing case                                     Severity  Fix                                             Cover
 ======  ===============================================  ========  ==============================================  ================================================
-SR-1    A routed path of 11.3 ns of cell delay passes    high      A project timing check of the routed netlist    Grade-change timing script on the routed design
-        at 5% OCV but fails by 0.5 ns with the 6%                  with extracted parasitics and every derate at
-        end-of-life derate; a clock net at 0.6 ns                  both corners, failing on negative slack or a
-        transition passes the 0.8 ns limit. Sign-off               clock transition above 0.4 ns.
+SR-1    A routed path of 11.3 ns of cell delay passes    high      None needed. The derates and the 0.4 ns clock   Sign-off slack and electrical checks with the
+        at 5% OCV but fails by 0.5 ns with the 6%                  limit are in the SDC that sign-off times with,  committed SDC; the constraint target check,
+        end-of-life derate; a clock net at 0.6 ns                  so its slack and electrical checks judge the    which holds the SDC to the grade change
+        transition passes the 0.8 ns limit. Sign-off               routed design under the grade change.
         alone can pass without the grade change.
 SR-2    ``rst_n`` falls while the APB side captures a    high      The core's response registers have no reset     Bench run ``core_reset``; Murphi handshake model
         read response; the cleared response reaches                and are loaded only when a new response is
