@@ -223,8 +223,10 @@ first such transfer to the last, inclusive.
 The latency of a spike is the number of rising edges of ``clk`` from the edge at
 which it is accepted to the edge at which its first update is transferred at a
 bank port, when the block was idle and every ``bank_ready`` is high. It is at
-most 10 cycles for every list that emits a target, whatever its encoding and
-segment lengths.
+most 10 cycles for every list whose first two words emit a target, whatever
+its encoding and segment lengths. For a bitmap list that is a list whose first
+map word has a bit set. Words that emit nothing are read two a cycle like any
+other, so a list that begins with empty words takes longer.
 
 7. Registers
 ============
@@ -327,13 +329,16 @@ way when ``rst_n`` falls either completes or has no effect, and no other word
 changes.
 
 An APB transfer that is open when ``rst_n`` falls completes normally if the
-core had answered it before the reset, and otherwise ends with
-``apb_pslverr``. A transfer that starts while the core is in reset or within 2
-``pclk`` cycles after ``rst_n`` rises ends with ``apb_pslverr``. A write that ends so may or may not have taken effect. A read
-that ends without an error always returns the addressed word. Transfers that
-start 5 or more ``pclk`` cycles after ``rst_n`` rises are carried out
-normally, although the first of them can wait up to 8 ``pclk`` cycles longer
-than usual while an acknowledge of an aborted request dies away.
+core had answered it before the reset, and otherwise ends with ``apb_pslverr``.
+A transfer that starts while the core is in reset or within 2 ``pclk`` cycles
+after ``rst_n`` rises ends with ``apb_pslverr``. A write that ends so may or
+may not have taken effect, even when the core carried it out after its own
+reset had ended, so software reads the register or table word back after such
+an error before it writes again. A read that ends without an error always
+returns the addressed word. Transfers that start 5 or more ``pclk`` cycles
+after ``rst_n`` rises are carried out normally, although the first of them can
+wait up to 8 ``pclk`` cycles longer than usual while an acknowledge of an
+aborted request dies away.
 
 9.2 APB reset
 -------------

@@ -38,6 +38,7 @@ class Case:
         self.spikes = []
         self.pauses = set()
         self.steady = set()
+        self.sections = set()
         self.next_list = 0
         self.next_weight = 0
         self.list_owner = {}
@@ -121,7 +122,8 @@ class Case:
 
         payload = []
         for number, (source, ts) in enumerate(self.spikes):
-            flags = ((number in self.steady) << 16 | (number in self.pauses) << 15 |
+            flags = ((number in self.sections) << 17 | (number in self.steady) << 16 |
+                     (number in self.pauses) << 15 |
                      result.spike_format[number] << 14)
             payload += [flags | ts << 10 | source, result.spike_updates[number]]
         lines.append("// spikes: source, timestep and flags; update count")
@@ -136,9 +138,10 @@ class Case:
             lines.extend(rows(entries))
 
         for lanes in LANES_RANGE:
-            lines.append("// collision cycles of each spike at %d lanes" % lanes)
+            bounds = [cycles for pair in result.spike_collisions[lanes] for cycles in pair]
+            lines.append("// fewest and most collision cycles of each spike at %d lanes" % lanes)
             lines.append("%08x %08x" % (TAG_COLLIDE << 24 | len(self.spikes), lanes))
-            lines.extend(rows(result.spike_collisions[lanes]))
+            lines.extend(rows(bounds))
 
         lines.append("%08x %08x" % (TAG_END << 24, 0))
         path = os.path.join(folder, self.name + ".hex")
@@ -226,15 +229,26 @@ def workload(lanes):
         "nine_one": lambda: [9, 1] * rng.randrange(4, 31),
         "mixed":    lambda: mixed_lengths(rng, lanes),
     }
+    unaligned = {
+        "eight_fours": lambda: [4] * 8,
+        "four_four":   lambda: [4, 4],
+        "nine_one":    lambda: [9, 1] * rng.randrange(4, 31),
+        "long":        lambda: [rng.choice([37, 64, 130, 250]) for _ in range(rng.randrange(1, 4))],
+    }
+
+    # Lists of the second family start their weights off a word boundary.
     sources = []
     source = 0
-    for name in sorted(shapes):
-        for _ in range(5):
-            lengths = round_up(shapes[name](), lanes)
-            assert sustained(lengths, lanes) and len(lengths) <= 63
-            case.add_list(source, chained_segments(rng, lengths))
-            sources.append(source)
-            source += 1
+    for family, offsets in ((shapes, [0]), (unaligned, range(1, 8))):
+        for name in sorted(family):
+            for _ in range(5):
+                lengths = round_up(family[name](), lanes)
+                assert sustained(lengths, lanes) and len(lengths) <= 63
+                case.next_weight = 8 * -(-case.next_weight // 8) + rng.choice(offsets)
+                case.add_list(source, chained_segments(rng, lengths))
+                sources.append(source)
+                source += 1
+    assert case.next_weight < model.WEIGHTS
 
     singles = []
     for k in range(8):
@@ -244,8 +258,17 @@ def workload(lanes):
         singles.append(source)
         source += 1
 
-    for _ in range(150):
+    case.sections.add(len(case.spikes))
+    for _ in range(250):
         case.spike(rng.choice(sources))
+
+    # Each list also streams on its own for at least 48 groups.
+    for source in sources:
+        groups = len(model.emission(case.tables, source).targets) // lanes
+        case.sections.add(len(case.spikes))
+        for _ in range(max(4, -(-48 // groups))):
+            case.spike(source)
+    case.sections.add(len(case.spikes))
     for number in range(64):
         case.spike(rng.choice(singles))
         if number >= 16:
@@ -274,7 +297,12 @@ def latency():
     case.add_list(4, [model.segment(rng.randrange(1024), 200)])
     case.add_list(5, [1 << 31, 1 << 31], bitmap=True)
     case.add_list(6, [model.segment(16 * k + 9, 1) for k in range(12)])
-    for source in [0, 1, 2, 3, 4, 5, 6, 0, 2]:
+    case.add_list(7, [model.segment(40, 0), model.segment(41, 1), model.segment(600, 3)])
+    case.add_list(8, [1 << 4 | 1 << 9, 0, 1 << 13], bitmap=True)
+    case.next_weight = 8 * 40 + 5
+    case.add_list(9, [model.segment(222, 9), model.segment(231, 1), model.segment(232, 9)])
+    case.add_list(10, [model.segment(16 * k + 2, 1) for k in range(3)] + [model.segment(700, 20)])
+    for source in [0, 1, 2, 3, 4, 5, 6, 0, 2, 7, 8, 9, 10, 6]:
         case.spike(source, pause=True)
     return case
 
@@ -353,7 +381,12 @@ def collision():
                       for _ in range(30)])
     case.add_list(6, [model.segment(32 * k, 1) for k in range(20)] + [model.segment(1, 15)])
     case.add_list(7, [0xFFFFFFFF] + [0x00030003] * 32, bitmap=True)
-    sources = list(range(8))
+
+    # The collision count of this list differs at every width from 4 to 8.
+    case.add_list(8, [0xF, 0x00030422, 0x0049030C, 0x282D029C, 0x28242282], bitmap=True)
+    case.spike(8, pause=True)
+
+    sources = list(range(9))
     for _ in range(40):
         case.spike(rng.choice(sources))
     case.pauses.add(len(case.spikes) - 1)
@@ -424,6 +457,11 @@ def table_access():
     case.spike(2, pause=True)
     for number in range(6):
         case.spike(3)
+    case.pauses.add(len(case.spikes) - 1)
+
+    case.add_list(4, [])
+    for number in range(150):
+        case.spike(4)
     case.pauses.add(len(case.spikes) - 1)
     return case
 

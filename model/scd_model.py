@@ -2,6 +2,7 @@
 # scd_model.py : reference model of the connectivity decoder
 # ===========================================================================
 
+import bisect
 from collections import namedtuple
 
 NEURONS      = 1024
@@ -166,8 +167,39 @@ def collision_cycles(group):
     return max(uses) - 1
 
 
-def spike_collisions(tables, source, lanes):
-    return sum(collision_cycles(group) for group in lane_groups(tables, source, lanes))
+def word_ends(words):
+    ends = []
+    position = 0
+    for word in words:
+        position += len(word)
+        ends.append(position)
+    return ends
+
+
+def collision_bounds(tables, source, lanes):
+    # A run-length group can end short of W targets only where a list word
+    # ends, so every such split is tried. Bitmap groups are fixed.
+    fields = Descriptor.decode(tables.p[source % NEURONS])
+    if fields.bitmap:
+        cycles = sum(collision_cycles(group) for group in lane_groups(tables, source, lanes))
+        return cycles, cycles
+
+    result = emission(tables, source)
+    targets = result.targets
+    ends = word_ends(result.words)
+    size = len(targets)
+    fewest = [0] * (size + 1)
+    most = [0] * (size + 1)
+    for start in range(size - 1, -1, -1):
+        stops = {min(start + lanes, size)}
+        first = bisect.bisect_right(ends, start)
+        while first < len(ends) and ends[first] < start + lanes:
+            stops.add(ends[first])
+            first += 1
+        options = [(collision_cycles(targets[start:stop]), stop) for stop in stops]
+        fewest[start] = min(cycles + fewest[stop] for cycles, stop in options)
+        most[start] = max(cycles + most[stop] for cycles, stop in options)
+    return fewest[0], most[0]
 
 
 # ---------------------------------------------------------------------------
@@ -192,7 +224,8 @@ class Result:
         return sum(self.spike_updates)
 
     def collisions(self, lanes):
-        return sum(self.spike_collisions[lanes])
+        return (sum(low for low, _ in self.spike_collisions[lanes]),
+                sum(high for _, high in self.spike_collisions[lanes]))
 
 
 def run(tables, spikes, lanes_range=(4, 5, 6, 7, 8)):
@@ -200,6 +233,7 @@ def run(tables, spikes, lanes_range=(4, 5, 6, 7, 8)):
     for lanes in lanes_range:
         result.spike_collisions[lanes] = []
 
+    bounds = {}
     for number, (source, ts) in enumerate(spikes):
         updates = spike_updates(tables, source, ts, number)
         for target, update in updates:
@@ -209,5 +243,7 @@ def run(tables, spikes, lanes_range=(4, 5, 6, 7, 8)):
         result.spike_format.append(error)
         result.format_error |= error
         for lanes in lanes_range:
-            result.spike_collisions[lanes].append(spike_collisions(tables, source, lanes))
+            if (source, lanes) not in bounds:
+                bounds[source, lanes] = collision_bounds(tables, source, lanes)
+            result.spike_collisions[lanes].append(bounds[source, lanes])
     return result

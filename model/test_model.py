@@ -106,7 +106,7 @@ def test_partial_grant_window():
     tables = tables_with(8, model.descriptor(0, 0, 2, bitmap=True), 0, [1, bits])
     groups = model.lane_groups(tables, 8, 8)
     assert [[model.bank_of(t) for t in g] for g in groups] == [[0, 1, 2, 3, 4, 0, 1, 2]]
-    assert model.spike_collisions(tables, 8, 8) == 1
+    assert model.collision_bounds(tables, 8, 8) == (1, 1)
 
 
 def test_run_length_packing():
@@ -114,7 +114,16 @@ def test_run_length_packing():
     tables = tables_with(9, model.descriptor(0, 0, 3), 0, words)
     groups = model.lane_groups(tables, 9, 8)
     assert groups == [[0, 1, 2, 3, 100, 101, 102, 103], [200, 201, 202, 203]]
-    assert model.spike_collisions(tables, 9, 8) == 0
+    assert model.collision_bounds(tables, 9, 8) == (0, 0)
+
+
+def test_run_length_split_bounds():
+    words = [model.segment(0, 1), model.segment(16, 1), model.segment(32, 6)]
+    tables = tables_with(12, model.descriptor(0, 0, 3), 0, words)
+    assert model.collision_bounds(tables, 12, 8) == (0, 2)
+    long_word = [model.segment(0, 4), model.segment(16, 12)]
+    tables = tables_with(13, model.descriptor(0, 0, 2), 0, long_word)
+    assert model.collision_bounds(tables, 13, 8) == (0, 1)
 
 
 def test_bitmap_word_groups():
@@ -126,8 +135,14 @@ def test_bitmap_word_groups():
 def test_same_bank_lanes():
     words = [model.segment(16 * k + 3, 1) for k in range(8)]
     tables = tables_with(11, model.descriptor(0, 0, 8), 0, words)
-    assert model.spike_collisions(tables, 11, 8) == 7
-    assert model.spike_collisions(tables, 11, 4) == 6
+    assert model.collision_bounds(tables, 11, 8) == (0, 7)
+    assert model.collision_bounds(tables, 11, 4) == (0, 6)
+
+
+def test_bitmap_bounds_fixed():
+    words = [1, 0x000F000F]
+    tables = tables_with(14, model.descriptor(0, 0, 2, bitmap=True), 0, words)
+    assert [model.collision_bounds(tables, 14, lanes) for lanes in (4, 5, 8)] == [(0, 0), (1, 1), (1, 1)]
 
 
 def test_strobes():

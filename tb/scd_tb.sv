@@ -161,9 +161,11 @@ module scd_tb;
   logic [31:0] load_data [$];
   logic [31:0] spike_word [$];
   int unsigned spike_updates [$];
-  int unsigned spike_collisions [$];
+  int unsigned collide_low [$];
+  int unsigned collide_high [$];
   logic [31:0] expected [BANKS][$];
   longint      first_transfer [];
+  longint      last_transfer [];
   bit          collisions_known = 1'b0;
   int          lanes            = 0;
 
@@ -215,9 +217,12 @@ module scd_tb;
         TAG_COLLIDE: begin
           if (param == 32'(lanes)) begin
             collisions_known = 1'b1;
-            for (int i = 0; i < count; i++) spike_collisions.push_back(case_mem[at + i]);
+            for (int i = 0; i < count; i++) begin
+              collide_low.push_back(case_mem[at + 2 * i]);
+              collide_high.push_back(case_mem[at + 2 * i + 1]);
+            end
           end
-          at += count;
+          at += 2 * count;
         end
         default: begin
           fatal($sformatf("%s: unknown section tag %02h at word %0d", path, tag, at - 2));
@@ -228,6 +233,7 @@ module scd_tb;
 
     first_transfer = new[spike_word.size()];
     foreach (first_transfer[i]) first_transfer[i] = -1;
+    last_transfer = new[spike_word.size()];
     $display("case %s: %0d table words, %0d spikes", name, load_addr.size(), spike_word.size());
   endtask
 
@@ -271,6 +277,9 @@ module scd_tb;
   realtime presetn_fall_time = 0.0;
   realtime presetn_rise_time = -1.0e9;
   bit      reset_seen        = 1'b0;
+  bit      grace_open        = 1'b0;
+
+  always @(posedge rst_n or posedge presetn) grace_open = 1'b1;
 
   function automatic reset_class_t reset_class(input realtime start, input realtime finish);
     if (rst_fall_time > start && rst_fall_time <= finish) return RESET_OPEN;
@@ -290,11 +299,19 @@ module scd_tb;
     return last;
   endfunction
 
-  // A transfer near a reset may wait 8 more cycles for an aborted acknowledge to die away.
-  function automatic realtime transfer_limit(input realtime start, input realtime finish);
+  // Only the first normal transfer after a reset may wait 8 more cycles, for
+  // an aborted acknowledge to die away. Transfers cut by a reset or started
+  // close to one get the same allowance from the reset.
+  function automatic realtime transfer_limit(input realtime start, input realtime finish,
+                                             input reset_class_t outcome);
     realtime last = last_reset_event(finish);
-    if (last < start - 16.0 * PCLK_PERIOD) return start + 17.0 * PCLK_PERIOD;
-    return (last > start ? last : start) + 25.0 * PCLK_PERIOD;
+    if (last > start) return last + 25.0 * PCLK_PERIOD;
+    if (outcome != RESET_NONE) return start + 25.0 * PCLK_PERIOD;
+    if (grace_open) begin
+      grace_open = 1'b0;
+      return start + 25.0 * PCLK_PERIOD;
+    end
+    return start + 17.0 * PCLK_PERIOD;
   endfunction
 
   // =========================================================================
@@ -307,6 +324,7 @@ module scd_tb;
   int          spike_gap_percent = 0;
   bit          steady_check      = 1'b0;
   longint      accept_cycle  [$];
+  longint      refused_cycle     = 0;
   int          expect_head   [BANKS];
   int          accepted_end  [BANKS];
   int          ready_mode    [BANKS];
@@ -316,12 +334,20 @@ module scd_tb;
   longint      transfer_first    = -1;
   longint      transfer_last     = -1;
 
-  int          base_spike        = 0;
-  longint      installs_seen     = 0;
+  int          base_early        = 0;
+  int          base_late         = 0;
+  int          base_open         = 0;
+  int          base_settled      = 0;
+  int          settled           = 0;
+  longint      base_transfers    = 0;
+  longint      installs_total    = 0;
+  longint      installs_early    = 0;
+  longint      installs_late     = 0;
   int          installs_slack    = 0;
   bit          stall_free        = 1'b1;
   bit          ctrl_enable       = 1'b0;
   bit          known_off         = 1'b1;
+  longint      off_cycle         = 0;
   bit          outputs_quiet     = 1'b1;
   bit          table_locked      = 1'b0;
 
@@ -359,6 +385,7 @@ module scd_tb;
   // =========================================================================
 
   always @(posedge clk) begin
+    if (!(rst_n && spk_valid && spk_ready)) refused_cycle = cycle;
     if (checks_on && rst_n && spk_valid && spk_ready) begin
       if (spike_next >= spike_word.size()) fail("spike accepted beyond the end of the case");
       else begin
@@ -389,6 +416,7 @@ module scd_tb;
   // =========================================================================
 
   logic [15:0] held = '0;
+  logic [2:0]  quiet_reported = '0;
   logic [13:0] held_payload [BANKS];
 
   always @(posedge clk) begin
@@ -427,18 +455,28 @@ module scd_tb;
                      b, expect_head[b], spike, entry[5:0], entry[9:6], entry[13:10],
                      seen[5:0], seen[9:6], seen[13:10]));
     if (spike < first_transfer.size() && first_transfer[spike] < 0) first_transfer[spike] = cycle;
+    if (spike < last_transfer.size()) last_transfer[spike] = cycle;
     expect_head[b]++;
   endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (checks_on) begin
-      if (!rst_n || outputs_quiet) begin
-        assert (bank_valid == '0) else fail($sformatf("bank_valid %04h in or after a core reset before enable", bank_valid));
-        assert (!spk_ready) else fail("spk_ready high in or after a core reset before enable");
+      // Each of these is reported once a stretch, so later checks still get a line.
+      if ((!rst_n || outputs_quiet) && bank_valid != '0 && !quiet_reported[0]) begin
+        fail($sformatf("bank_valid %04h in or after a core reset before enable", bank_valid));
+        quiet_reported[0] = 1'b1;
       end
-      if (known_off)
-        assert (!spk_ready) else fail("spk_ready high while the block is disabled");
+      if ((!rst_n || outputs_quiet) && spk_ready && !quiet_reported[1]) begin
+        fail("spk_ready high in or after a core reset before enable");
+        quiet_reported[1] = 1'b1;
+      end
+      if (known_off && cycle >= off_cycle && spk_ready && !quiet_reported[2]) begin
+        fail("spk_ready high 2 cycles after a disabling write completed");
+        quiet_reported[2] = 1'b1;
+      end
+      if (bank_valid == '0) quiet_reported[0] = 1'b0;
+      if (!spk_ready) quiet_reported[2:1] = 2'b00;
 
       for (int b = 0; b < BANKS; b++) begin
         if (held[b] && rst_n && !reset_seen)
@@ -448,7 +486,7 @@ module scd_tb;
       end
 
       if (bank_ready != '1) stall_free = 1'b0;
-      if (rst_n && spk_valid && !spk_ready) installs_seen++;
+      if (rst_n && spk_valid && !spk_ready) installs_total++;
     end
 
     held = bank_valid & ~bank_ready;
@@ -541,8 +579,6 @@ module scd_tb;
     if (done) begin
       #0.01;
       apb_last_end = $realtime;
-      if ($realtime > transfer_limit(start, $realtime) + 0.5)
-        fail($sformatf("APB transfer at %04h took %0.1f pclk cycles", addr, ($realtime - start) / PCLK_PERIOD));
     end
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -560,6 +596,8 @@ module scd_tb;
     apb_transfer(write, addr, data, strb, rdata, err, done, start);
     outcome = reset_class(start, $realtime);
     if (!done) return;
+    if ($realtime > transfer_limit(start, $realtime, outcome) + 0.5)
+      fail($sformatf("APB transfer at %04h took %0.1f pclk cycles", addr, ($realtime - start) / PCLK_PERIOD));
     if (write) kind = "write";
     else kind = "read";
     since = $sformatf("started %0.2f pclk cycles after rst_n rose at %0.3f ns",
@@ -628,10 +666,15 @@ module scd_tb;
       fail($sformatf("table word %04h reads %08h, expected %08h", op_addr, op_rdata, shadow[word]));
   endfunction
 
+  // The write reached the core before it completed, so spk_ready must be low
+  // from the third clk edge after completion.
   function automatic void ctrl_write_done();
     if (op_done && !op_err && op_strb[0]) begin
       ctrl_enable = op_data[0];
-      if (!op_data[0]) known_off = 1'b1;
+      if (!op_data[0] && !known_off) begin
+        known_off = 1'b1;
+        off_cycle = cycle + 2;
+      end
     end
   endfunction
 
@@ -704,28 +747,56 @@ module scd_tb;
   // Counters and quiet points
   // =========================================================================
 
-  function automatic longint expected_updates();
+  function automatic longint sum_updates(input int first, input int last);
     longint total = 0;
-    for (int i = base_spike; i < spike_next; i++) total += spike_updates[i];
+    for (int i = first; i < last; i++) total += spike_updates[i];
     return total;
   endfunction
 
-  function automatic longint expected_collisions();
+  function automatic longint sum_collide(input int first, input int last, input bit high);
     longint total = 0;
-    for (int i = base_spike; i < spike_next; i++) total += spike_collisions[i];
+    for (int i = first; i < last; i++) total += high ? collide_high[i] : collide_low[i];
     return total;
   endfunction
 
-  function automatic bit expected_format();
-    for (int i = base_spike; i < spike_next; i++) if (spike_word[i][14]) return 1'b1;
+  function automatic bit any_format(input int first, input int last);
+    for (int i = first; i < last; i++) if (spike_word[i][14]) return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic void new_baseline();
-    base_spike     = spike_next;
-    installs_seen  = 0;
+  function automatic longint installs_seen();
+    return installs_total - installs_late;
+  endfunction
+
+  function automatic int oldest_open();
+    int oldest = spike_next;
+    for (int b = 0; b < BANKS; b++)
+      if (expect_head[b] < accepted_end[b] && spike_of(expected[b][expect_head[b]]) < oldest)
+        oldest = spike_of(expected[b][expect_head[b]]);
+    return oldest;
+  endfunction
+
+  // A clear reaches the core at some edge between the start and the end of
+  // its transfer. Events before the start are never counted afterwards and
+  // events after the end always are.
+  function automatic void mark_early();
+    base_early     = spike_next;
+    base_open      = oldest_open();
+    base_settled   = settled;
+    base_transfers = transfer_count;
+    installs_early = installs_total;
+    if (outstanding() == 0) stall_free = 1'b1;
+  endfunction
+
+  function automatic void mark_late();
+    base_late      = spike_next;
+    installs_late  = installs_total;
     installs_slack = 0;
-    stall_free     = 1'b1;
+  endfunction
+
+  function automatic void new_baseline();
+    mark_early();
+    mark_late();
   endfunction
 
   task automatic wait_drained();
@@ -747,45 +818,64 @@ module scd_tb;
 
   task automatic wait_idle();
     logic [31:0] status;
+    int          first_spike;
     for (int tries = 0; tries < 32; tries++) begin
+      first_spike = spike_next;
       read_reg(A_STATUS, status);
-      if (status[0]) return;
+      if (status[0]) begin
+        settled = first_spike;
+        return;
+      end
     end
     fail("STATUS.idle stays 0 after every update was delivered");
   endtask
 
-  task automatic check_status(input bit format);
+  task automatic check_status(input bit must_set, input bit may_set);
     logic [31:0] status;
     read_reg(A_STATUS, status);
     if (status[0] !== 1'b1) fail("STATUS.idle is 0 at a quiet point");
-    if (status[1] !== format) fail($sformatf("STATUS.format is %0d, expected %0d", status[1], format));
+    if (must_set && status[1] !== 1'b1) fail("STATUS.format is 0, expected 1");
+    if (!may_set && status[1] !== 1'b0) fail("STATUS.format is 1, expected 0");
     if (status[11:8] != 4'(lanes)) fail($sformatf("STATUS.lanes changed to %0d", status[11:8]));
     if (status[31:12] != '0 || status[7:2] != '0) fail($sformatf("STATUS unused bits set: %08h", status));
   endtask
 
-  task automatic check_counters();
+  function automatic void check_range(input logic [31:0] value, input longint low, input longint high,
+                                      input string name);
+    if (longint'(value) < low || longint'(value) > high) begin
+      if (low == high) fail($sformatf("%s reads %0d, expected %0d", name, value, low));
+      else fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+    end
+  endfunction
+
+  task automatic expect_range(input logic [15:0] addr, input longint low, input longint high,
+                              input string name);
     logic [31:0] value;
+    read_reg(addr, value);
+    check_range(value, low, high, name);
+  endtask
 
-    check_status(expected_format());
-    expect_reg(A_SPIKES, 32'(spike_next - base_spike), "SPIKES");
-    expect_reg(A_UPDATES, 32'(expected_updates()), "UPDATES");
+  task automatic check_counters();
+    longint most;
 
-    read_reg(A_COLLISIONS, value);
-    if (stall_free && !collisions_known) fail($sformatf("no collision counts in the case for %0d lanes", lanes));
-    if (stall_free && collisions_known && value != 32'(expected_collisions()))
-      fail($sformatf("COLLISIONS reads %0d, expected %0d", value, expected_collisions()));
+    check_status(any_format(base_late, spike_next), any_format(base_settled, spike_next));
+    expect_range(A_SPIKES, spike_next - base_late, spike_next - base_early, "SPIKES");
+    expect_range(A_UPDATES, sum_updates(base_late, spike_next), transfer_count - base_transfers, "UPDATES");
 
-    read_reg(A_FULLSTALLS, value);
-    if (stall_free && value != 0) fail($sformatf("FULLSTALLS reads %0d with every bank_ready high", value));
+    if (!collisions_known) fail($sformatf("no collision counts in the case for %0d lanes", lanes));
+    most = stall_free ? sum_collide(base_open, spike_next, 1'b1) : 64'h7FFF_FFFF;
+    expect_range(A_COLLISIONS, sum_collide(base_late, spike_next, 1'b0), most, "COLLISIONS");
 
-    read_reg(A_INSTALLS, value);
-    if (longint'(value) > installs_seen || longint'(value) + installs_slack < installs_seen)
-      fail($sformatf("INSTALLS reads %0d, expected %0d", value, installs_seen));
+    if (stall_free) expect_range(A_FULLSTALLS, 0, 0, "FULLSTALLS with every bank_ready high");
+
+    expect_range(A_INSTALLS, installs_total - installs_late - installs_slack, installs_total - installs_early,
+                 "INSTALLS");
   endtask
 
   task automatic clear_counters();
+    mark_early();
     write_ctrl(ctrl_enable, 1'b1);
-    new_baseline();
+    mark_late();
   endtask
 
   bit quiet_busy = 1'b0;
@@ -806,7 +896,7 @@ module scd_tb;
   endtask
 
   // =========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // =========================================================================
 
   task automatic wait_cycles(input int count);
@@ -881,7 +971,7 @@ module scd_tb;
     read_reg(A_STATUS, status);
     lanes = int'(status[11:8]);
     $display("STATUS %08h, %0d lanes", status, lanes);
-    if (lanes < 1) fail("STATUS.lanes is 0");
+    if (lanes < 4 || lanes > 8) fatal($sformatf("STATUS.lanes is %0d, outside 4 to 8", lanes));
   endtask
 
   task automatic start_case(input string name);

@@ -3,11 +3,22 @@
 // ===========================================================================
 
   // =========================================================================
-  // Shared sequences
+  // Common sequences
   // =========================================================================
 
   task automatic wait_after_core_reset();
     while ($realtime < rst_rise_time + 5.5 * PCLK_PERIOD) @(posedge pclk);
+  endtask
+
+  // The clk edges fall at five different offsets from a pclk edge.
+  task automatic align_clk_phase(input int phase);
+    real offset;
+    for (int tries = 0; tries < 50; tries++) begin
+      @(posedge pclk);
+      offset = $realtime - period_ns / 2.0;
+      offset = offset - period_ns * $floor(offset / period_ns);
+      if (int'($floor(offset * 5.0 / period_ns)) == phase) break;
+    end
   endtask
 
   task automatic apb_reset_pulse(input realtime width, input bit at_edge);
@@ -52,37 +63,58 @@
     if (pending_word.size() != 0) fail($sformatf("%0d table words left unresolved", pending_word.size()));
   endtask
 
-  function automatic longint delivered_since_base();
+  function automatic longint delivered_since(input int first);
     longint total = 0;
     for (int b = 0; b < BANKS; b++)
       for (int i = 0; i < expect_head[b]; i++)
-        if (spike_of(expected[b][i]) >= base_spike) total++;
+        if (spike_of(expected[b][i]) >= first) total++;
     return total;
   endfunction
 
+  // The core samples a counter at some edge during the read, up to two
+  // cycles behind the event.
   task automatic traffic_reads();
     logic [31:0] value;
     longint      low;
 
-    low = spike_next - base_spike - 2;
+    low = spike_next - base_late - 2;
     read_reg(A_SPIKES, value);
-    if (longint'(value) < low || longint'(value) > spike_next - base_spike)
-      fail($sformatf("SPIKES reads %0d during traffic, outside %0d to %0d", value, low, spike_next - base_spike));
+    check_range(value, low, spike_next - base_early, "SPIKES during traffic");
 
-    low = delivered_since_base();
+    low = delivered_since(base_late);
     read_reg(A_UPDATES, value);
-    if (longint'(value) < low || longint'(value) > expected_updates())
-      fail($sformatf("UPDATES reads %0d during traffic, outside %0d to %0d", value, low, expected_updates()));
+    check_range(value, low, sum_updates(base_open, spike_next), "UPDATES during traffic");
 
-    low = installs_seen - 2 - installs_slack;
+    low = installs_total - installs_late - 2 - installs_slack;
     read_reg(A_INSTALLS, value);
-    if (longint'(value) < low || longint'(value) > installs_seen)
-      fail($sformatf("INSTALLS reads %0d during traffic, outside %0d to %0d", value, low, installs_seen));
+    check_range(value, low, installs_total - installs_early, "INSTALLS during traffic");
   endtask
 
   // =========================================================================
   // Sustained run-length workload
   // =========================================================================
+
+  // Every section of the stream is itself a back-to-back stream of such
+  // lists, so it must reach the rate on its own.
+  task automatic section_rates();
+    int     first = 0;
+    longint updates;
+    longint cycles;
+    real    rate;
+
+    for (int i = 1; i <= spike_word.size(); i++) begin
+      if (i < spike_word.size() && !spike_word[i][17]) continue;
+      updates = sum_updates(first, i);
+      cycles  = last_transfer[i - 1] - first_transfer[first] + 1;
+      rate    = real'(updates) / real'(cycles);
+      $display("spikes %0d to %0d (source %0d first): %0d updates in %0d cycles, %0.2f a cycle",
+               first, i - 1, spike_word[first][9:0], updates, cycles, rate);
+      if (rate < 0.95 * real'(lanes))
+        fail($sformatf("spikes %0d to %0d (source %0d first) give %0.2f updates a cycle, below 0.95 of %0d lanes",
+                       first, i - 1, spike_word[first][9:0], rate, lanes));
+      first = i;
+    end
+  endtask
 
   task automatic test_workload();
     real rate;
@@ -107,6 +139,9 @@
     $display("FIGURE updates_per_cycle %0.2f", rate);
     if (rate < 0.95 * real'(lanes))
       fail($sformatf("%0.2f updates a cycle is below 0.95 of %0d lanes", rate, lanes));
+    if (rate > real'(lanes))
+      fail($sformatf("%0.2f updates a cycle is above the %0d lanes of STATUS.lanes", rate, lanes));
+    section_rates();
   endtask
 
   // =========================================================================
@@ -193,7 +228,7 @@
           fatal($sformatf("spike %0d not accepted", spike_next));
           break;
         end
-        case (pick(0, 4))
+        case (pick(0, 5))
           0: begin
             random_bank_modes();
             wait_cycles(pick(50, 400));
@@ -204,6 +239,10 @@
             set_enable(1'b1);
           end
           2: traffic_reads();
+          3: begin
+            clear_counters();
+            traffic_reads();
+          end
           default: begin
             spike_gap_percent = pick(0, 3) == 0 ? 0 : pick(5, 60);
             wait_cycles(pick(20, 300));
@@ -220,10 +259,24 @@
   // Lanes on one bank and partial grants
   // =========================================================================
 
+  task automatic clear_in_traffic(input int delay);
+    bit busy;
+
+    spike_run = 1'b1;
+    wait_cycles(delay);
+    busy = outstanding() > 0;
+    clear_counters();
+    if (!busy || outstanding() == 0) fail("the counter clear did not fall while updates were flowing");
+  endtask
+
   task automatic test_collision();
     start_case("collision");
     set_enable(1'b1);
 
+    run_to_pause();
+    checkpoint();
+
+    clear_in_traffic(60);
     run_to_pause();
     checkpoint();
 
@@ -338,7 +391,6 @@
   // =========================================================================
 
   task automatic test_core_reset();
-    logic [31:0]  rdata;
     int           word_a;
     int           word_b;
     int           word_x;
@@ -377,15 +429,13 @@
     wait_after_core_reset();
 
     expect_reg(A_CTRL, 32'h0, "CTRL after a core reset");
-    check_status(1'b0);
+    check_status(1'b0, 1'b0);
     expect_reg(A_SPIKES, 32'h0, "SPIKES after a core reset");
     expect_reg(A_UPDATES, 32'h0, "UPDATES after a core reset");
     expect_reg(A_COLLISIONS, 32'h0, "COLLISIONS after a core reset");
     expect_reg(A_FULLSTALLS, 32'h0, "FULLSTALLS after a core reset");
-    read_reg(A_INSTALLS, rdata);
-    if (longint'(rdata) > installs_seen || longint'(rdata) + installs_slack < installs_seen)
-      fail($sformatf("INSTALLS reads %0d after a core reset, expected about %0d", rdata, installs_seen));
-    if (installs_seen < 30) fail("spike was not offered after the core reset");
+    expect_range(A_INSTALLS, installs_seen() - installs_slack, installs_seen(), "INSTALLS after a core reset");
+    if (installs_seen() < 30) fail("spike was not offered after the core reset");
     clear_counters();
 
     // traffic afterwards, on the kept tables
@@ -426,11 +476,12 @@
       check_table(word_addr(word_b));
     end
 
-    // enable write starting just after rst_n rises
-    for (int i = 0; i < 12; i++) begin
+    // enable write starting just after rst_n rises, at every phase of clk
+    for (int i = 0; i < 60; i++) begin
+      align_clk_phase(i % 5);
       @(posedge pclk);
       #(1.3);
-      core_reset_pulse(2.0 * PCLK_PERIOD - 1.3 - (1.1 + 2.1 * i));
+      core_reset_pulse(2.0 * PCLK_PERIOD - 1.3 - (1.1 + 2.1 * (i / 5)));
       write_ctrl(1'b1);
       ctrl_enable = 1'b0;
       known_off   = 1'b1;
@@ -438,20 +489,22 @@
       expect_reg(A_CTRL, 32'h0, "CTRL after an enable write that started as rst_n rose");
     end
 
-    // enable write under a core reset
-    for (int i = 0; i < 24; i++) begin
+    // enable write under a core reset, at every phase of clk
+    for (int i = 0; i < 120; i++) begin
+      align_clk_phase(i % 5);
       fork
         write_ctrl(1'b1);
         begin
           @(posedge pclk);
-          #(2.9 + 17.3 * i);
-          core_reset_pulse(4.1 + 9.0 * (i % 3));
+          #(2.9 + 17.3 * (i / 5));
+          core_reset_pulse(4.1 + 9.0 * ((i / 5) % 3));
         end
       join
       ctrl_enable = 1'b0;
       known_off   = 1'b1;
       wait_after_core_reset();
-      expect_reg(A_CTRL, 32'h0, "CTRL after a core reset during an enable write");
+      expect_reg(A_CTRL, 32'h0, $sformatf("CTRL after a %0.1f ns core reset %0.1f ns into an enable write",
+                                          4.1 + 9.0 * ((i / 5) % 3), 2.9 + 17.3 * (i / 5)));
       wait_pclk(20);
       expect_reg(A_CTRL, 32'h0, "CTRL some cycles later");
     end
@@ -590,6 +643,9 @@
     logic [15:0]  unmapped [15];
     logic [15:0]  readonly [6];
     logic [15:0]  words [3];
+    longint       first_cycle;
+    logic [31:0]  status;
+    int           streamed = 0;
 
     unmapped = '{16'h401C, 16'h4020, 16'h4024, 16'h4040, 16'h4100, 16'h4FFC, 16'h5000, 16'h6000,
                  16'h7FFC, 16'h8000, 16'h8004, 16'hA000, 16'hC000, 16'hC004, 16'hFFFC};
@@ -602,7 +658,7 @@
 
     // reset values
     expect_reg(A_CTRL, 32'h0, "CTRL after reset");
-    check_status(1'b0);
+    check_status(1'b0, 1'b0);
     for (int i = 1; i < 6; i++) expect_reg(readonly[i], 32'h0, "counter after reset");
     load_tables();
 
@@ -642,7 +698,7 @@
     foreach (readonly[i])
       apb_plain(1'b1, readonly[i], i == 0 ? 32'h0 : 32'hFFFF_FFFF, 4'hF, 1'b0);
     expect_reg(A_CTRL, 32'h1, "CTRL after refused writes");
-    check_status(1'b0);
+    check_status(1'b0, 1'b0);
     for (int i = 1; i < 6; i++) expect_reg(readonly[i], 32'h0, "counter after a refused write");
     set_enable(1'b0);
     check_table(word_addr(0));
@@ -659,11 +715,11 @@
     run_to_pause();
     wait_drained();
     wait_idle();
-    check_status(1'b1);
+    check_status(1'b1, 1'b1);
     write_ctrl(1'b1, 1'b1, 4'b1110);
     check_counters();
     checkpoint();
-    check_status(1'b0);
+    check_status(1'b0, 1'b0);
 
     // input stalls while disabled
     set_enable(1'b0);
@@ -671,11 +727,24 @@
     wait_cycles(77);
     spike_run = 1'b0;
     wait_cycles(4);
-    expect_reg(A_INSTALLS, 32'(installs_seen), "INSTALLS after offers to a disabled block");
-    if (installs_seen < 70) fail("spikes were not offered to the disabled block");
+    expect_reg(A_INSTALLS, 32'(installs_seen()), "INSTALLS after offers to a disabled block");
+    if (installs_seen() < 70) fail("spikes were not offered to the disabled block");
     set_enable(1'b1);
     run_to_pause();
     checkpoint();
+
+    // status while spikes of empty lists stream in
+    spike_run = 1'b1;
+    while (spike_run) begin
+      first_cycle = cycle;
+      read_reg(A_STATUS, status);
+      if (refused_cycle < first_cycle - 4) begin
+        streamed++;
+        if (status[0]) fail("STATUS.idle is 1 while a spike was accepted at every edge of the read");
+      end
+    end
+    checkpoint();
+    if (streamed == 0) fail("no STATUS read fell inside the back-to-back stream of spikes");
   endtask
 
   // =========================================================================
