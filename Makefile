@@ -111,7 +111,7 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 
 # ---- Checks ------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-bad
+ci-flow: check-place check-floorplan check-floorplan-bad check-trunks-bad
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)
 	@mkdir -p $(FLOW_DIR)/logs
@@ -171,3 +171,7 @@ ci:
 .PHONY: model
 model:
 	formal/run_models.sh
+
+# ---- Clock tree, routing and finish ------------------------------------------
+
+include flow/route.mk

@@ -153,3 +153,81 @@ set placement_padding      {sky130_fd_sc_hd__conb_1 1 1}
 # ---- Timing report -----------------------------------------------------------
 
 set report_path_count      20
+
+# ==============================================================================
+# Clock tree, routing and finish
+# ==============================================================================
+
+# ---- Timing scenes -----------------------------------------------------------
+
+# Shift mode is timed beside the functional one, so that the scan paths get
+# hold repair after the tree.
+set scene_modes            {func shift}
+
+# ---- Clock tree --------------------------------------------------------------
+
+set clock_ports            {clk pclk}
+set clock_max_skew         0.20
+# Slew aim at the register clock pins at the slow corner, which keeps them
+# under 0.15 ns at the typical one.
+set clock_sink_slew        0.19
+set clock_cluster_size     24
+# The SRAM clock pins lie across the halo from the rows, where a shared leaf
+# net gave them 0.18 ns at the typical corner, so each gets a driver of its own.
+set sram_clock_buffer      sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_rule       clock_trunk
+# layer  width and spacing (times the layer's default)
+set clock_trunk_widths     {met3 2 met4 2}
+# SRAM clock pin against its read capture registers, late side first (ns)
+set sram_clock_window      {0.30 1.00}
+
+# ---- Timing repair -----------------------------------------------------------
+
+set setup_margin           0.0
+set hold_margin            0.12
+
+# ---- Global routing ----------------------------------------------------------
+
+# Share of each layer's capacity that global routing keeps back for the
+# detailed router, set in this stage only, since the placer reads it too.
+# Horizontal met1 in the channels binds. Keeping back the usual 0.45 there
+# tripled the overflow on a trial outline, so met1 keeps back 0.30.
+set route_layer_adjustments {met1 0.30 met2 0.30 met3 0.10 met4 0.10}
+set route_congestion_rounds 50
+
+# The SRAM view has no antenna values, so every input pin gets a gate area in
+# a run-time copy of its LEF and in the database. Sign-off reads that copy.
+set sram_antenna_gate_area  0.06
+set sram_antenna_lef        $flow_dir/kit/$sram_master.lef
+set diode_cell              sky130_fd_sc_hd__diode_2
+set antenna_iterations      5
+set antenna_ratio_margin    30
+# setup miss at the slow corner that still lets detailed routing start (ns)
+set route_setup_allowance   0.2
+
+# ---- Detailed routing --------------------------------------------------------
+
+set route_threads          [setting_from_env PNR_THREADS 8]
+set route_bottom_layer     met1
+set route_top_layer        met4
+set route_end_iteration    64
+set extraction_rules       $platform_dir/rcx_patterns.rules
+
+# ---- Finish ------------------------------------------------------------------
+
+set fill_cells {
+    sky130_fd_sc_hd__fill_1
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_8
+}
+# cells left out of the logical netlist
+set physical_cells {
+    sky130_fd_sc_hd__tapvpwrvgnd_1
+    sky130_fd_sc_hd__fill_*
+    sky130_fd_sc_hd__decap_*
+    sky130_fd_sc_hd__diode_2
+}
+set klayout_tech           $platform_dir/sky130hd.lyt
+set cell_gds               $platform_dir/gds/sky130_fd_sc_hd.gds
+set sram_gds               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_master.gds

@@ -1,0 +1,89 @@
+# ==============================================================================
+# route.mk  Clock tree, routing and finish stages of the layout
+# ==============================================================================
+
+ROUTE_COMMON   := $(FLOW_COMMON) flow/scripts/route_lib.tcl
+SRAM_LEF_COPY  := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FINAL_FILES    := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_physical.v \
+                  $(FLOW_DIR)/9_finish.odb
+TRUNK_LISTING  := $(FLOW_DIR)/reports/clock_trunks.txt
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+export PNR_THREADS
+
+.PHONY: clock-tree global-route detail-route finish gds route check-trunks check-trunks-bad
+
+# ---- Clock tree --------------------------------------------------------------
+
+$(STAMPS)/6_clock_tree.sum: $(FLOW_DIR)/5_place_detail.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(ROUTE_COMMON) flow/scripts/6_clock_tree.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/6_clock_tree.odb $(FLOW_DIR)/6_clock_tree.def &: $(STAMPS)/6_clock_tree.sum
+	$(call run_stage,6_clock_tree)
+
+clock-tree: $(FLOW_DIR)/6_clock_tree.odb
+
+# ---- Global routing ----------------------------------------------------------
+
+$(STAMPS)/7_global_route.sum: $(FLOW_DIR)/6_clock_tree.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(ROUTE_COMMON) flow/scripts/7_global_route.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/7_global_route.odb $(FLOW_DIR)/7_global_route.def $(SRAM_LEF_COPY) &: $(STAMPS)/7_global_route.sum
+	$(call run_stage,7_global_route)
+
+global-route: $(FLOW_DIR)/7_global_route.odb
+
+# ---- Detailed routing --------------------------------------------------------
+
+$(STAMPS)/8_detail_route.sum: $(FLOW_DIR)/7_global_route.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(ROUTE_COMMON) flow/scripts/8_detail_route.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/8_detail_route.odb $(FLOW_DIR)/8_detail_route.def &: $(STAMPS)/8_detail_route.sum
+	$(call run_stage,8_detail_route)
+
+detail-route: $(FLOW_DIR)/8_detail_route.odb
+
+# ---- Finish ------------------------------------------------------------------
+
+$(STAMPS)/9_finish.sum: $(FLOW_DIR)/8_detail_route.odb $(ROUTE_COMMON) flow/scripts/9_finish.tcl FORCE
+	$(stamp)
+
+$(FINAL_FILES) &: $(STAMPS)/9_finish.sum
+	$(call run_stage,9_finish)
+
+finish: $(FLOW_DIR)/final.def
+
+# KLayout streams the layout from the final DEF with the cells' own layouts.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(SRAM_LEF_COPY) flow/settings.tcl flow/scripts/10_gds.py
+	@start=$$SECONDS; \
+	$(KLAYOUT_PYTHON) flow/scripts/10_gds.py --settings flow/settings.tcl --def $< --out $@ \
+	    2>&1 | tee $(FLOW_DIR)/logs/10_gds.log; \
+	echo "10_gds: $$((SECONDS - start)) s" | tee -a $(FLOW_DIR)/logs/10_gds.log
+
+gds: $(FLOW_DIR)/final.gds
+
+route: gds check-trunks
+
+# ---- Clock trunks ------------------------------------------------------------
+
+check-trunks: $(FLOW_DIR)/final.def scripts/clock_trunks.py
+	$(PYTHON) scripts/clock_trunks.py --def $< --clock clk --clock pclk > $(TRUNK_LISTING) \
+	    || { tail -n 20 $(TRUNK_LISTING); exit 1; }
+	@tail -n 3 $(TRUNK_LISTING)
+
+# The listing must fail on a trunk that breaks its rules; exit 1 is that
+# failure, and any other status means the check did not run.
+check-trunks-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
+	$(PYTHON) scripts/clock_trunks.py --def tests/cases/clock_trunks_bad.def --clock clk \
+	    > $(FLOW_DIR)/logs/check_trunks_bad.log || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    cat $(FLOW_DIR)/logs/check_trunks_bad.log; \
+	    echo "check-trunks-bad: the listing ended with $$status on a broken input, not 1"; exit 1; \
+	fi; \
+	echo "check-trunks-bad: $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_trunks_bad.log) failures" \
+	    "on the broken input, as there must be"

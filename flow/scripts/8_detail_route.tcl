@@ -1,0 +1,53 @@
+# ==============================================================================
+# 8_detail_route.tcl  Detailed routing and routed timing
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/scripts/lib.tcl
+source flow/scripts/route_lib.tcl
+
+load_stage 7_global_route
+set ::clock_tree_built 1
+read_timing_scenes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $flow_dir/reports
+
+# ---- Detailed route ----------------------------------------------------------
+
+# The router's result depends on how its work is split, so the thread count
+# is pinned for runs that are to be compared.
+set_thread_count $route_threads
+hold_trunk_layers
+set drc_report $flow_dir/reports/8_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration -verbose 1
+
+# ---- Checks ------------------------------------------------------------------
+
+if {![file exists $drc_report]} {
+    error "the router wrote no report to $drc_report"
+}
+set file [open $drc_report]
+set text [read $file]
+close $file
+set markers [regexp -all -line {^violation type:} $text]
+if {!$markers && [string trim $text] ne ""} {
+    error "$drc_report holds no marker this script can read"
+}
+set antennas [check_antennas -report_file $flow_dir/reports/8_antennas.txt]
+puts "router markers $markers, antenna violations $antennas"
+
+# ---- Timing ------------------------------------------------------------------
+
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+report_scene_timing 8 "Timing after detailed routing: extracted parasitics, clocks propagated"
+report_clock_slews 8
+report_sram_clocks 8
+
+save_stage 8_detail_route
+
+if {$markers || $antennas} {
+    error "routing left $markers router markers and $antennas antenna violations"
+}

@@ -1,0 +1,271 @@
+# ==============================================================================
+# route_lib.tcl  Procedures common to the stages after placement
+# ==============================================================================
+
+# ---- Scenes ------------------------------------------------------------------
+
+proc scene_names {} {
+    set names {}
+    foreach mode $::scene_modes {
+        foreach {corner role} $::corners {
+            lappend names ${mode}_$role
+        }
+    }
+    return $names
+}
+
+# Every mode and corner is a scene of its own, since the grade change gives
+# each corner role its own derates. The scenes exist before any constraints
+# are read, so that the mean clock arrival of the port budgets sees them all.
+proc read_timing_scenes {} {
+    foreach {corner role} $::corners {
+        read_liberty $::cell_lib_dir/sky130_fd_sc_hd__${corner}.lib
+    }
+    read_liberty $::sram_lib
+    foreach mode $::scene_modes {
+        foreach {corner role} $::corners {
+            set scene ${mode}_$role
+            set_mode $scene
+            define_scene $scene -mode $scene \
+                -liberty [list $::cell_lib_dir/sky130_fd_sc_hd__${corner}.lib $::sram_lib]
+        }
+    }
+    read_scene_constraints
+    source $::rc_script
+    set_dont_use $::dont_use_cells
+}
+
+proc read_scene_constraints {} {
+    foreach mode $::scene_modes {
+        foreach {corner role} $::corners {
+            set ::SIGNOFF_MODE   $mode
+            set ::SIGNOFF_CORNER $corner
+            set ::SIGNOFF_ROLE   $role
+            read_sdc -mode ${mode}_$role $::constraints_dir/$mode.sdc
+        }
+    }
+}
+
+proc scene_slack {scene side} {
+    set handle [sta::find_scene $scene]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $handle $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle $side]]
+    return [list $worst $total]
+}
+
+# Worst setup at the slow corner and hold at the fast one, as a log line
+proc log_slack {step} {
+    set mode [lindex $::scene_modes 0]
+    lassign [scene_slack ${mode}_slow max] setup_worst setup_total
+    lassign [scene_slack ${mode}_fast min] hold_worst hold_total
+    puts [format "slack after %s: setup %.3f ns (TNS %.3f) slow, hold %.3f ns (TNS %.3f) fast" \
+        $step $setup_worst $setup_total $hold_worst $hold_total]
+}
+
+# Setup and hold by scene, as a table in the log and the report, with the
+# worst paths of each scene below it in the report
+proc report_scene_timing {stage header} {
+    set report $::flow_dir/reports/${stage}_timing.rpt
+    set lines [list $header "" [format "%-14s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+    foreach scene [scene_names] {
+        lassign [scene_slack $scene max] setup_worst setup_total
+        lassign [scene_slack $scene min] hold_worst hold_total
+        lappend lines [format "%-14s %10.3f %12.3f %10.3f %12.3f" $scene \
+            $setup_worst $setup_total $hold_worst $hold_total]
+    }
+    file mkdir $::flow_dir/reports
+    set file [open $report w]
+    puts $file [join $lines "\n"]
+    puts $file ""
+    close $file
+    puts [join $lines "\n"]
+    foreach scene [scene_names] {
+        foreach side {max min} {
+            report_checks -scenes $scene -path_delay $side -group_path_count $::report_path_count \
+                -sort_by_slack -format end >> $report
+            report_checks -scenes $scene -path_delay $side -group_path_count 1 \
+                -fields {slew cap fanout} -digits 3 >> $report
+        }
+    }
+}
+
+# ---- Clock trees -------------------------------------------------------------
+
+# Clock nets from each clock port down to the register pins. A leaf net drives
+# the clock pin of a flop, latch or SRAM; every other net is a trunk net, the
+# nets into clock gates and behind them included.
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port $::clock_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "clock port $port has no net"
+        }
+        lappend queue [$bterm getNet]
+    }
+    set kinds [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $kinds [$net getName]]} {
+            continue
+        }
+        set kind trunk
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set next NULL
+            if {[regexp -- $::clock_pass_pattern $master]} {
+                set next [net_of_output $inst]
+            } elseif {[regexp -- $::clock_gate_pattern $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set next [[$inst findITerm GCLK] getNet]
+            } else {
+                set kind leaf
+            }
+            if {$next ne "NULL"} {
+                lappend queue $next
+            }
+        }
+        dict set kinds [$net getName] $kind
+    }
+    return $kinds
+}
+
+proc net_of_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# The rule goes to every trunk net and is taken off any leaf net that holds
+# one, since repairs can move a net from one kind to the other.
+proc assign_trunk_rule {} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule $::clock_trunk_rule]
+    set count [dict create trunk 0 leaf 0]
+    dict for {name kind} [clock_tree_nets] {
+        set net [$block findNet $name]
+        if {$kind eq "trunk"} {
+            assign_ndr -ndr $::clock_trunk_rule -net $name
+        } elseif {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+        dict incr count $kind
+    }
+    puts "clock trunk rule $::clock_trunk_rule on [dict get $count trunk] nets,\
+        [dict get $count leaf] leaf nets without it"
+    return $count
+}
+
+proc trunk_net_names {} {
+    set names {}
+    dict for {name kind} [clock_tree_nets] {
+        if {$kind eq "trunk"} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# The global routes alone do not hold the detailed router's trunk wires to
+# their layers, so a hook from the tool's make include (ROUTE_HOOK) does that
+# with the router's own command. It reads trunk_nets and clock_layers.
+proc hold_trunk_layers {} {
+    set ::trunk_nets [trunk_net_names]
+    if {![info exists ::env(ROUTE_HOOK)] || $::env(ROUTE_HOOK) eq ""} {
+        puts "no route hook: trunk layers are left to the router"
+        return
+    }
+    source $::env(ROUTE_HOOK)
+    puts "trunk layers $::clock_layers held on [llength $::trunk_nets] nets by $::env(ROUTE_HOOK)"
+}
+
+# Mean of the early and late rising arrival at a clock pin
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# SRAM clock pins against the registers that capture their read data. Read
+# data leaves after the falling edge, so an SRAM clocked late eats into the
+# half cycle, and one clocked early into its address paths.
+proc report_sram_clocks {stage} {
+    lassign $::sram_clock_window late_limit early_limit
+    set lines [list [format "%-4s %-10s %8s %8s %8s %8s %8s" slot scene clk0 clk1 capture offset registers]]
+    set misses {}
+    foreach inst [insts_of_master "^$::sram_master\$"] {
+        set name [$inst getName]
+        set registers {}
+        foreach cell [get_fanout -from [get_pins $name/dout1*] -endpoints_only -only_cells] {
+            set register [get_full_name $cell]
+            if {$register ne "" && $register ne $name && [llength [get_pins -quiet $register/CLK]]} {
+                lappend registers $register
+            }
+        }
+        foreach {corner role} $::corners {
+            set scene [lindex $::scene_modes 0]_$role
+            set times {}
+            foreach register $registers {
+                set time [clock_arrival [get_pins $register/CLK] $scene]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            set port0 [clock_arrival [get_pins $name/clk0] $scene]
+            set port1 [clock_arrival [get_pins $name/clk1] $scene]
+            if {![llength $times] || $port1 eq ""} {
+                lappend misses "$name has no timed read capture at $scene"
+                continue
+            }
+            set capture [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set offset [expr {$port1 - $capture}]
+            lappend lines [format "%-4s %-10s %8.3f %8.3f %8.3f %8.3f %8d" [sram_slot $name] $scene \
+                $port0 $port1 $capture $offset [llength $times]]
+            if {$offset > $late_limit || $offset < -$early_limit} {
+                lappend misses [format "%s at %s: clk1 %+.3f ns from its capture registers" $name $scene $offset]
+            }
+        }
+    }
+    set report $::flow_dir/reports/${stage}_sram_clocks.txt
+    set file [open $report w]
+    puts $file "SRAM clock arrival against the read capture registers (ns)"
+    puts $file [join $lines "\n"]
+    close $file
+    puts [join $lines "\n"]
+    return $misses
+}
+
+# Greatest slew at a register or SRAM clock pin, by corner
+proc report_clock_slews {stage} {
+    set pins [all_registers -clock_pins]
+    set lines [list [format "%-14s %10s  %s" scene "slew (ns)" pin]]
+    foreach {corner role} $::corners {
+        set scene [lindex $::scene_modes 0]_$role
+        set worst 0.0
+        set worst_pin ""
+        foreach pin $pins {
+            with_output_to_variable text [list report_slews -scenes $scene -digits 4 $pin]
+            foreach {-> slew} [regexp -all -inline {[\^v] [-0-9.]+:([-0-9.]+)} $text] {
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+        lappend lines [format "%-14s %10.3f  %s" $scene $worst $worst_pin]
+    }
+    set file [open $::flow_dir/reports/${stage}_clock_slew.txt w]
+    puts $file "Greatest clock pin slew by corner"
+    puts $file [join $lines "\n"]
+    close $file
+    puts [join $lines "\n"]
+}
