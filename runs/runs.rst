@@ -20,7 +20,11 @@ Run    Commit     Stage reached   WNS ns    TNS ns      Hold    Overflow  DRC   
 S1     fbd548b    synthesis       ..        ..          ..      ..        ..     319,775 um2   ``r01_sizing.rst``
 P1     (tree)     placement       -1.46     -112.09     ..      ..        ..     379,463 um2   ``r02_first_placement.rst``
 P2     fbd548b    placement       -0.13     -0.28       ..      ..        ..     393,699 um2   ``r02_first_placement.rst``
+C1     fbd548b    clock tree      +0.40     0.00        +0.12   ..        ..     ..            ``r03_global_route.rst``
+G1     fbd548b    global route    ..        ..          ..      87,328    ..     ..            ``r03_global_route.rst``
+G4     fbd548b    GDS (20%)       +0.32     0.00        +0.08   0         0      ..            ``r03_global_route.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
 so it cannot be rebuilt. It is kept because it decided the expander change.
+Run G4 is a diagnostic outline at 20% utilization, not the block's outline.
