@@ -339,7 +339,6 @@ module scd
     logic                head_ready;
     logic                head_valid;
     logic [13:0]         head_base;
-    logic [TAG_BITS-1:0] head_tag;
 
     logic                pair_valid;
     logic                pair_two;
@@ -372,7 +371,6 @@ module scd
         .head_ready    (head_ready),
         .head_valid    (head_valid),
         .head_base     (head_base),
-        .head_tag      (head_tag),
         .pair_valid    (pair_valid),
         .pair_two      (pair_two),
         .pair_word0    (pair_word0),
@@ -391,26 +389,27 @@ module scd
     // Expansion and weights
     // -----------------------------------------------------------------------
 
-    logic                  group_valid;
-    logic [COUNT_BITS-1:0] group_count;
-    logic [10*LANES-1:0]   group_target;
-    logic                  group_start;
-    logic [TAG_BITS-1:0]   group_tag;
-    logic [3:0]            group_ts;
-    logic                  group_ready;
-    logic                  expander_busy;
+    logic                   group_valid;
+    logic [COUNT_BITS-1:0]  group_count;
+    logic [10*LANES-1:0]    group_target;
+    logic                   group_start;
+    logic [TAG_BITS-1:0]    group_tag;
+    logic [3:0]             group_ts;
+    logic                   group_ready;
+    logic                   expander_busy;
 
-    logic [3:0]            weight_read;
-    logic [35:0]           weight_addr;
-    logic [127:0]          weight_data;
+    logic [3:0]             weight_read;
+    logic [35:0]            weight_addr;
+    logic [127:0]           weight_data;
 
-    logic [LANES-1:0]      grant;
-    logic                  stall;
-    logic [LANES-1:0]      lane_valid;
-    logic [10*LANES-1:0]   lane_target;
-    logic [4*LANES-1:0]    lane_weight;
-    logic [3:0]            lane_ts;
-    logic                  align_busy;
+    logic [LANES-1:0]       grant;
+    logic                   stall;
+    logic [LANES-1:0]       lane_valid;
+    logic [10*LANES-1:0]    lane_target;
+    logic [LANE_PAIRS-1:0]  lane_same_bank;
+    logic [4*LANES-1:0]     lane_weight;
+    logic [3:0]             lane_ts;
+    logic                   align_busy;
 
     scd_expander u_expander (
         .clk                (clk),
@@ -444,41 +443,41 @@ module scd
     end
 
     scd_weight_align u_weight_align (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .head_valid   (head_valid),
-        .head_base    (head_base),
-        .head_tag     (head_tag),
-        .head_ready   (head_ready),
-        .pair_valid   (pair_valid),
-        .pair_two     (pair_two),
-        .pair_word0   (pair_word0),
-        .pair_word1   (pair_word1),
-        .pair_first   (pair_first),
-        .pair_last    (pair_last),
-        .pair_bitmap  (pair_bitmap),
-        .pair_tag     (pair_tag),
-        .pair_base    (pair_base),
-        .pair_index   (pair_index),
-        .count_space  (count_space),
-        .weight_read  (weight_read),
-        .weight_addr  (weight_addr),
-        .weight_data  (weight_data),
-        .group_valid  (group_valid),
-        .group_count  (group_count),
-        .group_target (group_target),
-        .group_start  (group_start),
-        .group_tag    (group_tag),
-        .group_ts     (group_ts),
-        .group_ready  (group_ready),
-        .grant        (grant),
-        .stall        (stall),
-        .lane_valid   (lane_valid),
-        .lane_target  (lane_target),
-        .lane_weight  (lane_weight),
-        .lane_ts      (lane_ts),
-        .busy         (align_busy)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .head_valid     (head_valid),
+        .head_base      (head_base),
+        .head_ready     (head_ready),
+        .pair_valid     (pair_valid),
+        .pair_two       (pair_two),
+        .pair_word0     (pair_word0),
+        .pair_word1     (pair_word1),
+        .pair_first     (pair_first),
+        .pair_last      (pair_last),
+        .pair_bitmap    (pair_bitmap),
+        .pair_tag       (pair_tag),
+        .pair_base      (pair_base),
+        .pair_index     (pair_index),
+        .count_space    (count_space),
+        .weight_read    (weight_read),
+        .weight_addr    (weight_addr),
+        .weight_data    (weight_data),
+        .group_valid    (group_valid),
+        .group_count    (group_count),
+        .group_target   (group_target),
+        .group_start    (group_start),
+        .group_tag      (group_tag),
+        .group_ts       (group_ts),
+        .group_ready    (group_ready),
+        .grant          (grant),
+        .stall          (stall),
+        .lane_valid     (lane_valid),
+        .lane_target    (lane_target),
+        .lane_same_bank (lane_same_bank),
+        .lane_weight    (lane_weight),
+        .lane_ts        (lane_ts),
+        .busy           (align_busy)
     );
 
     // -----------------------------------------------------------------------
@@ -494,6 +493,7 @@ module scd
     scd_xbar u_xbar (
         .lane_valid      (lane_valid),
         .lane_target     (lane_target),
+        .lane_same_bank  (lane_same_bank),
         .lane_weight     (lane_weight),
         .lane_ts         (lane_ts),
         .queue_space     (queue_space),

@@ -16,9 +16,10 @@ module scd_bank_queue (
     input  logic        out_ready
 );
 
-    // The output register holds the oldest entry and the ring the other 15.
-    localparam int         RING = 15;
-    localparam logic [3:0] LAST = 4'(RING - 1);
+    // The output register holds the oldest entry and the ring the others.
+    // The ring has 16 places for at most 15 entries, so that its pointers
+    // wrap by themselves and every read is in range.
+    localparam int RING = 16;
 
     logic [13:0] ring [RING];
     logic [3:0]  read_pointer;
@@ -44,11 +45,20 @@ module scd_bank_queue (
     // Occupancy
     // -----------------------------------------------------------------------
 
+    // The late bank_ready only picks among counts prepared from registers.
+    logic [4:0]  count_up;
+    logic [4:0]  count_down;
+
+    assign count_up   = count + 5'd1;
+    assign count_down = count - 5'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
-        end else begin
-            count <= count + 5'(write) - 5'(take);
+        end else if (write & ~take) begin
+            count <= count_up;
+        end else if (take & ~write) begin
+            count <= count_down;
         end
     end
 
@@ -56,7 +66,7 @@ module scd_bank_queue (
         if (!rst_n) begin
             read_pointer <= '0;
         end else if (pull) begin
-            read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 4'd1;
+            read_pointer <= read_pointer + 4'd1;
         end
     end
 
@@ -64,7 +74,7 @@ module scd_bank_queue (
         if (!rst_n) begin
             write_pointer <= '0;
         end else if (push) begin
-            write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 4'd1;
+            write_pointer <= write_pointer + 4'd1;
         end
     end
 

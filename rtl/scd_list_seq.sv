@@ -26,7 +26,6 @@ module scd_list_seq
 
     output logic                       head_valid,
     output logic [13:0]                head_base,
-    output logic [TAG_BITS-1:0]        head_tag,
 
     output logic                       pair_valid,
     output logic                       pair_two,
@@ -92,7 +91,6 @@ module scd_list_seq
     assign issue      = start | (walking & room);
     assign head_valid = start;
     assign head_base  = in_descriptor[WEIGHT_BASE_LSB +: 14];
-    assign head_tag   = next_tag;
 
     // next read pair
     assign read_addr   = walking ? list_addr : in_descriptor[LIST_BASE_LSB +: 10];
@@ -173,7 +171,7 @@ module scd_list_seq
         fetch_base   <= walking ? list_base : in_descriptor[WEIGHT_BASE_LSB +: 14];
         fetch_index  <= read_index;
         capture_two  <= fetch_two;
-        capture_swap <= fetch_swap;
+        capture_swap <= fetch_swap ^ (fetch_first & fetch_bitmap & fetch_two);
         pair_first   <= fetch_first;
         pair_last    <= fetch_last;
         pair_bitmap  <= fetch_bitmap;
@@ -187,6 +185,9 @@ module scd_list_seq
     // Word pair out
     // -----------------------------------------------------------------------
 
+    // The first pair of a bitmap list leaves with its first map word in word
+    // 0 and the mask in word 1, so that the map word's tables are built
+    // straight from the capture register.
     assign pair_valid = capture_valid;
     assign pair_two   = capture_two;
     assign pair_word0 = capture_swap ? l1_data : l0_data;

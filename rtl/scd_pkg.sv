@@ -13,6 +13,10 @@ package scd_pkg;
 
     localparam int COUNT_BITS = $clog2(LANES + 1);
 
+    // Lane k of a group is compared with each lower lane j, at bit
+    // k (k - 1) / 2 + j of the pair vector.
+    localparam int LANE_PAIRS = LANES * (LANES - 1) / 2;
+
     // -----------------------------------------------------------------------
     // Tables
     // -----------------------------------------------------------------------

@@ -11,7 +11,6 @@ module scd_weight_align
 
     input  logic                       head_valid,
     input  logic [13:0]                head_base,
-    input  logic [TAG_BITS-1:0]        head_tag,
     output logic                       head_ready,
 
     input  logic                       pair_valid,
@@ -42,6 +41,7 @@ module scd_weight_align
     input  logic                       stall,
     output logic [LANES-1:0]           lane_valid,
     output logic [10*LANES-1:0]        lane_target,
+    output logic [LANE_PAIRS-1:0]      lane_same_bank,
     output logic [4*LANES-1:0]         lane_weight,
     output logic [3:0]                 lane_ts,
 
@@ -51,68 +51,145 @@ module scd_weight_align
     localparam int HEAD_DEPTH  = 6;
     localparam int HEAD_WORDS  = 4;
     localparam int TAIL_DEPTH  = 8;
+    localparam int TAIL_BITS   = $clog2(TAIL_DEPTH);
     localparam int COUNT_DEPTH = 4;
     localparam int SPECULATE   = 4;
 
+    // set bits of a byte
+    function automatic logic [3:0] ones(input logic [7:0] bits);
+        logic [3:0] total;
+        total = '0;
+        for (int i = 0; i < 8; i++) begin
+            total = total + 4'(bits[i]);
+        end
+        return total;
+    endfunction
+
+    // set bits of a word from its byte counts
+    function automatic logic [5:0] byte_sum(input logic [15:0] counts);
+        return (6'(counts[3:0]) + 6'(counts[7:4])) + (6'(counts[11:8]) + 6'(counts[15:12]));
+    endfunction
+
     // -----------------------------------------------------------------------
-    // Weight counts of the list words
+    // Count queue
     // -----------------------------------------------------------------------
 
     // Every list word is counted as the expander will expand it, so that the
-    // weight words beyond the list head are fetched exactly once and in order.
-    logic [5:0]          mask_count;
-    logic [5:0]          popcount0;
-    logic [5:0]          popcount1;
-    logic                map0_listed;
-    logic                map1_listed;
-    logic [10:0]         targets0;
-    logic [10:0]         targets1;
-
-    logic [10:0]         entry_targets0 [COUNT_DEPTH];
-    logic [10:0]         entry_targets1 [COUNT_DEPTH];
+    // weight words beyond the list head are fetched in order. A run-length
+    // word carries its count. A map word is stored as byte counts and summed
+    // in the next cycle, which keeps the popcount off the path from the list
+    // macros.
+    logic [11:0]         entry_targets  [COUNT_DEPTH];
+    logic                entry_wide     [COUNT_DEPTH];
+    logic                entry_wider    [COUNT_DEPTH];
+    logic                entry_pending  [COUNT_DEPTH];
     logic                entry_first    [COUNT_DEPTH];
     logic                entry_last     [COUNT_DEPTH];
     logic [TAG_BITS-1:0] entry_tag      [COUNT_DEPTH];
-    logic [13:0]         entry_base     [COUNT_DEPTH];
+    logic [3:0]          entry_low      [COUNT_DEPTH];
+    logic [10:0]         entry_addr     [COUNT_DEPTH];
     logic [2:0]          entry_read;
+    logic [1:0]          entry_slot;
     logic [2:0]          entry_write;
     logic [2:0]          entry_count;
+    logic [15:0]         bytes0;
+    logic [15:0]         bytes1;
 
-    // map word targets
-    always_comb begin
-        popcount0 = '0;
-        popcount1 = '0;
-        for (int i = 0; i < 32; i++) begin
-            popcount0 = popcount0 + 6'(pair_word0[i]);
-            popcount1 = popcount1 + 6'(pair_word1[i]);
-        end
-    end
-
-    // Map word k has a window only while k is at most the number of set mask
-    // bits. Word 0 is the mask itself.
-    assign map0_listed = ~pair_first & (pair_index <= mask_count);
-    assign map1_listed = pair_first ? (pair_word0 != 32'd0) : (pair_index + 6'd1 <= mask_count);
-    assign targets0    = pair_bitmap ? (map0_listed ? 11'(popcount0) : 11'd0) : pair_word0[COUNT_LSB +: 11];
-    assign targets1    = ~pair_two ? 11'd0 : pair_bitmap ? (map1_listed ? 11'(popcount1) : 11'd0) : pair_word1[COUNT_LSB +: 11];
-
-    always_ff @(posedge clk) begin
-        if (pair_valid & pair_first & pair_bitmap) begin
-            mask_count <= popcount0;
-        end
-    end
-
-    // count queue
     assign entry_count = entry_write - entry_read;
     assign count_space = 3'(COUNT_DEPTH) - entry_count;
 
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            bytes0[4*b +: 4] = ones(pair_word0[8*b +: 8]);
+            bytes1[4*b +: 4] = ones(pair_word1[8*b +: 8]);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Map word sums
+    // -----------------------------------------------------------------------
+
+    // Map word k has a window only while k is at most the number of set mask
+    // bits. The mask emits nothing, and in the first pair of a list it is
+    // word 1, behind the first map word. The byte counts of the last pair
+    // are also kept beside the adders, which spares them a choice of entry.
+    logic                sum_valid;
+    logic [1:0]          sum_slot;
+    logic [15:0]         sum_bytes0;
+    logic [15:0]         sum_bytes1;
+    logic                sum_two;
+    logic                sum_first;
+    logic [5:0]          sum_index;
+    logic [5:0]          word0_sum;
+    logic [5:0]          word1_sum;
+    logic [5:0]          mask_sum;
+    logic [5:0]          mask_count;
+    logic                listed0;
+    logic                listed1;
+    logic [6:0]          sum_targets;
+
+    assign word0_sum    = byte_sum(sum_bytes0);
+    assign word1_sum    = byte_sum(sum_bytes1);
+    assign mask_sum     = sum_two ? word1_sum : word0_sum;
+    assign listed0      = sum_first ? (sum_two & (mask_sum != 6'd0)) : (sum_index <= mask_count);
+    assign listed1      = ~sum_first & sum_two & (sum_index + 6'd1 <= mask_count);
+    assign sum_targets  = (listed0 ? 7'(word0_sum) : 7'd0) + (listed1 ? 7'(word1_sum) : 7'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= pair_valid & pair_bitmap;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum_slot   <= entry_write[1:0];
+        sum_bytes0 <= bytes0;
+        sum_bytes1 <= bytes1;
+        sum_two    <= pair_two;
+        sum_first  <= pair_first;
+        sum_index  <= pair_index;
+        if (sum_valid & sum_first) begin
+            mask_count <= mask_sum;
+        end
+    end
+
+    // A map word pair is summed in the cycle after it arrives, when the next
+    // pair is already being written into another entry.
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < COUNT_DEPTH; e++) begin
+            if (pair_valid & (entry_write[1:0] == 2'(e))) begin
+                entry_pending[e] <= pair_bitmap;
+            end else if (sum_valid & (sum_slot == 2'(e))) begin
+                entry_pending[e] <= 1'b0;
+            end
+        end
+    end
+
+    // entry write, with the targets of both words added and the two
+    // thresholds of a list start compared on the way in
+    logic [10:0]         pair_targets0;
+    logic [10:0]         pair_targets1;
+
+    assign pair_targets0 = pair_word0[COUNT_LSB +: 11];
+    assign pair_targets1 = pair_two ? pair_word1[COUNT_LSB +: 11] : 11'd0;
+
     always_ff @(posedge clk) begin
         if (pair_valid) begin
-            entry_targets0[entry_write[1:0]] <= targets0;
-            entry_targets1[entry_write[1:0]] <= targets1;
+            entry_targets[entry_write[1:0]]  <= 12'(pair_targets0) + 12'(pair_targets1);
+            entry_wide[entry_write[1:0]]     <= (pair_targets0 >= 11'd13) | (pair_targets1 >= 11'd13);
+            entry_wider[entry_write[1:0]]    <= (pair_targets0 >= 11'd17) | (pair_targets1 >= 11'd17);
             entry_first[entry_write[1:0]]    <= pair_first;
             entry_last[entry_write[1:0]]     <= pair_last;
             entry_tag[entry_write[1:0]]      <= pair_tag;
-            entry_base[entry_write[1:0]]     <= pair_base;
+            entry_low[entry_write[1:0]]      <= 4'(pair_base[2:0]) + 4'd7;
+            entry_addr[entry_write[1:0]]     <= pair_base[13:3] + 11'(HEAD_WORDS);
+        end
+        if (sum_valid) begin
+            entry_targets[sum_slot] <= 12'(sum_targets);
+            entry_wide[sum_slot]    <= 1'b1;
+            entry_wider[sum_slot]   <= 1'b1;
         end
     end
 
@@ -123,8 +200,11 @@ module scd_weight_align
     // The first HEAD_WORDS words of a list are read as its head when the list
     // starts. The sequencer reads the rest as the counts arrive, and up to
     // SPECULATE words further while the list is not fully counted, because
-    // the counts come no earlier than the expander gets the words. Words read
-    // beyond the end of a list are dropped at the aligner.
+    // the counts come no earlier than the expander gets the words. A list
+    // takes over the sequencer in the cycle in which the one before it is
+    // fully counted and read, and reads its first words beyond the head in
+    // that same cycle. Words read beyond the end of a list are dropped at
+    // the aligner.
     logic                fetch_active;
     logic                fetch_complete;
     logic [16:0]         fetch_end;
@@ -132,67 +212,109 @@ module scd_weight_align
     logic [13:0]         fetch_word;
     logic [10:0]         fetch_addr;
     logic [TAG_BITS-1:0] fetch_tag;
-    logic [13:0]         fetch_limit;
 
     logic                entry_valid;
-    logic [1:0]          entry_slot;
-    logic                list_fetched;
+    logic                fetch_done;
     logic                absorb;
+    logic                switching;
+    logic [16:0]         end_base;
     logic [16:0]         end_next;
-    logic [13:0]         need_next;
+    logic [13:0]         limit;
+    logic                continue1;
+    logic                continue2;
     logic                want1;
     logic                want2;
-    logic [1:0]          fetch_bank1;
-    logic [1:0]          fetch_bank2;
-    logic [1:0]          head_bank0;
-    logic [1:0]          head_step1;
-    logic [1:0]          head_step2;
-    logic                bank1_free;
-    logic                bank2_free;
+    logic [10:0]         issue_addr;
+    logic [10:0]         issue_addr1;
+    logic [10:0]         issue_addr2;
+    logic [10:0]         pick_addr;
+    logic [1:0]          issue_bank1;
+    logic [1:0]          issue_bank2;
+    logic [TAG_BITS-1:0] issue_tag;
     logic                tail_room1;
     logic                tail_room2;
+    logic                free1;
+    logic                free2;
+    logic [1:0]          freed;
     logic                issue1;
     logic                issue2;
-    logic [3:0]          tail_count;
-    logic [3:0]          tail_in_flight;
+    logic [13:0]         word_base;
+    logic [13:0]         word_base1;
+    logic [13:0]         word_base2;
+    logic [TAIL_BITS:0]  tail_count;
+    logic [TAIL_BITS:0]  tail_issued;
+    logic [TAIL_BITS:0]  tail_read;
+    logic [TAIL_BITS:0]  tail_reserved;
 
-    assign entry_valid  = entry_count != 3'd0;
-    assign entry_slot   = entry_read[1:0];
-    assign list_fetched = ~fetch_active | (fetch_complete & (fetch_word >= fetch_need));
-    assign absorb       = entry_valid & (~entry_first[entry_slot] | list_fetched);
+    assign entry_valid = (entry_count != 3'd0) & ~entry_pending[entry_slot];
+    assign entry_slot  = entry_read[1:0];
+    assign fetch_done  = ~fetch_active | (fetch_complete & (fetch_word >= fetch_need));
+    assign absorb      = entry_valid & (~entry_first[entry_slot] | fetch_done);
+    assign switching   = absorb & entry_first[entry_slot];
+
     // The end is kept 7 above the last weight index, so that the words
-    // needed are the end divided by 8.
-    assign end_next     = (entry_first[entry_slot] ? 17'(entry_base[entry_slot][2:0]) + 17'd7 : fetch_end)
-                        + 17'(entry_targets0[entry_slot]) + 17'(entry_targets1[entry_slot]);
-    assign need_next    = end_next[16:3];
+    // needed are the end divided by 8. The entry's offset carries the 7.
+    assign end_base = entry_first[entry_slot] ? 17'(entry_low[entry_slot]) : fetch_end;
+    assign end_next = end_base + 17'(entry_targets[entry_slot]);
 
     // words still to read
-    assign fetch_limit = fetch_complete ? fetch_need : fetch_need + 14'(SPECULATE);
-    assign want1       = fetch_active & (fetch_word < fetch_limit);
-    assign want2       = fetch_word + 14'd1 < fetch_limit;
-    assign fetch_bank1 = fetch_addr[1:0];
-    assign fetch_bank2 = fetch_addr[1:0] + 2'd1;
-    assign head_bank0  = head_base[4:3];
-    assign head_step1  = fetch_bank1 - head_bank0;
-    assign head_step2  = fetch_bank2 - head_bank0;
-    assign bank1_free  = ~head_valid | (3'(head_step1) >= 3'(HEAD_WORDS));
-    assign bank2_free  = ~head_valid | (3'(head_step2) >= 3'(HEAD_WORDS));
-    assign tail_room1  = tail_count + tail_in_flight < 4'(TAIL_DEPTH);
-    assign tail_room2  = tail_count + tail_in_flight < 4'(TAIL_DEPTH - 1);
+    assign limit     = fetch_complete ? fetch_need : fetch_need + 14'(SPECULATE);
+    assign continue1 = fetch_active & (fetch_word < limit);
+    assign continue2 = fetch_word + 14'd1 < limit;
 
-    // The list head has the banks first, so a list start never waits.
-    assign issue1 = want1 & bank1_free & tail_room1;
-    assign issue2 = issue1 & want2 & bank2_free & tail_room2;
+    // A list that takes over reads on without its count, unless its first
+    // pair is also its last. Word 4 is then needed from 33 targets less the
+    // weight offset of the list, so it is read when either word holds 13 or
+    // more, and word 5 when either holds 17 or more. A map word pair reads
+    // both.
+    always_comb begin
+        if (switching) begin
+            want1       = ~entry_last[entry_slot] | entry_wide[entry_slot];
+            want2       = ~entry_last[entry_slot] | entry_wider[entry_slot];
+            issue_addr  = pick_addr;
+            issue_addr1 = pick_addr + 11'd1;
+            issue_addr2 = pick_addr + 11'd2;
+            issue_tag   = entry_tag[entry_slot];
+        end else begin
+            want1       = continue1;
+            want2       = continue2;
+            issue_addr  = fetch_addr;
+            issue_addr1 = fetch_addr + 11'd1;
+            issue_addr2 = fetch_addr + 11'd2;
+            issue_tag   = fetch_tag;
+        end
+    end
+
+    // The list head takes every bank, so a list start never waits. The head
+    // request arrives late from the descriptor macros, so everything else is
+    // prepared without it and it only overrides. The addresses after one and
+    // two reads are formed beside each source, so that the choice of list
+    // comes after the adders. Tail words read and not yet used or dropped
+    // are the difference of two registered counts.
+    assign pick_addr     = entry_addr[entry_slot];
+    assign issue_bank1   = issue_addr[1:0];
+    assign issue_bank2   = issue_addr1[1:0];
+    assign tail_reserved = tail_issued - tail_read;
+    assign tail_room1    = tail_reserved < (TAIL_BITS+1)'(TAIL_DEPTH);
+    assign tail_room2    = tail_reserved < (TAIL_BITS+1)'(TAIL_DEPTH - 1);
+    assign free1         = want1 & tail_room1;
+    assign free2         = free1 & want2 & tail_room2;
+    assign freed         = 2'(free1) + 2'(free2);
+    assign issue1        = free1 & ~head_valid;
+    assign issue2        = free2 & ~head_valid;
+    assign word_base     = switching ? 14'(HEAD_WORDS) : fetch_word;
+    assign word_base1    = switching ? 14'(HEAD_WORDS + 1) : fetch_word + 14'd1;
+    assign word_base2    = switching ? 14'(HEAD_WORDS + 2) : fetch_word + 14'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_read    <= '0;
-            entry_write   <= '0;
-            fetch_active  <= 1'b0;
+            entry_read   <= '0;
+            entry_write  <= '0;
+            fetch_active <= 1'b0;
         end else begin
             entry_read  <= entry_read + 3'(absorb);
             entry_write <= entry_write + 3'(pair_valid);
-            if (absorb & entry_first[entry_slot]) begin
+            if (switching) begin
                 fetch_active <= 1'b1;
             end
         end
@@ -201,50 +323,43 @@ module scd_weight_align
     always_ff @(posedge clk) begin
         if (absorb) begin
             fetch_end      <= end_next;
-            fetch_need     <= need_next;
+            fetch_need     <= end_next[16:3];
             fetch_complete <= entry_last[entry_slot];
         end
-        if (absorb & entry_first[entry_slot]) begin
-            fetch_word <= 14'(HEAD_WORDS);
-            fetch_addr <= entry_base[entry_slot][13:3] + 11'(HEAD_WORDS);
-            fetch_tag  <= entry_tag[entry_slot];
-        end else if (issue1) begin
-            fetch_word <= fetch_word + (issue2 ? 14'd2 : 14'd1);
-            fetch_addr <= fetch_addr + (issue2 ? 11'd2 : 11'd1);
+        if (switching) begin
+            fetch_tag <= entry_tag[entry_slot];
         end
+        fetch_word <= (head_valid | ~free1) ? word_base : free2 ? word_base2 : word_base1;
+        fetch_addr <= (head_valid | ~free1) ? issue_addr : free2 ? issue_addr2 : issue_addr1;
     end
 
     // -----------------------------------------------------------------------
     // Weight bank reads
     // -----------------------------------------------------------------------
 
+    logic [1:0]          head_bank0;
     logic [8:0]          head_row;
-    logic [8:0]          fetch_row1;
-    logic [8:0]          fetch_row2;
+    logic [8:0]          issue_row1;
+    logic [8:0]          issue_row2;
     logic [3:0]          read_next;
     logic [8:0]          addr_next [4];
     logic [8:0]          addr_pin  [4];
 
     // Weight word w is word w[10:2] of bank w[1:0].
+    assign head_bank0 = head_base[4:3];
     assign head_row   = head_base[13:5];
-    assign fetch_row1 = fetch_addr[10:2];
-    assign fetch_row2 = fetch_addr[10:2] + 9'(fetch_bank1 == 2'd3);
+    assign issue_row1 = issue_addr[10:2];
+    assign issue_row2 = issue_addr1[10:2];
 
     always_comb begin
-        logic [1:0] step;
         for (int b = 0; b < 4; b++) begin
-            step         = 2'(b) - head_bank0;
-            read_next[b] = 1'b0;
-            addr_next[b] = fetch_row1;
-            if (head_valid & (3'(step) < 3'(HEAD_WORDS))) begin
-                read_next[b] = 1'b1;
+            read_next[b] = head_valid | (free1 & (issue_bank1 == 2'(b))) | (free2 & (issue_bank2 == 2'(b)));
+            if (head_valid) begin
                 addr_next[b] = head_row + 9'(2'(b) < head_bank0);
-            end else if (issue1 & (fetch_bank1 == 2'(b))) begin
-                read_next[b] = 1'b1;
-                addr_next[b] = fetch_row1;
-            end else if (issue2 & (fetch_bank2 == 2'(b))) begin
-                read_next[b] = 1'b1;
-                addr_next[b] = fetch_row2;
+            end else if (issue_bank1 == 2'(b)) begin
+                addr_next[b] = issue_row1;
+            end else begin
+                addr_next[b] = issue_row2;
             end
         end
     end
@@ -279,7 +394,6 @@ module scd_weight_align
     // Stage 0 is the address register, stage 1 the macro and stage 2 the
     // capture register.
     logic                head_stage_valid [3];
-    logic [TAG_BITS-1:0] head_stage_tag   [3];
     logic [2:0]          head_stage_low   [3];
     logic [1:0]          head_stage_bank  [3];
     logic                tail_stage_valid [3];
@@ -307,13 +421,11 @@ module scd_weight_align
     end
 
     always_ff @(posedge clk) begin
-        head_stage_tag[0]  <= head_tag;
         head_stage_low[0]  <= head_base[2:0];
         head_stage_bank[0] <= head_bank0;
-        tail_stage_bank[0] <= fetch_bank1;
-        tail_stage_tag[0]  <= fetch_tag;
+        tail_stage_bank[0] <= issue_bank1;
+        tail_stage_tag[0]  <= issue_tag;
         for (int s = 1; s < 3; s++) begin
-            head_stage_tag[s]  <= head_stage_tag[s-1];
             head_stage_low[s]  <= head_stage_low[s-1];
             head_stage_bank[s] <= head_stage_bank[s-1];
             tail_stage_bank[s] <= tail_stage_bank[s-1];
@@ -324,33 +436,113 @@ module scd_weight_align
     logic [3:0]          head_in_flight;
 
     assign head_in_flight = 4'(head_stage_valid[0]) + 4'(head_stage_valid[1]) + 4'(head_stage_valid[2]);
-    assign tail_in_flight = (tail_stage_valid[0] ? (tail_stage_two[0] ? 4'd2 : 4'd1) : 4'd0)
-                          + (tail_stage_valid[1] ? (tail_stage_two[1] ? 4'd2 : 4'd1) : 4'd0)
-                          + (tail_stage_valid[2] ? (tail_stage_two[2] ? 4'd2 : 4'd1) : 4'd0);
+
+    // -----------------------------------------------------------------------
+    // Group skid
+    // -----------------------------------------------------------------------
+
+    // Groups leave the expander on registered room only, so the stall stops
+    // at this buffer and the lane register. A group that is not taken waits
+    // in the skid entry while the expander holds the next one. A copy of the
+    // skid state selects the count, start and valid of the group, so that
+    // the stall does not wait for the select to reach the whole payload.
+    logic                  take;
+    logic                  skid_clock;
+    logic                  skid_full;
+    logic                  skid_lead;
+    logic                  skid_push;
+    logic                  skid_full_next;
+
+    logic [COUNT_BITS-1:0] skid_count;
+    logic [10*LANES-1:0]   skid_target;
+    logic                  skid_start;
+    logic [TAG_BITS-1:0]   skid_tag;
+    logic [3:0]            skid_ts;
+
+    logic                  current_valid;
+    logic [COUNT_BITS-1:0] current_count;
+    logic [10*LANES-1:0]   current_target;
+    logic                  current_start;
+    logic [TAG_BITS-1:0]   current_tag;
+    logic [3:0]            current_ts;
+
+    assign group_ready    = ~skid_full;
+    assign skid_push      = group_valid & ~skid_full & ~take;
+    assign skid_full_next = skid_full ? ~take : skid_push;
+
+    scd_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_push),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+        skid_count  <= group_count;
+        skid_target <= group_target;
+        skid_start  <= group_start;
+        skid_tag    <= group_tag;
+        skid_ts     <= group_ts;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_full <= 1'b0;
+            skid_lead <= 1'b0;
+        end else begin
+            skid_full <= skid_full_next;
+            skid_lead <= skid_full_next;
+        end
+    end
+
+    // group at the aligner
+    assign current_valid  = skid_lead | group_valid;
+    assign current_count  = skid_lead ? skid_count : group_count;
+    assign current_start  = skid_lead ? skid_start : group_start;
+    assign current_target = skid_full ? skid_target : group_target;
+    assign current_tag    = skid_full ? skid_tag : group_tag;
+    assign current_ts     = skid_full ? skid_ts : group_ts;
 
     // -----------------------------------------------------------------------
     // Head and tail queues
     // -----------------------------------------------------------------------
 
+    // Heads arrive in list order and every list sends at least one group, so
+    // the head of the list being aligned is always the oldest entry, and it
+    // is dropped when the next list starts. The read pointers and the word
+    // position and offset have copies that steer only the weight word
+    // multiplexers, so that the stall logic keeps its own short wires.
     logic [31:0]         head_data [HEAD_DEPTH][HEAD_WORDS];
-    logic [TAG_BITS-1:0] head_entry_tag [HEAD_DEPTH];
     logic [2:0]          head_entry_low [HEAD_DEPTH];
     logic [2:0]          head_read;
     logic [2:0]          head_read1;
+    logic [2:0]          head_next;
+    logic [2:0]          window_head_read;
+    logic [2:0]          window_head_read1;
+    logic [2:0]          window_start_slot;
+    logic [2:0]          head_count_up;
+    logic [2:0]          head_count_down;
+    logic [3:0]          head_claimed;
+    logic                head_ready_next;
     logic [2:0]          head_write;
     logic [2:0]          head_count;
+    logic                head_held;
     logic                head_pop;
+    logic [2:0]          start_slot;
+    logic                start_ok;
 
     logic [31:0]         tail_data [TAIL_DEPTH];
     logic [TAG_BITS-1:0] tail_entry_tag [TAIL_DEPTH];
-    logic [3:0]          tail_drop;
-    logic [3:0]          tail_read;
-    logic [3:0]          tail_write;
-    logic [3:0]          tail_held;
-    logic [3:0]          tail_taken;
-    logic                take;
-    logic [2:0]          tail_slot0;
-    logic [2:0]          tail_slot1;
+    logic [TAIL_BITS:0]  tail_drop;
+    logic [TAIL_BITS:0]  tail_read_next;
+    logic [TAIL_BITS-1:0] window_tail_slot0;
+    logic [TAIL_BITS-1:0] window_tail_slot1;
+    logic [TAIL_BITS:0]  tail_write;
+    logic [TAIL_BITS:0]  tail_held;
+    logic [TAIL_BITS:0]  tail_taken;
+    logic [TAIL_BITS-1:0] tail_slot0;
+    logic [TAIL_BITS-1:0] tail_slot1;
+    logic [TAIL_BITS-1:0] tail_write_slot;
 
     logic [31:0]         bank_data [4];
     logic [1:0]          tail_capture_bank1;
@@ -363,245 +555,232 @@ module scd_weight_align
 
     assign tail_capture_bank1 = tail_stage_bank[2] + 2'd1;
 
-    // head queue
-    assign head_ready = 4'(head_count) + head_in_flight < 4'(HEAD_DEPTH);
-    assign head_read1 = (head_read == 3'(HEAD_DEPTH - 1)) ? 3'd0 : head_read + 3'd1;
+    // head queue, with its room registered for the list sequencer
+    assign head_read1        = (head_read == 3'(HEAD_DEPTH - 1)) ? 3'd0 : head_read + 3'd1;
+    assign head_next         = head_pop ? head_read1 : head_read;
+    assign start_slot        = head_held ? head_read1 : head_read;
+    assign start_ok          = head_count > 3'(head_held);
+    assign window_head_read1 = (window_head_read == 3'(HEAD_DEPTH - 1)) ? 3'd0 : window_head_read + 3'd1;
+    assign window_start_slot = head_held ? window_head_read1 : window_head_read;
+
+    assign head_count_up   = head_count + 3'(head_stage_valid[2]);
+    assign head_count_down = head_count_up - 3'd1;
+    assign head_claimed    = 4'(head_count) + head_in_flight;
+    assign head_ready_next = head_pop ? (~head_valid | (head_claimed < 4'(HEAD_DEPTH)))
+                                      : (head_claimed + 4'(head_valid) < 4'(HEAD_DEPTH));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_read  <= '0;
-            head_write <= '0;
-            head_count <= '0;
+            head_read        <= '0;
+            window_head_read <= '0;
+            head_write       <= '0;
+            head_count       <= '0;
+            head_held        <= 1'b0;
+            head_ready       <= 1'b1;
         end else begin
-            if (head_pop) begin
-                head_read <= head_read1;
-            end
+            head_read        <= head_next;
+            window_head_read <= head_next;
+            head_ready       <= head_ready_next;
             if (head_stage_valid[2]) begin
                 head_write <= (head_write == 3'(HEAD_DEPTH - 1)) ? 3'd0 : head_write + 3'd1;
             end
-            head_count <= head_count + 3'(head_stage_valid[2]) - 3'(head_pop);
+            head_count <= head_pop ? head_count_down : head_count_up;
+            if (take & current_start) begin
+                head_held <= 1'b1;
+            end
         end
     end
 
+    // The modulo leaves the slots unchanged and keeps every access in range.
     always_ff @(posedge clk) begin
         if (head_stage_valid[2]) begin
             for (int i = 0; i < HEAD_WORDS; i++) begin
-                head_data[head_write][i] <= bank_data[head_stage_bank[2] + 2'(i)];
+                head_data[head_write % 3'(HEAD_DEPTH)][i] <= bank_data[head_stage_bank[2] + 2'(i)];
             end
-            head_entry_tag[head_write] <= head_stage_tag[2];
-            head_entry_low[head_write] <= head_stage_low[2];
+            head_entry_low[head_write % 3'(HEAD_DEPTH)] <= head_stage_low[2];
         end
     end
 
     // tail queue
-    assign tail_count = tail_write - tail_read;
-    assign tail_slot0 = tail_read[2:0];
-    assign tail_slot1 = tail_read[2:0] + 3'd1;
+    assign tail_count        = tail_write - tail_read;
+    assign tail_slot0        = tail_read[TAIL_BITS-1:0];
+    assign tail_slot1        = tail_slot0 + 1'b1;
+    assign tail_write_slot   = tail_write[TAIL_BITS-1:0];
+    assign window_tail_slot1 = window_tail_slot0 + 1'b1;
+    assign tail_read_next    = take ? tail_taken : tail_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tail_read  <= '0;
-            tail_write <= '0;
+            tail_read         <= '0;
+            window_tail_slot0 <= '0;
+            tail_write        <= '0;
         end else begin
-            tail_read  <= take ? tail_taken : tail_held;
+            tail_read         <= tail_read_next;
+            window_tail_slot0 <= tail_read_next[TAIL_BITS-1:0];
             if (tail_stage_valid[2]) begin
-                tail_write <= tail_write + (tail_stage_two[2] ? 4'd2 : 4'd1);
+                tail_write <= tail_write + (tail_stage_two[2] ? (TAIL_BITS+1)'(2) : (TAIL_BITS+1)'(1));
             end
+        end
+    end
+
+    // The tail words read so far are counted apart from the queue pointers,
+    // and the late head request only stops the count.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_issued <= '0;
+        end else if (~head_valid) begin
+            tail_issued <= tail_issued + (TAIL_BITS+1)'(freed);
         end
     end
 
     always_ff @(posedge clk) begin
         if (tail_stage_valid[2]) begin
-            tail_data[tail_write[2:0]]      <= bank_data[tail_stage_bank[2]];
-            tail_entry_tag[tail_write[2:0]] <= tail_stage_tag[2];
+            tail_data[tail_write_slot]      <= bank_data[tail_stage_bank[2]];
+            tail_entry_tag[tail_write_slot] <= tail_stage_tag[2];
         end
         if (tail_stage_valid[2] & tail_stage_two[2]) begin
-            tail_data[tail_write[2:0] + 3'd1]      <= bank_data[tail_capture_bank1];
-            tail_entry_tag[tail_write[2:0] + 3'd1] <= tail_stage_tag[2];
+            tail_data[tail_write_slot + 1'b1]      <= bank_data[tail_capture_bank1];
+            tail_entry_tag[tail_write_slot + 1'b1] <= tail_stage_tag[2];
         end
     end
-
-    // -----------------------------------------------------------------------
-    // Group skid
-    // -----------------------------------------------------------------------
-
-    // Groups leave the expander on registered room only, so the stall stops
-    // at this buffer and the lane register.
-    logic [1:0]            skid_read;
-    logic [1:0]            skid_write;
-    logic [1:0]            skid_count;
-    logic                  skid_push;
-
-    logic                  current_valid;
-    logic [COUNT_BITS-1:0] current_count;
-    logic [10*LANES-1:0]   current_target;
-    logic                  current_start;
-    logic [TAG_BITS-1:0]   current_tag;
-    logic [3:0]            current_ts;
-
-    assign skid_count  = skid_write - skid_read;
-    assign group_ready = skid_count != 2'd2;
-    assign skid_push   = group_valid & group_ready & ~((skid_count == 2'd0) & take);
-
-    // skid entries
-    for (genvar j = 0; j < 2; j++) begin : g_skid
-        logic                  entry_clock;
-        logic [COUNT_BITS-1:0] count;
-        logic [10*LANES-1:0]   target;
-        logic                  start;
-        logic [TAG_BITS-1:0]   tag;
-        logic [3:0]            ts;
-
-        scd_clock_gate u_skid_gate (
-            .clk       (clk),
-            .enable    (skid_push & (skid_write[0] == 1'(j))),
-            .scan_en   (scan_en),
-            .gated_clk (entry_clock)
-        );
-
-        always_ff @(posedge entry_clock) begin
-            count  <= group_count;
-            target <= group_target;
-            start  <= group_start;
-            tag    <= group_tag;
-            ts     <= group_ts;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_read  <= '0;
-            skid_write <= '0;
-        end else begin
-            skid_read  <= skid_read + 2'(take & (skid_count != 2'd0));
-            skid_write <= skid_write + 2'(skid_push);
-        end
-    end
-
-    // group at the aligner
-    always_comb begin
-        if (skid_count == 2'd0) begin
-            current_count  = group_count;
-            current_target = group_target;
-            current_start  = group_start;
-            current_tag    = group_tag;
-            current_ts     = group_ts;
-        end else if (skid_read[0]) begin
-            current_count  = g_skid[1].count;
-            current_target = g_skid[1].target;
-            current_start  = g_skid[1].start;
-            current_tag    = g_skid[1].tag;
-            current_ts     = g_skid[1].ts;
-        end else begin
-            current_count  = g_skid[0].count;
-            current_target = g_skid[0].target;
-            current_start  = g_skid[0].start;
-            current_tag    = g_skid[0].tag;
-            current_ts     = g_skid[0].ts;
-        end
-    end
-
-    assign current_valid = (skid_count != 2'd0) | group_valid;
 
     // -----------------------------------------------------------------------
     // Weight pairing
     // -----------------------------------------------------------------------
 
-    // next group's nibble offset and word position
+    // Offset and word position of the next group of the list being aligned,
+    // and the tag of that list.
     logic [2:0]          offset;
     logic [2:0]          position;
+    logic [2:0]          window_offset;
+    logic [2:0]          window_position;
+    logic [TAG_BITS-1:0] active_tag;
 
-    logic                head_match0;
-    logic                head_match1;
-    logic [2:0]          head_slot;
-    logic                head_ok;
-    logic                tail_ok;
-    logic                tail_match0;
-    logic                tail_match1;
-    logic [2:0]          group_offset;
-    logic [2:0]          group_position;
-    logic [3:0]          group_end;
-    logic                group_span;
-    logic [31:0]         weight_low;
-    logic [31:0]         weight_high;
-    logic [63:0]         weight_window;
-    logic                ready;
-    logic [2:0]          position_next;
-    logic                in_head;
-    logic                at_head_end;
-    logic [1:0]          head_word;
-    logic                tail_used;
-
-    // The modulo leaves the slots unchanged and keeps every read in range.
-    assign head_match0 = (head_count != 3'd0) & (head_entry_tag[head_read % 3'(HEAD_DEPTH)] == current_tag);
-    assign head_match1 = (head_count > 3'd1) & (head_entry_tag[head_read1 % 3'(HEAD_DEPTH)] == current_tag);
-    assign head_slot   = ((current_start & ~head_match0) ? head_read1 : head_read) % 3'(HEAD_DEPTH);
-    assign head_ok     = current_start ? (head_match0 | head_match1) : (head_count != 3'd0);
-
-    // At a list start the previous list's head is dropped. The head is found
-    // by its tag, because the head queue can hold the heads of later lists.
-    assign head_pop = current_valid & current_start & (head_count != 3'd0) & ~head_match0;
-
-    // Tail words of earlier lists are dropped, up to two a cycle.
-    // Tags up to half the tag range behind the current list are earlier,
-    // and the rest belong to this list or to later ones. A list needs no
-    // tail word before its fourth group, which leaves time to drop
-    // what the previous list read beyond its end.
-    logic [TAG_BITS-1:0] behind0;
-    logic [TAG_BITS-1:0] behind1;
+    // Tail words of earlier lists are dropped, up to two a cycle. Tags up to
+    // half the tag range behind the list being aligned are earlier, and the
+    // rest belong to it or to later lists. A list needs no tail word before
+    // its fourth group, which leaves time to drop what the previous list
+    // read beyond its end. Whether each tail word belongs to the list being
+    // aligned or to an earlier one is registered: a word is compared as it
+    // is written, and every word again when a list starts.
+    logic                tail_same [TAIL_DEPTH];
+    logic                tail_old  [TAIL_DEPTH];
+    logic                switch_list;
     logic                drop0;
     logic                drop1;
+    logic                tail_match0;
+    logic                tail_match1;
 
-    assign behind0   = current_tag - tail_entry_tag[tail_slot0];
-    assign behind1   = current_tag - tail_entry_tag[tail_slot1];
-    assign drop0     = current_valid & (tail_count != 4'd0) & (behind0 != '0) & (behind0 <= TAG_BITS'(1 << (TAG_BITS - 1)));
-    assign drop1     = drop0 & (tail_count > 4'd1) & (behind1 != '0) & (behind1 <= TAG_BITS'(1 << (TAG_BITS - 1)));
-    assign tail_drop = 4'(drop0) + 4'(drop1);
+    function automatic logic earlier(input logic [TAG_BITS-1:0] list, input logic [TAG_BITS-1:0] tag);
+        logic [TAG_BITS-1:0] behind;
+        behind = list - tag;
+        return (behind != '0) & (behind <= TAG_BITS'(1 << (TAG_BITS - 1)));
+    endfunction
 
-    assign tail_match0 = (tail_count != 4'd0) & (tail_entry_tag[tail_slot0] == current_tag);
-    assign tail_match1 = (tail_count > 4'd1) & (tail_entry_tag[tail_slot1] == current_tag);
+    assign switch_list = take & current_start;
 
-    assign group_offset   = current_start ? head_entry_low[head_slot] : offset;
-    assign group_position = current_start ? 3'd0 : position;
-    assign in_head        = group_position < 3'(HEAD_WORDS - 1);
-    assign at_head_end    = group_position == 3'(HEAD_WORDS - 1);
-    assign head_word      = group_position[1:0];
-    assign group_end      = 4'(group_offset) + 4'(current_count);
-    assign group_span     = group_end > 4'd8;
-
-    // word pair of the group
-    always_comb begin
-        if (in_head) begin
-            tail_ok     = 1'b1;
-            weight_low  = head_data[head_slot][head_word];
-            weight_high = head_data[head_slot][head_word + 2'd1];
-        end else if (at_head_end) begin
-            tail_ok     = ~group_span | tail_match0;
-            weight_low  = head_data[head_slot][HEAD_WORDS - 1];
-            weight_high = tail_data[tail_slot0];
-        end else begin
-            tail_ok     = tail_match0 & (~group_span | tail_match1);
-            weight_low  = tail_data[tail_slot0];
-            weight_high = tail_data[tail_slot1];
+    always_ff @(posedge clk) begin
+        logic [TAG_BITS-1:0] tag;
+        for (int i = 0; i < TAIL_DEPTH; i++) begin
+            tag = tail_entry_tag[i];
+            if (tail_stage_valid[2] & ((tail_write_slot == TAIL_BITS'(i)) | (tail_stage_two[2] & (tail_write_slot + 1'b1 == TAIL_BITS'(i))))) begin
+                tag = tail_stage_tag[2];
+            end
+            tail_same[i] <= switch_list ? (tag == current_tag) : (tag == active_tag);
+            tail_old[i]  <= switch_list ? earlier(current_tag, tag) : earlier(active_tag, tag);
         end
     end
 
-    assign weight_window = {weight_high, weight_low};
-    assign ready         = current_valid & head_ok & tail_ok;
-    assign take          = ready & ~stall;
+    assign drop0     = (tail_count != '0) & tail_old[tail_slot0];
+    assign drop1     = drop0 & (tail_count > 1) & tail_old[tail_slot1];
+    assign tail_drop = (TAIL_BITS+1)'(drop0) + (TAIL_BITS+1)'(drop1);
+
+    assign tail_match0 = (tail_count != '0) & tail_same[tail_slot0];
+    assign tail_match1 = (tail_count > 1) & tail_same[tail_slot1];
+
+    // Both the start of a new list and the next group of the list being
+    // aligned are prepared from registers alone. The group at the aligner
+    // then only picks one of the two and compares its count with the room
+    // left in the current weight word.
+    logic [2:0]          start_offset;
+    logic [3:0]          start_room;
+    logic [63:0]         start_window;
+    logic                in_head;
+    logic                at_head_end;
+    logic                beyond_head;
+    logic [3:0]          same_room;
+    logic [63:0]         same_window;
+    logic [2:0]          position_up;
+    logic                same_ok;
+    logic                same_span_ok;
+
+    assign start_offset = head_entry_low[start_slot % 3'(HEAD_DEPTH)];
+    assign start_room   = 4'd8 - 4'(start_offset);
+    assign start_window = {head_data[window_start_slot % 3'(HEAD_DEPTH)][1], head_data[window_start_slot % 3'(HEAD_DEPTH)][0]};
+
+    assign in_head      = position < 3'(HEAD_WORDS - 1);
+    assign at_head_end  = position == 3'(HEAD_WORDS - 1);
+    assign beyond_head  = position > 3'(HEAD_WORDS - 1);
+    assign same_room    = 4'd8 - 4'(offset);
+    assign position_up  = beyond_head ? position : position + 3'd1;
+    assign same_ok      = ~beyond_head | tail_match0;
+    assign same_span_ok = in_head | (tail_match0 & (at_head_end | tail_match1));
+
+    always_comb begin
+        if (window_position < 3'(HEAD_WORDS - 1)) begin
+            same_window = {head_data[window_head_read % 3'(HEAD_DEPTH)][window_position[1:0] + 2'd1],
+                           head_data[window_head_read % 3'(HEAD_DEPTH)][window_position[1:0]]};
+        end else if (window_position == 3'(HEAD_WORDS - 1)) begin
+            same_window = {tail_data[window_tail_slot0], head_data[window_head_read % 3'(HEAD_DEPTH)][HEAD_WORDS - 1]};
+        end else begin
+            same_window = {tail_data[window_tail_slot1], tail_data[window_tail_slot0]};
+        end
+    end
+
+    // A group reaches the next word when its count fills the room left, and
+    // needs that word when it passes the room.
+    logic [3:0]          room;
+    logic                reach;
+    logic                span;
+    logic                ready;
+
+    assign room     = current_start ? start_room : same_room;
+    assign reach    = 4'(current_count) >= room;
+    assign span     = 4'(current_count) > same_room;
+    assign ready    = current_valid & (current_start ? start_ok : (span ? same_span_ok : same_ok));
+    assign take     = ready & ~stall;
+    assign head_pop = take & current_start & head_held;
+
+    // group weights and the next position
+    logic [2:0]          group_offset;
+    logic [2:0]          offset_next;
+    logic [2:0]          position_next;
+    logic                tail_used;
+
+    assign group_offset  = current_start ? start_offset : offset;
+    assign offset_next   = group_offset + 3'(current_count);
+    assign position_next = current_start ? 3'(reach) : reach ? position_up : position;
+
     // Both read pointers are prepared so that the stall only picks one.
-    assign tail_used     = ~in_head & ~at_head_end & group_end[3];
-    assign tail_held     = tail_read + tail_drop;
-    assign tail_taken    = tail_held + 4'(tail_used);
-    assign position_next = (group_position == 3'(HEAD_WORDS)) ? group_position : group_position + 3'(group_end[3]);
+    assign tail_used  = ~current_start & beyond_head & reach;
+    assign tail_held  = tail_read + tail_drop;
+    assign tail_taken = tail_held + (TAIL_BITS+1)'(tail_used);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offset   <= '0;
-            position <= '0;
+            offset          <= '0;
+            position        <= '0;
+            window_offset   <= '0;
+            window_position <= '0;
+            active_tag      <= '1;
         end else if (take) begin
-            offset   <= group_end[2:0];
-            position <= position_next;
+            offset          <= offset_next;
+            position        <= position_next;
+            window_offset   <= offset_next;
+            window_position <= position_next;
+            if (switch_list) begin
+                active_tag <= current_tag;
+            end
         end
     end
 
@@ -610,8 +789,12 @@ module scd_weight_align
     // -----------------------------------------------------------------------
 
     // Valid bits run on the free clock and keep the lanes that were refused.
-    // The payload holds during a stall behind the clock gate.
+    // The payload holds during a stall behind the clock gate. The lane
+    // register holds the group's two weight words and its offset, and the
+    // weights are shifted out behind it, beside the collision check.
     logic                lane_clock;
+    logic [63:0]         lane_window;
+    logic [2:0]          lane_offset;
 
     // lane valid bits
     always_ff @(posedge clk or negedge rst_n) begin
@@ -631,16 +814,27 @@ module scd_weight_align
         .gated_clk (lane_clock)
     );
 
-    // lane payload
+    // lane payload, and for each lower lane j whether it shares the bank of
+    // lane k
     always_ff @(posedge lane_clock) begin
         lane_target <= current_target;
+        for (int k = 1; k < LANES; k++) begin
+            for (int j = 0; j < k; j++) begin
+                lane_same_bank[k * (k - 1) / 2 + j] <= current_target[10*j +: 4] == current_target[10*k +: 4];
+            end
+        end
         lane_ts     <= current_ts;
+        lane_window <= current_start ? start_window : same_window;
+        lane_offset <= current_start ? head_entry_low[window_start_slot % 3'(HEAD_DEPTH)] : window_offset;
+    end
+
+    always_comb begin
         for (int k = 0; k < LANES; k++) begin
-            lane_weight[4*k +: 4] <= weight_window[4*(int'(group_offset) + k) +: 4];
+            lane_weight[4*k +: 4] = lane_window[4*(int'(lane_offset) + k) +: 4];
         end
     end
 
-    assign busy = (|lane_valid) | (skid_count != 2'd0) | entry_valid | want1
+    assign busy = (|lane_valid) | skid_full | (entry_count != 3'd0) | ~fetch_done
                 | head_stage_valid[0] | head_stage_valid[1] | head_stage_valid[2]
                 | tail_stage_valid[0] | tail_stage_valid[1] | tail_stage_valid[2];
 

@@ -7,6 +7,7 @@ module scd_xbar
 (
     input  logic [LANES-1:0]          lane_valid,
     input  logic [10*LANES-1:0]       lane_target,
+    input  logic [LANE_PAIRS-1:0]     lane_same_bank,
     input  logic [4*LANES-1:0]        lane_weight,
     input  logic [3:0]                lane_ts,
     input  logic [15:0]               queue_space,
@@ -31,14 +32,16 @@ module scd_xbar
     // -----------------------------------------------------------------------
 
     // The lowest lane wins its bank, so a bank takes at most one update in a
-    // cycle and the lanes of a group reach it in emission order.
+    // cycle and the lanes of a group reach it in emission order. Which lanes
+    // share a bank is registered with the lanes, which keeps the compares
+    // out of the stall.
     always_comb begin
         for (int k = 0; k < LANES; k++) begin
             bank[k]    = lane_target[10*k +: 4];
             update[k]  = {lane_target[10*k+4 +: 6], lane_weight[4*k +: 4], lane_ts};
             blocked[k] = 1'b0;
             for (int j = 0; j < k; j++) begin
-                blocked[k] = blocked[k] | (lane_valid[j] & (bank[j] == bank[k]));
+                blocked[k] = blocked[k] | (lane_valid[j] & lane_same_bank[k * (k - 1) / 2 + j]);
             end
             full[k]  = ~queue_space[bank[k]];
             grant[k] = lane_valid[k] & ~blocked[k] & ~full[k];
