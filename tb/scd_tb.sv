@@ -349,6 +349,7 @@ module scd_tb;
   bit          known_off         = 1'b1;
   longint      off_cycle         = 0;
   bit          outputs_quiet     = 1'b1;
+  bit          ready_seen        = 1'b0;
   bit          table_locked      = 1'b0;
 
   initial begin
@@ -475,6 +476,7 @@ module scd_tb;
         fail("spk_ready high 2 cycles after a disabling write completed");
         quiet_reported[2] = 1'b1;
       end
+      if (spk_ready) ready_seen = 1'b1;
       if (bank_valid == '0) quiet_reported[0] = 1'b0;
       if (!spk_ready) quiet_reported[2:1] = 2'b00;
 

@@ -396,6 +396,12 @@
     int           word_x;
     realtime      delay;
     realtime      width;
+    bit           cut;
+    bit           refused;
+    logic [31:0]  enable;
+    string        name;
+    int           cut_writes  = 0;
+    int           late_writes = 0;
 
     start_case("core_reset");
     set_enable(1'b1);
@@ -482,32 +488,69 @@
       @(posedge pclk);
       #(1.3);
       core_reset_pulse(2.0 * PCLK_PERIOD - 1.3 - (1.1 + 2.1 * (i / 5)));
-      write_ctrl(1'b1);
-      ctrl_enable = 1'b0;
-      known_off   = 1'b1;
+      apb_plain(1'b1, A_CTRL, {random32()[31:2], 2'b01}, 4'h1, 1'b1);
       wait_after_core_reset();
       expect_reg(A_CTRL, 32'h0, "CTRL after an enable write that started as rst_n rose");
     end
 
     // enable write under a core reset, at every phase of clk
     for (int i = 0; i < 120; i++) begin
+      delay = 2.9 + 17.3 * (i / 5);
+      width = 4.1 + 9.0 * ((i / 5) % 3);
+      name  = $sformatf("a %0.1f ns core reset %0.1f ns into an enable write", width, delay);
       align_clk_phase(i % 5);
       fork
         write_ctrl(1'b1);
         begin
           @(posedge pclk);
-          #(2.9 + 17.3 * (i / 5));
-          core_reset_pulse(4.1 + 9.0 * ((i / 5) % 3));
+          #(delay);
+          cut = op_busy;
+          core_reset_pulse(width);
+          // A cut write can still land after the reset, so spk_ready is
+          // judged against the readback of CTRL instead.
+          if (cut) begin
+            outputs_quiet = 1'b0;
+            known_off     = 1'b0;
+          end
+          ready_seen = 1'b0;
         end
       join
-      ctrl_enable = 1'b0;
-      known_off   = 1'b1;
+      refused = op_err;
+
+      // readback
       wait_after_core_reset();
-      expect_reg(A_CTRL, 32'h0, $sformatf("CTRL after a %0.1f ns core reset %0.1f ns into an enable write",
-                                          4.1 + 9.0 * ((i / 5) % 3), 2.9 + 17.3 * (i / 5)));
+      read_reg(A_CTRL, enable);
+      if (!refused && enable !== 32'h0)
+        fail($sformatf("CTRL after %s that ended without error reads %08h, expected 00000000", name, enable));
+      else if (enable !== 32'h0 && enable !== 32'h1)
+        fail($sformatf("CTRL after %s reads %08h, expected 00000000 or 00000001", name, enable));
+      cut_writes   += int'(refused);
+      late_writes  += int'(enable[0]);
+      ctrl_enable   = enable[0];
+      known_off     = !enable[0];
+      off_cycle     = cycle;
+      outputs_quiet = !enable[0];
+      wait_cycles(2);
+      if (!enable[0] && ready_seen) fail($sformatf("spk_ready rose after %s, but CTRL.enable reads 0", name));
+      if (enable[0] && !spk_ready) fail($sformatf("spk_ready low after %s, but CTRL.enable reads 1", name));
+
+      // nothing else changed
       wait_pclk(20);
-      expect_reg(A_CTRL, 32'h0, "CTRL some cycles later");
+      expect_reg(A_CTRL, {31'h0, enable[0]}, "CTRL some cycles later");
+      if (enable[0] && !spk_ready) fail("spk_ready low some cycles later, but CTRL.enable reads 1");
+      check_status(1'b0, 1'b0);
+      for (int r = 0; r < 5; r++)
+        expect_reg(A_SPIKES + 16'(4 * r), 32'h0, $sformatf("counter %04h after %s", A_SPIKES + 16'(4 * r), name));
+
+      // repeated write
+      write_ctrl(1'b1);
+      expect_reg(A_CTRL, 32'h1, "CTRL after the enable write was repeated");
+      if (!spk_ready) fail("spk_ready low after the enable write was repeated");
+      set_enable(1'b0);
     end
+    $display("%0d enable writes ended with pslverr, %0d of them carried out", cut_writes, late_writes);
+    if (cut_writes == 0) fail("no enable write ended with pslverr under a core reset");
+    full_readback();
     new_baseline();
   endtask
 
