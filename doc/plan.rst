@@ -134,27 +134,34 @@ address in the same cycle.
 4.3 Expansion
 -------------
 
-Run-length targets are packed across the words of one list. The expander holds
-a window of three words, the partly used word and the next two, and retires up
-to two words a cycle. Because the sequencer delivers two words a cycle, W
-targets a cycle are issued whenever every two consecutive words hold at least
-W targets. A pattern of segments of 9 and 1 targets then still gives 8, 8, 8
-updates a cycle at W = 8, where a two-word window gives 8 and 2.
+Run-length targets are packed across the words of one list. The expander
+holds a window of three words, the partly used word and the next two, takes
+words from a ten-word queue and retires up to three words a cycle. Because the
+sequencer delivers two words a cycle, W targets a cycle are issued whenever
+every two consecutive words hold at least W targets. A pattern of segments of
+9 and 1 targets then still gives 8, 8, 8 updates a cycle at W = 8, where a
+two-word window gives 8 and 2. A group is issued short when the list's next
+word has not yet been read, so that a list of one-target segments reaches a
+bank port within the latency bound instead of waiting for W targets.
 
 A bitmap list is expanded one map word at a time. Each map word belongs to the
 lowest set bit of the window mask that has not yet been used, and its targets
 are found by prefix counts over its 32 bits, up to W a cycle in ascending
-order.
+order. The sequencer hands over the first map word beside the mask, so that
+the mask is consumed as the list enters the expander.
 
 4.4 Weights
 -----------
 
 Weights are stored in emission order, so the weights of a list are one
-sequential run of nibbles from the list's weight base. The aligner keeps a
-read-ahead buffer of the current list's weight words and prefetches the first
-words of the next list as soon as its descriptor is known. At a list switch the
-next list's weights are therefore already present, and words fetched beyond the
-end of a list are discarded.
+sequential run of nibbles from the list's weight base. The first four weight
+words of every list are read as soon as its descriptor is known and kept in a
+head queue, in list order. The later words of a list are fetched in order, by
+the target counts that the aligner takes from the list words as they arrive.
+A new list takes over that fetch in the cycle in which the previous list is
+fully counted and fetched, so that lists follow each other without a bubble
+whatever the offset of their weight base. Words fetched beyond the end of a
+list are dropped.
 
 5. Flow control, collisions and order
 =====================================

@@ -224,40 +224,31 @@ bench runs the clocks at their specified periods.
 4. Results
 ==========
 
-The last runs gave the results below. Times are the simulator's wall time
-for each run, 5.7 s for all twelve together.
+The last sign-off bench run (RTL of commit 2917394) gave the results below.
+All twelve runs pass, and they take 7.7 s of simulation together.
 
-========================  ======  ========  ================================
-Run                       Result  Time (s)  Figure
-========================  ======  ========  ================================
-``test=workload``         fail    0.43      ``updates_per_cycle`` 7.98
-``test=latency``          pass    0.09      ``latency_cycles`` 10
-``test=bitmap``           pass    0.07
-``test=random +seed=1``   pass    0.36
-``test=random +seed=2``   pass    0.38
-``test=collision``        pass    0.11
-``test=backpressure``     pass    0.17
-``test=core_reset``       pass    1.30
-``test=apb_reset``        pass    1.43
-``test=table_reset``      pass    2.04
-``test=table_access``     pass    0.12
-``test=wrap``             pass    0.12
-========================  ======  ========  ================================
+========================  ======  ================================
+Run                       Result  Figure
+========================  ======  ================================
+``test=workload``         pass    ``updates_per_cycle`` 8.00
+``test=latency``          pass    ``latency_cycles`` 10
+``test=bitmap``           pass
+``test=random +seed=1``   pass
+``test=random +seed=2``   pass
+``test=collision``        pass
+``test=backpressure``     pass
+``test=core_reset``       pass
+``test=apb_reset``        pass
+``test=table_reset``      pass
+``test=table_access``     pass
+``test=wrap``             pass
+========================  ======  ================================
 
-The failure is listed in ``tb/pending``. Sign-off takes no figure from a
-run that fails, so ``updates_per_cycle`` stands there and in the log only.
-
-``test=workload`` reaches 7.98 updates a cycle over the whole stream, but 4
-of its 52 sections lose cycles. They stream lists whose weights start off a
-word boundary, three of alternating 9 and 1 targets and one of long
-segments. The worst, the list of source 48 (136 targets, weight base 7,722),
-loses one cycle on each list and falls below the goal.
-
-.. code-block:: text
-
-   spikes 751 to 754 (source 47 first): 704 updates in 92 cycles, 7.65 a cycle
-   spikes 755 to 758 (source 48 first): 544 updates in 72 cycles, 7.56 a cycle
-   ERROR at 614467.320 ns: spikes 755 to 758 (source 48 first) give 7.56 updates a cycle, below 0.95 of 8 lanes
+``test=workload`` streams 52 sections, and every section reaches 0.95 W on its
+own, including the lists whose weights start off a word boundary. Before the
+weight fetch was changed, the list of source 48 (alternating 9 and 1 targets,
+136 in all, weight base 7,722) gave 7.56 updates a cycle streamed on its own.
+The latency figure is set by a bitmap list whose first map word is empty.
 
 An enable write cut by a 4.1 ns ``rst_n`` pulse 2.9 ns into its setup phase
 ends with ``apb_pslverr`` and is carried out after the reset at 3 of the 5
@@ -341,7 +332,7 @@ ranges of section 2. The bound on ``spk_ready`` after a disabling write is
 checked from the end of the transfer, which the decoder reaches about 10
 cycles after ``spk_ready`` falls. Scan is held off throughout, so the scan
 paths and the table guard in shift mode are left to the scan simulation.
-Runs known to fail are listed with their reason in ``tb/pending``.
+Runs known to fail are listed with their reason in ``signoff/pending``.
 
 The latency bound of the interface specification, section 6.4, cannot hold
 for a list whose first target lies behind many words that emit nothing,

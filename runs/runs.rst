@@ -23,6 +23,7 @@ P2     fbd548b    placement       -0.13     -0.28       ..      ..        ..    
 C1     fbd548b    clock tree      +0.40     0.00        +0.12   ..        ..     ..            ``r03_global_route.rst``
 G1     fbd548b    global route    ..        ..          ..      87,328    ..     ..            ``r03_global_route.rst``
 G4     fbd548b    GDS (20%)       +0.32     0.00        +0.08   0         0      ..            ``r03_global_route.rst``
+P3     2917394    placement       +0.10     0.00        ..      ..        ..     416,239 um2   ``r04_rtl_fixes.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
