@@ -1,0 +1,101 @@
+# ===========================================================================
+# sim.mk : four-state reset check and scan shift simulation
+# ===========================================================================
+
+# From tools.mk: SIM, RTL_FILES. From the Makefile: FLOW_DIR, PYTHON.
+
+FLOW_DIR ?= build/flow
+PYTHON   ?= python3
+
+XCHECK_DIR   ?= build/xcheck
+SCAN_SIM_DIR ?= build/scan-sim
+SIM_LIMIT_S  ?= 300
+
+CELL_MODELS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_CELLS    = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+               -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+SRAM_MODEL   = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+PLACED       = $(FLOW_DIR)/4_place_global.v
+CHAIN_LIST   = $(FLOW_DIR)/scan_chains.json
+
+XCHECK_BAD_PATCH = tests/cases/xcheck_pready_no_reset.patch
+SCAN_BAD_FAULT   = tests/cases/scan_chain_swap.txt
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-sim scan-sim-bad
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+# $(1): log, $(2): simulator arguments. The exit status is kept beside the log.
+define sim_run
+	@mkdir -p $(dir $(1))
+	@start=$$SECONDS; status=0; \
+	timeout $(SIM_LIMIT_S) $(SIM) $(2) > $(1) 2>&1 || status=$$?; \
+	grep -v ': warning: ' $(1) | head -n 60; \
+	echo "$@: simulator exit $$status in $$((SECONDS - start)) s"; \
+	echo $$status > $(1).status
+endef
+
+# $(1): log, $(2): pass line. Only exit 0 together with the pass line passes.
+define expect_pass
+	@status=$$(cat $(1).status); \
+	if [ "$$status" -ne 0 ] || ! grep -qx '$(2)' $(1); then \
+	    echo "$@: failed (simulator exit $$status), log in $(1)"; exit 1; \
+	fi; \
+	echo "$@: passed"
+endef
+
+# $(1): log, $(2): line that the failure must print. Exit 1 with that line is
+# the expected failure, and any other outcome means the check did not run.
+define expect_fail
+	@status=$$(cat $(1).status); \
+	if [ "$$status" -ne 1 ] || ! grep -q '$(2)' $(1); then \
+	    echo "$@: the check ended with $$status on a broken input, not 1 with '$(2)'"; exit 1; \
+	fi; \
+	echo "$@: failed on the broken input, as it must"
+endef
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(XCHECK_DIR)/rtl/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) tb/scd_xcheck_tb.sv)
+	$(call expect_pass,$(XCHECK_DIR)/rtl/sim.log,XCHECK PASS)
+
+xcheck-netlist: $(PLACED)
+	$(call sim_run,$(XCHECK_DIR)/netlist/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) tb/scd_xcheck_tb.sv)
+	$(call expect_pass,$(XCHECK_DIR)/netlist/sim.log,XCHECK PASS)
+
+# The patch is applied to a copy of the RTL, never to rtl/ itself.
+xcheck-bad:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	rm -rf $(XCHECK_DIR)/bad
+	mkdir -p $(XCHECK_DIR)/bad
+	cp -r rtl $(XCHECK_DIR)/bad/
+	patch --batch --forward --silent -p1 -d $(XCHECK_DIR)/bad < $(XCHECK_BAD_PATCH)
+	$(call sim_run,$(XCHECK_DIR)/bad/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) tb/scd_xcheck_tb.sv)
+	$(call expect_fail,$(XCHECK_DIR)/bad/sim.log,^UNKNOWN .*apb_pready)
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+$(SCAN_SIM_DIR)/chains.f: $(CHAIN_LIST) scripts/scan_chain_args.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chain_args.py --chains $(CHAIN_LIST) --out $@
+
+scan-sim: $(PLACED) $(SCAN_SIM_DIR)/chains.f
+	$(call sim_run,$(SCAN_SIM_DIR)/run/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
+	$(call expect_pass,$(SCAN_SIM_DIR)/run/sim.log,SCAN PASS)
+
+scan-sim-bad: $(PLACED) $(SCAN_SIM_DIR)/chains.f
+	@mkdir -p $(SCAN_SIM_DIR)/bad
+	$(PYTHON) scripts/break_scan_chain.py --netlist $(PLACED) --chains $(CHAIN_LIST) \
+	    --fault $(SCAN_BAD_FAULT) --out $(SCAN_SIM_DIR)/bad/4_place_global.v
+	$(call sim_run,$(SCAN_SIM_DIR)/bad/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(SCAN_SIM_DIR)/bad/4_place_global.v tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
+	$(call expect_fail,$(SCAN_SIM_DIR)/bad/sim.log,^ERROR.*chain [0-9]*: the pattern comes out after)
