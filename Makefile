@@ -175,3 +175,7 @@ model:
 # ---- Clock tree, routing and finish ------------------------------------------
 
 include flow/route.mk
+
+# ---- Own simulations ---------------------------------------------------------
+
+include tools/sim.mk

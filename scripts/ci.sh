@@ -33,6 +33,8 @@ step function    signoff run signoff/scd.toml --only lock,design,bench,mutants -
 step flow        make ci-flow
 step constraints make check-constraints
 step equivalence make eqcheck EQ_NETLIST=build/flow/4_place_global.v
+step four-state  make xcheck xcheck-bad
+step scan-shift  make scan-sim scan-sim-bad
 step early       signoff run signoff/scd.toml --early build/flow/4_place_global.def --out build/ci/signoff-early
 
 echo

@@ -18,6 +18,18 @@ proc is_synchronizer {inst} {
     return $leaf_match
 }
 
+proc can_end_chain {inst} {
+    if {[is_synchronizer $inst]} {
+        return 0
+    }
+    foreach name {RESET_B SET_B} {
+        if {[[$inst getMaster] findMTerm $name] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -167,17 +179,19 @@ foreach {clock count} $scan_chains {
             set members [lreverse $members]
         }
 
-        # A synchronizer flop never ends a chain; the last other flop moves there.
-        if {[is_synchronizer [lindex $members end]]} {
+        # A chain ends on a flop with an asynchronous reset or set that is no
+        # synchronizer stage, so that scan_out is known once the reset has
+        # acted. The nearest such flop from the end moves there.
+        if {![can_end_chain [lindex $members end]]} {
             set last -1
             for {set position [expr {$size - 1}]} {$position >= 0} {incr position -1} {
-                if {![is_synchronizer [lindex $members $position]]} {
+                if {[can_end_chain [lindex $members $position]]} {
                     set last $position
                     break
                 }
             }
             if {$last < 0} {
-                error "chain $index holds synchronizer flops only"
+                error "chain $index has no flop with a reset that may end it"
             }
             set moved [lindex $members $last]
             set members [concat [lreplace $members $last $last] [list $moved]]
