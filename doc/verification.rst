@@ -339,5 +339,30 @@ for a list whose first target lies behind many words that emit nothing,
 because list words are read two a cycle. A probe gave 11 cycles for a list
 of four segments of count 0 before a one-target segment, 19 cycles for twenty
 such segments, and 11 cycles for a bitmap list with two empty map words
-before its first target. These lists are left out of ``test=latency`` until
-the specification states which lists the bound covers.
+before its first target. These lists lie outside the bound, which the
+specification now states for lists whose first two words emit a target, so
+they are left out of ``test=latency``.
+
+7. Netlist simulations
+======================
+
+Two further benches run on the placed netlist after scan stitching, with the
+kit's cell models, and are part of CI. Each is also run on a broken input that
+it must reject.
+
+=====================  ======================================================  ===============================
+Bench                  Check                                                   Broken input
+=====================  ======================================================  ===============================
+``scd_xcheck_tb``      four-state start, both resets pulsed; no control        a control register without its
+                       output (``spk_ready``, ``bank_valid``, ``apb_pready``,  reset
+                       ``apb_pslverr``, ``scan_out``) is unknown for 400
+                       cycles, on the RTL and on the netlist
+``scd_scan_tb``        tables loaded over APB, a pattern shifted through all   two scan-data inputs swapped in
+                       eight chains at 50 ns, each output after exactly its    one chain
+                       chain's length, then every word of all eight macros
+                       unchanged (design review DR-9)
+=====================  ======================================================  ===============================
+
+The first run of the four-state bench on the netlist found ``scan_out``
+unknown after reset, because every chain ended on a flop without a reset. The
+stitching now ends each chain on a flop with an asynchronous reset or set.

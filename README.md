@@ -30,7 +30,7 @@ its own outline, and the full sign-off run has not been made.
 | Floorplan and placement at 45% | placed; floorplan miss (channels narrower than their first values) |
 | Clock tree | built on run P2's placement (run C1) |
 | Routing | open: global routing overflows on the 45% outline (run G1) |
-| Scan shift and four-state simulations | open |
+| Scan shift and four-state simulations | pass on the placed, stitched netlist (`make scan-sim xcheck`) |
 | Full sign-off, RTL freeze, hand-off views | open |
 
 Open items stand in `signoff/pending` with their figures.
@@ -53,6 +53,7 @@ grade-change derate and the uncertainty applied, unless stated.
 | Macro array fit | array and channels in the outline | miss: 7.3 um of width and 5.8 um of height short | P3 |
 | Routing | met1 to met4, no overflow | 87,328 tracks of overflow | G1 |
 | Clock transition | 0.4 ns | 0.174 ns at the register pins | C1 |
+| Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,116 flops on clk, 98 on pclk; shift simulation passes | P3 |
 | Clock trunks | met3 and met4 at double width | not measured on the 45% outline | |
 | Static IR drop | 3% per rail | not measured | |
 | Sign-off | SIGNOFF PASS | not run in full; CI runs lock, design, bench, mutants and the early check | |
