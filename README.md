@@ -82,8 +82,10 @@ The test command, which CI runs on every landing, is:
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
 flow through global placement with its checks, the constraint target check,
-an equivalence proof of the placed netlist against the RTL and the sign-off
-command's early check on the placed design. It needs the installed sign-off
+an equivalence proof of the placed netlist against the RTL, the four-state
+reset check and the scan shift simulation on that netlist, and the sign-off
+command's early check on the placed design. Each project check also runs on
+a broken input that it must reject. It takes about five minutes. It needs the installed sign-off
 command (`signoff`), OpenROAD, Verilator, Yosys and the tools listed in
 `tools/README.rst`, with the sky130A kit in `$PDK_ROOT`.
 
