@@ -179,3 +179,10 @@ include flow/route.mk
 # ---- Own simulations ---------------------------------------------------------
 
 include tools/sim.mk
+
+# ---- Sign-off ----------------------------------------------------------------
+
+# The whole flow to GDS, the sign-off command and the project's own checks.
+.PHONY: signoff
+signoff: route check-floorplan check-constraints xcheck scan-sim
+	signoff run signoff/scd.toml
