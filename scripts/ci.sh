@@ -29,7 +29,7 @@ step() {
 
 step tools       make tools-check
 step model       python3 model/test_model.py
-step function    signoff run signoff/scd.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step function    signoff run signoff/scd.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
 step flow        make ci-flow
 step constraints make check-constraints
 step equivalence make eqcheck EQ_NETLIST=build/flow/4_place_global.v

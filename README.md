@@ -25,6 +25,7 @@ its own outline, and the full sign-off run has not been made.
 | RTL at full size, W = 8 | closed, not frozen |
 | Testbench, 12 runs | all pass in the sign-off bench check |
 | Mutants | 29 of 30 over all modules, 20 of 20 in control logic |
+| Coverage | 99.7% of lines and 99.5% of branches (the counter saturation and the scan bypass of the reset synchronizer are not reached) |
 | Constraints by mode with the grade change | closed; the constraint check passes and rejects an SDC without the end-of-life derate |
 | Synthesis and sizing | closed, W = 8 (`runs/r01_sizing.rst`) |
 | Floorplan and placement at 45% | placed; floorplan miss (channels narrower than their first values) |
@@ -80,7 +81,7 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
 flow through global placement with its checks, the constraint target check,
 an equivalence proof of the placed netlist against the RTL, the four-state
 reset check and the scan shift simulation on that netlist, and the sign-off
