@@ -228,7 +228,9 @@ to come nearest the estimate of 36,000 cells. The bank queues (3,584 storage
 bits) and the SRAM capture registers do not scale with W, while the expander,
 aligner and crossbar do. The throughput goal is 0.95 W at the chosen width
 (7.6 updates a cycle at W = 8). The count at each width tried is recorded in
-runs/.
+runs/. Every width from 4 to 8 stays below the estimate (28,893 to 32,393
+cells on the first full RTL), so W is 8. The RTL that meets the latency and
+throughput targets synthesizes to 33,647 cells and 339,793 um2.
 
 8. Floorplan
 ============
@@ -243,6 +245,13 @@ the cell area. The outline is derived from the synthesized area by the
 floorplan script. If the macro array with its channels cannot be made to fit
 that outline, the script reports a floorplan miss and the utilization is not
 changed.
+
+The scan-inserted cell area of 389,296 um2 gives a core of 2,242.0 x
+1,400.8 um (3.141 mm2). Beside the macros this leaves 192.7 um of width for
+the four vertical gaps and 151.2 um of height for the four horizontal
+channels, where the first values need 200 and 157 um. The array would fit at
+43.9%, so the floorplan is a miss, and the channels are scaled down on the
+SRAM edge grid.
 
 8.2 Macro array
 ---------------
