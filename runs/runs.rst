@@ -24,8 +24,13 @@ C1     fbd548b    clock tree      +0.40     0.00        +0.12   ..        ..    
 G1     fbd548b    global route    ..        ..          ..      87,328    ..     ..            ``r03_global_route.rst``
 G4     fbd548b    GDS (20%)       +0.32     0.00        +0.08   0         0      ..            ``r03_global_route.rst``
 P3     2917394    placement       +0.10     0.00        ..      ..        ..     416,239 um2   ``r04_rtl_fixes.rst``
+F2     2917394    global route    +0.47     ..          ..      77,034    ..     ..            ``r05_floorplan_court.rst``
+F3     2917394    global route    +0.36     ..          ..      42,431    ..     ..            ``r05_floorplan_court.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
 so it cannot be rebuilt. It is kept because it decided the expander change.
 Run G4 is a diagnostic outline at 20% utilization, not the block's outline.
+Runs F2 and F3 used a copy of the flow settings (a mirrored list row, and a
+placement density of 0.80), which the committed flow does not hold. Their WNS
+is the placed figure.
