@@ -52,7 +52,7 @@ grade-change derate and the uncertainty applied, unless stated.
 | Size | about 36,000 cells | 33,647 synthesized, 37,535 placed | P3 |
 | Outline | 1.6:1 at 45% utilization | 2,242.0 x 1,400.8 um, 1.6005, 45.04% | P3 |
 | Macro array fit | array and channels in the outline | miss: 7.3 um of width and 5.8 um of height short | P3 |
-| Routing | met1 to met4, no overflow | 87,328 tracks of overflow | G1 |
+| Routing | met1 to met4, no overflow | 87,328 tracks of overflow; 42,431 at a placement density of 0.80 | G1, F3 |
 | Clock transition | 0.4 ns | 0.174 ns at the register pins | C1 |
 | Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,116 flops on clk, 98 on pclk; shift simulation passes | P3 |
 | Clock trunks | met3 and met4 at double width | not measured on the 45% outline | |
