@@ -66,8 +66,8 @@ FORCE:
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS   ?= $(SYNTH_DIR)/stages
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	@test -n "$(RTL_FILES)" || { echo "tools.mk: no RTL files listed in $(DESIGN_JSON)"; exit 1; }
 	@test -d $(EQ_HINTS) || { echo "tools.mk: $(EQ_HINTS) is missing; synthesize first"; exit 1; }
 	rm -rf build/eqcheck
