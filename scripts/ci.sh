@@ -32,7 +32,7 @@ step model       python3 model/test_model.py
 step function    signoff run signoff/scd.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
 step flow        make ci-flow
 step constraints make check-constraints
-step equivalence make eqcheck EQ_NETLIST=build/flow/4_place_global.v
+step equivalence make equivalence EQ_NETLIST=build/flow/4_place_global.v
 step four-state  make xcheck xcheck-bad
 step scan-shift  make scan-sim scan-sim-bad
 step early       signoff run signoff/scd.toml --early build/flow/4_place_global.def --out build/ci/signoff-early
