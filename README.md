@@ -57,7 +57,7 @@ grade-change derate and the uncertainty applied, unless stated.
 | Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,116 flops on clk, 98 on pclk; shift simulation passes | P3 |
 | Clock trunks | met3 and met4 at double width | not measured on the 45% outline | |
 | Static IR drop | 3% per rail | not measured | |
-| Sign-off | SIGNOFF PASS | not run in full; CI runs lock, design, bench, mutants and the early check | |
+| Sign-off | SIGNOFF PASS | not run in full; CI runs lock, design, bench, mutants, coverage and the early check | |
 
 ## Layout of the repository
 
