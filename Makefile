@@ -127,7 +127,8 @@ check-floorplan-bad:
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
-	    --chains tests/cases/scan_chains_bad.json > $(FLOW_DIR)/logs/check_floorplan_bad.log || status=$$?; \
+	    --chains tests/cases/scan_chains_bad.json --pending /dev/null \
+	    > $(FLOW_DIR)/logs/check_floorplan_bad.log || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	    cat $(FLOW_DIR)/logs/check_floorplan_bad.log; \
 	    echo "check-floorplan-bad: the check ended with $$status on a broken input, not 1"; exit 1; \

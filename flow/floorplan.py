@@ -141,12 +141,19 @@ def main():
     # Outline
 
     utilization = settings.number("utilization")
+    layout_utilization = settings.number("layout_utilization")
     ratio = settings.number("aspect_ratio")
     scan_area = cell_area + scan_delta
     macro_area = macro_count * sram.width * sram.height
-    core_area = macro_area + scan_area / utilization
-    width = snap(math.sqrt(ratio * core_area), site_width)
-    height = snap(width / ratio, row_height)
+
+    def outline_at(share):
+        core = macro_area + scan_area / share
+        side = snap(math.sqrt(ratio * core), site_width)
+        return side, snap(side / ratio, row_height)
+
+    target_width, target_height = outline_at(utilization)
+    target_achieved = scan_area / (target_width * target_height - macro_area)
+    width, height = outline_at(layout_utilization)
     free_area = width * height - macro_area
     achieved = scan_area / free_area
 
@@ -263,6 +270,9 @@ def main():
     # Miss
 
     miss = []
+    if abs(layout_utilization - utilization) > 1e-9:
+        miss.append(f"utilization: the layout is built at {layout_utilization * 100:.0f}%, not at the "
+                    f"{utilization * 100:.0f}% target ({target_width:.2f} x {target_height:.2f} um)")
     if slack_x < sum(gap_first) - 1e-6:
         miss.append(f"width: the gaps need {sum(gap_first):.2f} um, the outline leaves {slack_x:.2f} um "
                     f"({sum(gap_first) - slack_x:.2f} um short)")
@@ -285,8 +295,14 @@ def main():
     lines.append(f"  {'scan-inserted cells':<34}{scan_area:>14,.1f} um2")
     lines.append(f"  {'macros':<34}{macro_area:>14,.1f} um2")
     lines.append("")
-    lines.append("Outline")
+    lines.append(f"Target outline at {utilization * 100:.0f}% utilization")
+    lines.append(f"  {'core = die':<34}{target_width:>10.2f} x {target_height:.2f} um")
+    lines.append(f"  {'area':<34}{target_width * target_height:>14,.1f} um2")
+    lines.append(f"  {'utilization outside macros':<34}{target_achieved * 100:>10.2f} %")
+    lines.append("")
+    lines.append(f"Layout outline at {layout_utilization * 100:.0f}% utilization")
     lines.append(f"  {'core = die':<34}{width:>10.2f} x {height:.2f} um")
+    lines.append(f"  {'area':<34}{width * height:>14,.1f} um2")
     lines.append(f"  {'aspect ratio':<34}{width / height:>10.4f}")
     lines.append(f"  {'utilization outside macros':<34}{achieved * 100:>10.2f} %")
     lines.append(f"  {'macro share of core':<34}{macro_area / (width * height) * 100:>10.2f} %")
@@ -326,12 +342,13 @@ def main():
                      f"{', '.join(bus_names([pin[0] for pin in pins]))}")
     miss_lines = []
     if miss:
-        miss_lines.append("FLOORPLAN MISS: the macro array with its channels does not fit the outline at "
-                          f"{utilization * 100:.0f}% utilization.")
+        miss_lines.append("FLOORPLAN MISS: the layout outline is not the target outline, or the macro array "
+                          f"with its channels does not fit the outline at {layout_utilization * 100:.0f}% utilization.")
         miss_lines += [f"  {text}" for text in miss]
-        miss_lines.append(f"  The array with its first channels would need {fit_area / 1e6:.4f} mm2, "
-                          f"{fit_utilization * 100:.1f}% utilization.")
-        miss_lines.append("  The utilization is kept, and the channels are scaled down to fit on the SRAM edge grid.")
+        if slack_x < sum(gap_first) - 1e-6 or slack_y < sum(channel_first) - 1e-6:
+            miss_lines.append(f"  The array with its first channels would need {fit_area / 1e6:.4f} mm2, "
+                              f"{fit_utilization * 100:.1f}% utilization.")
+            miss_lines.append("  The utilization is kept, and the channels are scaled down to fit on the SRAM edge grid.")
         lines += [""] + miss_lines
     report = "\n".join(lines) + "\n"
     print(report, end="")
@@ -353,6 +370,8 @@ def main():
         "scan_area_um2": round(scan_area, 3),
         "macro_area_um2": round(macro_area, 3),
         "utilization": round(achieved, 5),
+        "target_utilization": utilization,
+        "target_die": [0.0, 0.0, target_width, target_height],
         "macro": {"master": sram.name, "width": sram.width, "height": sram.height},
         "slots": placements,
         "court": court,

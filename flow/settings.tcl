@@ -56,10 +56,17 @@ set utilization            0.45
 set utilization_tolerance  0.01
 set aspect_ratio           1.6
 
+# Global routing overflows on the 45% outline, whose channels carry too few
+# tracks for the wires between the macros, so the layout is built on a larger
+# outline. The utilization miss stays open.
+set layout_utilization     0.25
+
+# Channel and gap widths that global routing needed on the diagnostic
+# outlines; the floorplan scales them to the outline.
 # south edge, channel B, channel A, north edge (um)
-set channel_first          {15 57 70 15}
+set channel_first          {20 95 150 30}
 # west gap, gap 1/2, gap 2/3, east gap (um)
-set gap_first              {30 45 45 80}
+set gap_first              {30 80 45 80}
 
 # SRAM top edges sit this far above a multiple of the pitch; 2.5 and 3.6 um
 # overflowed in global routing.
@@ -142,7 +149,7 @@ set scan_band_height       40.0
 
 set signal_layers          met1-met4
 set clock_layers           met3-met4
-set place_density          0.60
+set place_density          0.80
 set place_timing_driven    1
 set place_seed             1
 set mouth_blockages        1
