@@ -30,8 +30,11 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 
+# The layout is made with the flow's run-time copy of the SRAM LEF, which adds
+# the input gate areas that the antenna check reads.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # ---------------------------------------------------------------------------
@@ -43,6 +46,56 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses are word aligned, so the APB decode ignores the two low address bits"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb.core_reset_flag"]
+reason = "released through the core reset synchronizer, and in the pclk domain it sets the core-reset flag that u_apb.u_core_reset_sync follows"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "released through the APB reset synchronizer"
+
+# request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req"]
+to     = ["u_ctrl.u_req_sync.stage1"]
+reason = "request of the four-phase handshake, taken into clk by u_ctrl.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.ack"]
+to     = ["u_apb.u_ack_sync.stage1"]
+reason = "acknowledge of the four-phase handshake, taken into pclk by u_apb.u_ack_sync"
+
+# request and response fields
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_strb", "u_apb.request_write"]
+reason = "loaded only while req is low and held while it is high, and read by the core only on the rising edge of its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.response_data", "u_ctrl.response_error"]
+reason = "loaded on the clk edge that raises ack and held while ack is high, and captured by the APB side only while its synchronized ack is high"
 
 # ---------------------------------------------------------------------------
 # Ports the specification leaves to the implementation
