@@ -3,7 +3,6 @@
 # ==============================================================================
 
 ROUTE_COMMON   := $(FLOW_COMMON) flow/scripts/route_lib.tcl
-SRAM_LEF_COPY  := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FINAL_FILES    := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_physical.v \
                   $(FLOW_DIR)/9_finish.odb
 TRUNK_LISTING  := $(FLOW_DIR)/reports/clock_trunks.txt
@@ -26,11 +25,11 @@ clock-tree: $(FLOW_DIR)/6_clock_tree.odb
 
 # ---- Global routing ----------------------------------------------------------
 
-$(STAMPS)/7_global_route.sum: $(FLOW_DIR)/6_clock_tree.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+$(STAMPS)/7_global_route.sum: $(FLOW_DIR)/6_clock_tree.odb $(CONSTRAINTS) $(SRAM_VIEW) $(SRAM_LEF_COPY) \
         $(ROUTE_COMMON) flow/scripts/7_global_route.tcl FORCE
 	$(stamp)
 
-$(FLOW_DIR)/7_global_route.odb $(FLOW_DIR)/7_global_route.def $(SRAM_LEF_COPY) &: $(STAMPS)/7_global_route.sum
+$(FLOW_DIR)/7_global_route.odb $(FLOW_DIR)/7_global_route.def &: $(STAMPS)/7_global_route.sum
 	$(call run_stage,7_global_route)
 
 global-route: $(FLOW_DIR)/7_global_route.odb

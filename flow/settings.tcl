@@ -136,6 +136,7 @@ set clock_pass_pattern     {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal)}
 set tie_cell_pattern       {^sky130_fd_sc_hd__conb_}
 
 set scan_enable_port       scan_en
+set scan_mode_port         scan_mode
 set scan_in_port           scan_in
 set scan_out_port          scan_out
 # clock port  chains

@@ -12,8 +12,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---- Repair ------------------------------------------------------------------
 
+# The scan ports are held constant in both modes, so buffer_ports and repair
+# would leave them unbuffered with every load, while sign-off still judges
+# their slew. Repair sees them as plain inputs, and the functional values
+# come back afterwards.
+set case_ports [get_ports [list $scan_enable_port $scan_mode_port]]
+unset_case_analysis $case_ports
 estimate_parasitics -placement
+buffer_ports
 repair_design
+set_case_analysis 0 $case_ports
 global_connect
 
 set_cell_padding

@@ -77,21 +77,10 @@ proc summarize_congestion {report summary} {
 
 # ---- SRAM antenna values -----------------------------------------------------
 
-set file [open $sram_lef]
-set text [read $file]
-close $file
-set pins 0
-set copy {}
-foreach line [split $text "\n"] {
-    lappend copy $line
-    if {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
-        lappend copy "${indent}ANTENNAGATEAREA $sram_antenna_gate_area ;"
-        incr pins
-    }
-}
-file mkdir [file dirname $sram_antenna_lef]
-set file [open $sram_antenna_lef w]
-puts -nonewline $file [join $copy "\n"]
+# The LEF copy that sign-off reads is written by make; the database gets the
+# same gate areas here.
+set file [open $sram_antenna_lef]
+set pins [regexp -all -line {^\s*ANTENNAGATEAREA\s+\S+\s*;} [read $file]]
 close $file
 
 set master [[ord::get_db] findMaster $sram_master]
