@@ -14,17 +14,19 @@ FLOW_DIR        ?= build/flow
 CONSTRAINTS_DIR ?= constraints
 SYNTH_AREA      ?= $(dir $(SYNTH_NETLIST))area.json
 PICTURE         ?= doc/images/scd_placement.png
+ROUTED_PICTURE  ?= doc/images/scd_routed.png
 
 export FLOW_DIR SYNTH_NETLIST CONSTRAINTS_DIR
 
 STAMPS      := $(FLOW_DIR)/stamps
 SRAM_VIEW   := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF_COPY := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_COMMON := flow/settings.tcl flow/scripts/lib.tcl
 FLOW_PYTHON := flow/readers.py flow/floorplan.py flow/pins.py
 CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
 
-.PHONY: synth floorplan place ci-flow check-place check-floorplan check-floorplan-bad \
-        timing-place picture clean FORCE
+.PHONY: synth floorplan place ci-flow check-place check-floorplan check-floorplan-bad check-floorplan-open-bad \
+        timing-place picture picture-routed clean FORCE
 
 # ---- Content stamps ----------------------------------------------------------
 
@@ -53,6 +55,9 @@ synth: $(SYNTH_NETLIST)
 
 $(SRAM_VIEW): scripts/sram_liberty.py
 	$(PYTHON) scripts/sram_liberty.py $@
+
+$(SRAM_LEF_COPY): scripts/sram_lef.py flow/settings.tcl
+	$(PYTHON) scripts/sram_lef.py $@
 
 # ---- Floorplan ---------------------------------------------------------------
 
@@ -111,7 +116,7 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 
 # ---- Checks ------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-bad check-trunks-bad
+ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-trunks-bad $(SRAM_LEF_COPY)
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)
 	@mkdir -p $(FLOW_DIR)/logs
@@ -136,6 +141,20 @@ check-floorplan-bad:
 	echo "check-floorplan-bad: $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_floorplan_bad.log) failures" \
 	    "on the broken input, as there must be"
 
+# The open utilization miss must not let another outline pass: the placed
+# design checked against a layout utilization that it was not built at fails.
+check-floorplan-open-bad: $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/scan_chains.json
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/4_place_global.def \
+	    --chains $(FLOW_DIR)/scan_chains.json --layout-utilization 0.31 \
+	    > $(FLOW_DIR)/logs/check_floorplan_open_bad.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "is not the layout's" $(FLOW_DIR)/logs/check_floorplan_open_bad.log; then \
+	    cat $(FLOW_DIR)/logs/check_floorplan_open_bad.log; \
+	    echo "check-floorplan-open-bad: the check ended with $$status on another outline, not 1"; exit 1; \
+	fi; \
+	echo "check-floorplan-open-bad: failed on another outline, as it must"
+
 # ---- Picture -----------------------------------------------------------------
 
 picture: $(PICTURE)
@@ -143,6 +162,13 @@ picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/5_place_detail.def flow/scripts/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FLOW_DIR)/final.def flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 
 # ---- Housekeeping ------------------------------------------------------------
@@ -183,7 +209,10 @@ include tools/sim.mk
 
 # ---- Sign-off ----------------------------------------------------------------
 
-# The whole flow to GDS, the sign-off command and the project's own checks.
+# The whole flow to GDS, the project's own checks on the routed design and the
+# sign-off command; SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
-signoff: route check-floorplan check-constraints xcheck scan-sim
-	signoff run signoff/scd.toml
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)

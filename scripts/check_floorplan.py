@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from readers import Lef, ReadError, Settings  # noqa: E402
 
 ORIENT_NAMES = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
-PASS_CELLS = r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal)"
+PASS_CELLS = r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|dlybuf)"
 
 
 # ---- DEF reader --------------------------------------------------------------
@@ -121,10 +121,14 @@ class Def:
             raise ReadError(f"{self.path}: cannot read {name}") from error
 
     def _component(self, item):
-        component = {"master": item[2], "status": None, "x": None, "y": None, "orient": None, "halo": None}
+        component = {"master": item[2], "status": None, "x": None, "y": None, "orient": None, "halo": None,
+                     "source": None}
         index = 3
         while index < len(item):
-            if item[index] == "+" and item[index + 1] in ("PLACED", "FIXED", "COVER"):
+            if item[index] == "+" and item[index + 1] == "SOURCE":
+                component["source"] = item[index + 2]
+                index += 3
+            elif item[index] == "+" and item[index + 1] in ("PLACED", "FIXED", "COVER"):
                 component["status"] = item[index + 1]
                 component["x"], component["y"] = int(item[index + 3]), int(item[index + 4])
                 component["orient"] = item[index + 6]
@@ -183,6 +187,7 @@ class Checker:
         self.design = design
         self.failures = []
         self.keys = []
+        self.layout_utilization = settings.number("layout_utilization")
         self.notes = []
         self.scale = design.units
 
@@ -229,8 +234,11 @@ class Checker:
                       f"({width:.2f} x {height:.2f} um)")
         self.note(f"outline {width:.2f} x {height:.2f} um, aspect ratio {width / height:.4f}")
 
+        # Starting utilization counts the cells of the netlist. Buffers that
+        # repair, the clock tree and hold fixing add carry SOURCE TIMING.
         cell_area = 0.0
         macro_area = 0.0
+        inserted_area = 0.0
         for name, component in self.design.components.items():
             macro = self.lef.macros.get(component["master"])
             if macro is None:
@@ -238,16 +246,26 @@ class Checker:
             if macro.cell_class.startswith("BLOCK"):
                 macro_area += macro.width * macro.height
             elif not re.search(r"WELLTAP|SPACER|ENDCAP", macro.cell_class) and \
-                    not re.search(r"__(fill|decap|tapvpwrvgnd)_", component["master"]):
-                cell_area += macro.width * macro.height
+                    not re.search(r"__(fill|decap|tapvpwrvgnd|diode)_", component["master"]):
+                if component["source"] == "TIMING":
+                    inserted_area += macro.width * macro.height
+                else:
+                    cell_area += macro.width * macro.height
         free = width * height - macro_area
         utilization = cell_area / free if free > 0 else 0.0
         target = self.settings.number("utilization")
         tolerance = self.settings.number("utilization_tolerance")
+        layout = self.layout_utilization
+        if abs(utilization - layout) > tolerance:
+            self.fail(f"utilization {utilization * 100:.2f}% is not the layout's {layout * 100:.0f}% "
+                      f"within {tolerance * 100:.1f} points")
         if abs(utilization - target) > tolerance:
             self.fail(f"utilization {utilization * 100:.2f}% is not {target * 100:.0f}% "
                       f"within {tolerance * 100:.1f} points", key="floorplan-utilization")
         self.note(f"utilization {utilization * 100:.2f}% ({cell_area:.0f} um2 of cells, {free:.0f} um2 free)")
+        if inserted_area:
+            self.note(f"{inserted_area:.0f} um2 of inserted buffers left out, {(cell_area + inserted_area) / free * 100:.2f}% "
+                      "with them")
 
     # Macros and keep-outs
 
@@ -570,6 +588,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.json of the placement")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--layout-utilization", type=float,
+                        help="utilization that the layout is built at, in place of the settings' value")
     parser.add_argument("--pending", default="signoff/pending",
                         help="open items; a failure under a listed key is reported as open")
     arguments = parser.parse_args()
@@ -579,6 +599,8 @@ def main():
         lef = Lef([settings.text("tech_lef"), settings.text("cell_lef"), settings.text("sram_lef")])
         design = Def(arguments.def_file)
         checker = Checker(settings, lef, design)
+        if arguments.layout_utilization is not None:
+            checker.layout_utilization = arguments.layout_utilization
         checker.outline()
         checker.macros()
         checker.pins()
