@@ -82,3 +82,29 @@ SR-4    Segments of 9, 1, 9, 1 targets give 8, 2, 8, 2   medium    The expander 
         updates a cycle when packing uses two words.               partly used word and the next two) and retires  pattern
                                                                    up to two words a cycle.
 ======  ===============================================  ========  ==============================================  ================================================
+
+3. Review of the layout outline
+===============================
+
+Building the layout on a larger outline changes the floorplan, so it was
+reviewed in the same way. The outlines, channel sums, path lengths and the
+router's figures were recomputed from the runs. The cases below were found.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+DR-13   Global routing on the 45% outline overflows by   high      The layout is built on the highest utilization  Runs G1, F1 to F4 and U1 to U4; the floorplan
+        42,431 tracks at best. 1,073 nets must cross               that routed, 25% (2,476.64 x 1,547.68 um). The  check, which reports the 45% miss as open
+        the edge of the region around W2 and L1, which             45% target stays open in ``signoff/pending``.
+        has 612 tracks, and channel A needs about
+        155 um against 66 um.
+DR-14   With the utilization miss listed, the floorplan  medium    The check also holds the design to the layout   CI target ``check-floorplan-open-bad``, which
+        check accepted any outline: a placement grown              utilization and counts only the netlist's       must fail on the placed design checked against
+        to 31% passed.                                             cells.                                          a layout utilization of 31%
+DR-15   On the layout outline, read capture registers    medium    None yet. The read paths are met, and a region  Slack of the read capture paths in each sign-off
+        lie up to 1.2 mm from their macro (L0) and the             per capture group is the fix if they are not.   run
+        spike register sits in the gap between columns
+        1 and 2, not beside their pins as planned.
+DR-16   The path from a W2 read pin to the court is      low       The plan gives about 0.8 mm for the layout      Slack of the weight read paths
+        0.78 mm on the layout outline, not 0.7 mm.                 outline.
+======  ===============================================  ========  ==============================================  ================================================

@@ -56,6 +56,11 @@ driver and a 10 fF load.
 4. Floorplan and power
 ======================
 
+The block is 2,476.64 x 1,547.68 um (3.833 mm2). This is larger than the
+2,242.04 x 1,400.80 um that the 45% utilization target gives, because global
+routing did not fit the target outline, and the miss is open. A chip
+floorplan should reserve the larger outline until it is closed.
+
 Spike link pins are on the west edge, bank ports on the east edge in bank order
 (bank 0 north), and APB, scan, clocks and resets on the north edge. Signals use
 met1 to met4 only. The supply pins are the block's met5 straps, and met5 is

@@ -241,17 +241,35 @@ throughput targets synthesizes to 33,647 cells and 339,793 um2.
 The outline is a rectangle of aspect ratio 1.6:1. Starting utilization is the
 standard-cell area of the scan-inserted netlist over the core area outside the
 macros, so at 45% the core area is the macro area (2.276 mm2) plus 2.22 times
-the cell area. The outline is derived from the synthesized area by the
-floorplan script. If the macro array with its channels cannot be made to fit
-that outline, the script reports a floorplan miss and the utilization is not
-changed.
+the cell area. The floorplan script derives the outline from the synthesized
+area.
 
-The scan-inserted cell area of 389,296 um2 gives a core of 2,242.0 x
-1,400.8 um (3.141 mm2). Beside the macros this leaves 192.7 um of width for
-the four vertical gaps and 151.2 um of height for the four horizontal
-channels, where the first values need 200 and 157 um. The array would fit at
-43.9%, so the floorplan is a miss, and the channels are scaled down on the
-SRAM edge grid.
+The scan-inserted cell area of 389,296 um2 gives a target outline of 2,242.04
+x 1,400.80 um (3.141 mm2). The macros then cover 72% of the core and block
+met1 to met4, so that 151.2 um of height is left for the four horizontal
+channels and 192.7 um of width for the four vertical gaps. Global routing on
+this outline overflowed in three different attempts, by 42,431 tracks at
+best, and channel A alone needs about 155 um. The layout is therefore built
+on the highest utilization that routed, 25%, which gives 2,476.64 x
+1,547.68 um (3.833 mm2). The 45% target stays open, and the floorplan check
+reports it as a miss.
+
+The channels and gaps start from the widths that global routing needed on
+larger outlines, and the script scales them to the outline on the SRAM edge
+grid. The table gives both.
+
+==============  ==========  ===================
+Channel         First um    On the 25% outline
+==============  ==========  ===================
+south edge      20          19.66
+channel B       95          94.06
+channel A       150         155.46
+north edge      30          28.88
+west gap        30          54.74
+gap 1/2         80          145.36
+gap 2/3         45          81.88
+east gap        80          145.36
+==============  ==========  ===================
 
 8.2 Macro array
 ---------------
@@ -271,10 +289,17 @@ Channel A runs between the north and middle rows and channel B between the
 middle and south rows. The spike register sits in the west gap between P0 and
 P1. The sequencer and expander run along channel A from L0 and L1 toward the
 court. Two weight banks face each of channels A and B within one column of the
-court, so that no weight word travels more than about 0.7 mm. The court holds
-the weight address register and the aligner on its west side, the crossbar in
-its middle and the 16 queues along the east edge beside their pins. The APB
-logic sits at the north end of the gap between columns 1 and 2.
+court, so that no weight word travels more than about 0.8 mm on the layout
+outline. The court holds the weight address register and the aligner on its
+west side, the crossbar in its middle and the 16 queues along the east edge
+beside their pins. The APB logic sits at the north end of the gap between
+columns 1 and 2.
+
+These places are aims of the timing-driven placer, which no region fences.
+On the layout outline the spike register was placed in the gap between
+columns 1 and 2, and some read capture registers up to 1.2 mm from their
+macro (L0), with the read paths still met. A region for each capture group
+would hold them beside the macro.
 
 Each macro keeps a placement halo only. No routing blockage is drawn outside a
 macro, because its signal pins lie on its boundary. The channel widths are
@@ -370,3 +395,23 @@ project's own scripts cover the scan shift through all eight chains, a
 four-state simulation in which no control output is unknown after reset, the
 floorplan, scan and grade-change targets and the clock-trunk listing. The
 design is one level, so flat timing across a hierarchy does not apply.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit 2917394. The full routed runs and the sign-off
+run on them called for no RTL change: the bench, gate simulation,
+equivalence, structure and crossing checks all pass. The table gives the
+figures that the freeze fixes.
+
+===================================  ========================================
+Figure                               Value
+===================================  ========================================
+Synthesized standard-cell area       339,793 um2 (33,647 cells)
+Scan-inserted standard-cell area     389,296 um2
+Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um (3,140,650 um2)
+Layout outline (section 8.1)         2,476.64 x 1,547.68 um (3,833,046 um2)
+===================================  ========================================
+
+After the freeze every RTL change needs a reason from a report, a review or
+a failing test.

@@ -348,7 +348,8 @@ they are left out of ``test=latency``.
 
 Two further benches run on the placed netlist after scan stitching, with the
 kit's cell models, and are part of CI. Each is also run on a broken input that
-it must reject.
+it must reject. ``make signoff`` runs both again on the routed netlist, whose
+scan paths then hold the hold-fixing delay cells.
 
 =====================  ======================================================  ===============================
 Bench                  Check                                                   Broken input

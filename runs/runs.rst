@@ -26,11 +26,18 @@ G4     fbd548b    GDS (20%)       +0.32     0.00        +0.08   0         0     
 P3     2917394    placement       +0.10     0.00        ..      ..        ..     416,239 um2   ``r04_rtl_fixes.rst``
 F2     2917394    global route    +0.47     ..          ..      77,034    ..     ..            ``r05_floorplan_court.rst``
 F3     2917394    global route    +0.36     ..          ..      42,431    ..     ..            ``r05_floorplan_court.rst``
+U1     2917394    global route    +0.19     0.00        +0.00   14,501    ..     410,306 um2   ``r06_layout_outline.rst``
+U2     2917394    global route    -0.17     -0.17       -0.02   16,197    ..     412,981 um2   ``r06_layout_outline.rst``
+U3     2917394    detail route    +1.11     0.00        +0.12   2,596     0      411,868 um2   ``r06_layout_outline.rst``
+U4     2917394    global route    -0.75     -1.64       -0.00   11,410    ..     413,361 um2   ``r06_layout_outline.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
 so it cannot be rebuilt. It is kept because it decided the expander change.
 Run G4 is a diagnostic outline at 20% utilization, not the block's outline.
+Runs U1 to U4 search for the outline on which the layout routes. Their WNS
+and hold are the figures after the clock tree where routing stopped, and
+after detailed routing for run U3; their cell area is the placed figure.
 Runs F2 and F3 used a copy of the flow settings (a mirrored list row, and a
 placement density of 0.80), which the committed flow does not hold. Their WNS
 is the placed figure.
