@@ -10,7 +10,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export PNR_THREADS
 
-.PHONY: clock-tree global-route detail-route finish gds route check-trunks check-trunks-bad
+.PHONY: clock-tree global-route detail-route route-eco finish gds route check-trunks check-trunks-bad
 
 # ---- Clock tree --------------------------------------------------------------
 
@@ -45,9 +45,20 @@ $(FLOW_DIR)/8_detail_route.odb $(FLOW_DIR)/8_detail_route.def &: $(STAMPS)/8_det
 
 detail-route: $(FLOW_DIR)/8_detail_route.odb
 
+# ---- Repair on the routed design ---------------------------------------------
+
+$(STAMPS)/8_route_eco.sum: $(FLOW_DIR)/8_detail_route.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(ROUTE_COMMON) flow/scripts/8_route_eco.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/8_route_eco.odb &: $(STAMPS)/8_route_eco.sum
+	$(call run_stage,8_route_eco)
+
+route-eco: $(FLOW_DIR)/8_route_eco.odb
+
 # ---- Finish ------------------------------------------------------------------
 
-$(STAMPS)/9_finish.sum: $(FLOW_DIR)/8_detail_route.odb $(ROUTE_COMMON) flow/scripts/9_finish.tcl FORCE
+$(STAMPS)/9_finish.sum: $(FLOW_DIR)/8_route_eco.odb $(ROUTE_COMMON) flow/scripts/9_finish.tcl FORCE
 	$(stamp)
 
 $(FINAL_FILES) &: $(STAMPS)/9_finish.sum

@@ -193,6 +193,10 @@ set sram_clock_window      {0.30 1.00}
 
 set setup_margin           0.0
 set hold_margin            0.12
+# Share of the slew limit (percent) that the last design repair on global
+# routes keeps in hand; the scan port trees came out 2% over it after
+# extraction without one (run R5).
+set route_slew_margin      10
 
 # ---- Global routing ----------------------------------------------------------
 
@@ -220,6 +224,14 @@ set route_bottom_layer     met1
 set route_top_layer        met4
 set route_end_iteration    64
 set extraction_rules       $platform_dir/rcx_patterns.rules
+
+# ---- Repair on the routed design ---------------------------------------------
+
+# The constraints' data transition limit, and the share of it (percent) that
+# the routed repair keeps in hand
+set data_slew_limit        0.8
+set eco_slew_margin        15
+set eco_rounds             6
 
 # ---- Finish ------------------------------------------------------------------
 

@@ -126,6 +126,11 @@ log_slack "antenna repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Timing repair rebuilds the trees of the scan ports with the smallest
+# inverters (2.9 ns of slew in run R2), so design repair runs once more with
+# the scan ports free.
+repair_design_free_scan_ports $route_slew_margin
 set_cell_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -25,16 +25,7 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer
 
 # ---- Checks ------------------------------------------------------------------
 
-if {![file exists $drc_report]} {
-    error "the router wrote no report to $drc_report"
-}
-set file [open $drc_report]
-set text [read $file]
-close $file
-set markers [regexp -all -line {^violation type:} $text]
-if {!$markers && [string trim $text] ne ""} {
-    error "$drc_report holds no marker this script can read"
-}
+set markers [router_markers $drc_report]
 set antennas [check_antennas -report_file $flow_dir/reports/8_antennas.txt]
 puts "router markers $markers, antenna violations $antennas"
 

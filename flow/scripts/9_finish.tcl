@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/scripts/lib.tcl
 
-load_stage 8_detail_route
+load_stage 8_route_eco
 read_timing_views $timing_corner
 
 # ---- Fill --------------------------------------------------------------------

@@ -269,3 +269,44 @@ proc report_clock_slews {stage} {
     close $file
     puts [join $lines "\n"]
 }
+
+# ---- Repair of the scan port trees --------------------------------------------
+
+# Every mode holds the scan ports constant, and design repair sees no slew on
+# a constant net, while sign-off judges it. Repair therefore runs with the
+# ports free in every scene, and each mode's case analysis then comes back
+# from its SDC.
+proc repair_design_free_scan_ports {slew_margin} {
+    set ports [get_ports [list $::scan_enable_port $::scan_mode_port]]
+    foreach scene [scene_names] {
+        set_mode $scene
+        unset_case_analysis $ports
+    }
+    repair_design -slew_margin $slew_margin
+    foreach scene [scene_names] {
+        set_mode $scene
+        set file [open $::constraints_dir/[lindex [split $scene _] 0].sdc]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^\s*set_case_analysis\s} $line]} {
+                eval $line
+            }
+        }
+        close $file
+    }
+}
+
+# ---- Router markers ------------------------------------------------------------
+
+proc router_markers {report} {
+    if {![file exists $report]} {
+        error "the router wrote no report to $report"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers [regexp -all -line {^violation type:} $text]
+    if {!$markers && [string trim $text] ne ""} {
+        error "$report holds no marker this script can read"
+    }
+    return $markers
+}

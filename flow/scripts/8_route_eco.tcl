@@ -1,0 +1,96 @@
+# ==============================================================================
+# 8_route_eco.tcl  Electrical repair on the extracted routed design
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/scripts/lib.tcl
+source flow/scripts/route_lib.tcl
+
+load_stage 8_detail_route
+set ::clock_tree_built 1
+read_timing_scenes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+file mkdir $flow_dir/reports
+
+# ---- Repair on extracted wires -----------------------------------------------
+
+# Global-route estimates missed the slew of some long channel nets by up to
+# 12% (run R6), and sign-off's extraction reads about 10% above the flow's,
+# so the last slew and load violations are repaired on the extracted wires
+# against a data limit lowered by the margin. Only the changed nets are
+# routed again. A round can leave a new violation where its own wires moved
+# (run R7), so rounds repeat until none is left.
+set eco_slew_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+foreach scene [scene_names] {
+    set_mode $scene
+    set_max_transition $eco_slew_limit [current_design]
+}
+
+proc slew_violations {} {
+    set count 0
+    foreach scene [scene_names] {
+        set_mode $scene
+        incr count [sta::max_slew_violation_count]
+        incr count [sta::max_capacitance_violation_count]
+    }
+    return $count
+}
+
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+log_slack "detailed routing"
+set markers 0
+set antennas 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set violations [slew_violations]
+    puts [format "repair round %d: %d slew and load violations against %.3f ns" $round $violations $eco_slew_limit]
+    if {!$violations} {
+        break
+    }
+    global_route -start_incremental
+    repair_design_free_scan_ports 0
+    set_cell_padding
+    detailed_placement
+    global_route -end_incremental
+
+    hold_trunk_layers
+    set drc_report $flow_dir/reports/8_eco_drc.rpt
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration -verbose 1
+    set markers [router_markers $drc_report]
+    set antennas [check_antennas -report_file $flow_dir/reports/8_eco_antennas.txt]
+    puts "router markers $markers, antenna violations $antennas"
+    extract_parasitics -for_timing
+}
+set near [slew_violations]
+foreach scene [scene_names] {
+    set_mode $scene
+    set_max_transition $data_slew_limit [current_design]
+}
+set violations [slew_violations]
+puts [format "after the routed repair: %d slew and load violations against %.3f ns, %d against %.3f ns" \
+    $near $eco_slew_limit $violations $data_slew_limit]
+set report $flow_dir/reports/8_eco_violators.txt
+file delete -force $report
+foreach scene [scene_names] {
+    set_mode $scene
+    set file [open $report a]
+    puts $file "scene $scene"
+    close $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# ---- Timing ------------------------------------------------------------------
+
+report_scene_timing 8_eco "Timing after the routed repair: extracted parasitics, clocks propagated"
+report_clock_slews 8_eco
+report_sram_clocks 8_eco
+
+if {$markers || $antennas || $violations} {
+    write_db $flow_dir/8_route_eco_failed.odb
+    error "the routed repair left $markers router markers, $antennas antenna violations and\
+        $violations slew and load violations"
+}
+save_stage 8_route_eco
