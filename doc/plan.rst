@@ -301,8 +301,10 @@ columns 1 and 2, and some read capture registers up to 1.2 mm from their
 macro (L0), with the read paths still met. A region for each capture group
 would hold them beside the macro.
 
-Each macro keeps a placement halo only. No routing blockage is drawn outside a
-macro, because its signal pins lie on its boundary. The channel widths are
+Each macro keeps a placement halo. The pins on its long edges are on met4, so
+met3 is blocked in the halo bands along those edges, which keeps the clock
+trunks from running beside the read pins, where the router narrowed them. No
+other routing blockage is drawn outside a macro. The channel widths are
 derived from the macros' pin map and a track count by the floorplan script,
 which prints them.
 

@@ -33,7 +33,7 @@ step() {
 
 # ---- Layout ------------------------------------------------------------------
 
-step layout      make route
+step layout      make gds
 
 # ---- Project checks on the routed design -------------------------------------
 

@@ -98,6 +98,23 @@ if {$inputs != $pins} {
     error "the LEF copy has $pins input pins and the database $inputs"
 }
 
+# ---- Halo bands --------------------------------------------------------------
+
+# The router narrowed the clock trunks where they ran on met3 in the halo
+# beside a macro's read pins (87 um on one net in run R8). The pins on the
+# long edges are on met4, so met3 is kept out of those halo bands.
+set block [ord::get_db_block]
+set band_layer [[ord::get_db_tech] findLayer met3]
+set band [dbu [lindex $macro_halo 1]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $band_layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]
+    odb::dbObstruction_create $block $band_layer [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]
+}
+
 # ---- Global route ------------------------------------------------------------
 
 set congestion_report $flow_dir/reports/7_congestion.rpt
