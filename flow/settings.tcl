@@ -228,10 +228,14 @@ set extraction_rules       $platform_dir/rcx_patterns.rules
 # ---- Repair on the routed design ---------------------------------------------
 
 # The constraints' data transition limit, and the share of it (percent) that
-# the routed repair keeps in hand
+# the routed repair keeps in hand. Sign-off's extraction read a 950 um net
+# 19% slower than the flow's (run R9).
 set data_slew_limit        0.8
-set eco_slew_margin        15
+set eco_slew_margin        25
 set eco_rounds             6
+# Setup slack (ns) that the routed repair keeps in hand. Sign-off read
+# -0.015 ns where the flow read +0.019 ns (run R12).
+set eco_setup_margin       0.1
 
 # ---- Finish ------------------------------------------------------------------
 

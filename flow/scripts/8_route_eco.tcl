@@ -16,11 +16,11 @@ file mkdir $flow_dir/reports
 # ---- Repair on extracted wires -----------------------------------------------
 
 # Global-route estimates missed the slew of some long channel nets by up to
-# 12% (run R6), and sign-off's extraction reads about 10% above the flow's,
-# so the last slew and load violations are repaired on the extracted wires
-# against a data limit lowered by the margin. Only the changed nets are
-# routed again. A round can leave a new violation where its own wires moved
-# (run R7), so rounds repeat until none is left.
+# 12% (run R6), and sign-off's extraction reads long nets up to 19% slower
+# than the flow's (run R9), so the last slew and load violations are repaired
+# on the extracted wires against a data limit lowered by the margin. Only the
+# changed nets are routed again. A round can leave a new violation where its
+# own wires moved (run R7), so rounds repeat until none is left.
 set eco_slew_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 foreach scene [scene_names] {
     set_mode $scene
@@ -40,6 +40,10 @@ proc slew_violations {} {
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
 log_slack "detailed routing"
+
+# The scan ports stay free through the rounds, so that their trees are
+# counted and repaired like any other net.
+free_scan_ports
 set markers 0
 set antennas 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -49,7 +53,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
     global_route -start_incremental
-    repair_design_free_scan_ports 0
+    repair_design
+
+    # Buffers on the long channel nets cost setup slack (0.58 ns in run
+    # R10), so each round repairs setup too, with the modes' case analysis.
+    restore_scan_port_cases
+    repair_timing -setup -setup_margin $eco_setup_margin
+    free_scan_ports
     set_cell_padding
     detailed_placement
     global_route -end_incremental
@@ -81,6 +91,8 @@ foreach scene [scene_names] {
     close $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+restore_scan_port_cases
 
 # ---- Timing ------------------------------------------------------------------
 

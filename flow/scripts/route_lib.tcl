@@ -276,13 +276,15 @@ proc report_clock_slews {stage} {
 # a constant net, while sign-off judges it. Repair therefore runs with the
 # ports free in every scene, and each mode's case analysis then comes back
 # from its SDC.
-proc repair_design_free_scan_ports {slew_margin} {
+proc free_scan_ports {} {
     set ports [get_ports [list $::scan_enable_port $::scan_mode_port]]
     foreach scene [scene_names] {
         set_mode $scene
         unset_case_analysis $ports
     }
-    repair_design -slew_margin $slew_margin
+}
+
+proc restore_scan_port_cases {} {
     foreach scene [scene_names] {
         set_mode $scene
         set file [open $::constraints_dir/[lindex [split $scene _] 0].sdc]
@@ -293,6 +295,12 @@ proc repair_design_free_scan_ports {slew_margin} {
         }
         close $file
     }
+}
+
+proc repair_design_free_scan_ports {slew_margin} {
+    free_scan_ports
+    repair_design -slew_margin $slew_margin
+    restore_scan_port_cases
 }
 
 # ---- Router markers ------------------------------------------------------------
