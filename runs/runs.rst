@@ -30,12 +30,30 @@ U1     2917394    global route    +0.19     0.00        +0.00   14,501    ..    
 U2     2917394    global route    -0.17     -0.17       -0.02   16,197    ..     412,981 um2   ``r06_layout_outline.rst``
 U3     2917394    detail route    +1.11     0.00        +0.12   2,596     0      411,868 um2   ``r06_layout_outline.rst``
 U4     2917394    global route    -0.75     -1.64       -0.00   11,410    ..     413,361 um2   ``r06_layout_outline.rst``
+R1     2f7903e    sign-off        +1.09     0.00        +0.11   2,596     0      456,140 um2   ``r07_first_signoff.rst``
+T1     (tree)     detail route    +1.11     0.00        +0.12   2,596     0      ..            ``r07_first_signoff.rst``
+R2     995d678    detail route    +0.90     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R3     (tree)     detail route    +1.14     0.00        +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R4     (tree)     detail route    +0.73     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R5     (tree)     detail route    +0.76     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R6     (tree)     detail route    +0.93     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R7     (tree)     routed repair   +0.72     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R8     36f96c9    sign-off        +0.46     0.00        +0.11   ..        0      459,403 um2   ``r07_first_signoff.rst``
+R9     bb67681    routed repair   +0.31     0.00        +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R10    (tree)     routed repair   -0.58     -4.95       +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R11    (tree)     routed repair   -0.10     -0.18       +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R12    (tree)     routed repair   -0.02     -0.03       +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R13    b40b0c2    sign-off        +0.18     0.00        +0.11   ..        0      458,819 um2   ``r07_first_signoff.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
 so it cannot be rebuilt. It is kept because it decided the expander change.
 Run G4 is a diagnostic outline at 20% utilization, not the block's outline.
-Runs U1 to U4 search for the outline on which the layout routes. Their WNS
+Runs R1, R8 and R13 give sign-off's slack with its own extraction, and their
+cell area is sign-off's figure without fill and taps, as do the slack figures
+of runs R11 and R12. The other R runs and T1 give the flow's slack after
+detailed routing or the routed repair, and ``(tree)`` marks a flow variant
+of the working tree that no commit holds. Runs U1 to U4 search for the outline on which the layout routes. Their WNS
 and hold are the figures after the clock tree where routing stopped, and
 after detailed routing for run U3; their cell area is the placed figure.
 Runs F2 and F3 used a copy of the flow settings (a mirrored list row, and a
