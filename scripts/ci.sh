@@ -4,28 +4,9 @@
 # ===========================================================================
 set -uo pipefail
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-# Each step runs to the end, so that one failure does not hide the next.
-step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    echo "== $name"
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/   | /'
-    fi
-}
+step_logs=build/ci
+mkdir -p "$step_logs"
+source "$(dirname "$0")/steps.sh"
 
 step tools       make tools-check
 step model       python3 model/test_model.py
@@ -38,6 +19,4 @@ step scan-shift  make scan-sim scan-sim-bad
 step early       signoff run signoff/scd.toml --early build/flow/4_place_global.def --out build/ci/signoff-early
 
 echo
-[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+step_summary

@@ -7,29 +7,9 @@ set -uo pipefail
 # Extra arguments go to the sign-off command, such as --record.
 record_args=("$@")
 final=build/flow
-logs=build/signoff-steps
-mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
-
-# Each step runs to the end, so that one failure does not hide the next.
-step() {
-    local name=$1
-    shift
-    local log=$logs/$name.log
-    local start=$SECONDS
-    echo "== $name"
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/   | /'
-    fi
-}
+step_logs=build/signoff-steps
+mkdir -p "$step_logs"
+source "$(dirname "$0")/steps.sh"
 
 # ---- Layout ------------------------------------------------------------------
 
@@ -48,7 +28,5 @@ step scan-shift  make scan-sim PLACED=$final/final.v SCAN_SIM_DIR=build/scan-sim
 step signoff     signoff run signoff/scd.toml "${record_args[@]}"
 
 echo
-grep -h -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/signoff.log" | tail -n 1
-[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+grep -h -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$step_logs/signoff.log" | tail -n 1
+step_summary
