@@ -75,3 +75,8 @@ min    = 7.6
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 10
+
+# die outline at RTL freeze: 2,242.04 x 1,400.80 um, 1.6:1 at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3140650
