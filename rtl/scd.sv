@@ -44,6 +44,9 @@ module scd
     localparam int L0     = 2;
     localparam int L1     = 3;
     localparam int W0     = 4;
+    localparam int W1     = 5;
+    localparam int W2     = 6;
+    localparam int W3     = 7;
 
     // -----------------------------------------------------------------------
     // Resets
@@ -97,7 +100,7 @@ module scd
     logic [3:0]            table_write_mask;
     logic [MACROS-1:0]     table_read_select;
     logic [8:0]            table_read_addr;
-    logic [32*MACROS-1:0]  table_read_data;
+    logic [31:0]           table_read_data;
 
     scd_apb u_apb (
         .pclk           (pclk),
@@ -165,115 +168,167 @@ module scd
     logic [MACROS-1:0][8:0]  memory_addr;
     logic [MACROS-1:0][31:0] memory_data;
 
-    assign memory_read     = datapath_read | table_read_select;
-    assign table_read_data = memory_data;
+    assign memory_read = datapath_read | table_read_select;
 
     for (genvar m = 0; m < MACROS; m++) begin : g_read
         assign memory_addr[m] = table_read_select[m] ? table_read_addr : datapath_addr[m];
     end
 
+    // -----------------------------------------------------------------------
+    // Readback chains
+    // -----------------------------------------------------------------------
+
+    // Control reads return through two chains, one for each read-port channel
+    // of the floorplan, so one word crosses each channel. The chain ends are
+    // simply ORed because at most one macro is selected at a time.
+    localparam int CHAIN_A_LENGTH = 5;
+    localparam int CHAIN_B_LENGTH = 3;
+    localparam int CHAIN_A [CHAIN_A_LENGTH] = '{P0, L0, W2, L1, W0};
+    localparam int CHAIN_B [CHAIN_B_LENGTH] = '{P1, W3, W1};
+
+    logic [MACROS-1:0][31:0] readback_in;
+    logic [MACROS-1:0][31:0] readback_out;
+
+    assign readback_in[CHAIN_A[0]] = '0;
+    assign readback_in[CHAIN_B[0]] = '0;
+
+    for (genvar i = 1; i < CHAIN_A_LENGTH; i++) begin : g_chain_a
+        assign readback_in[CHAIN_A[i]] = readback_out[CHAIN_A[i-1]];
+    end
+
+    for (genvar i = 1; i < CHAIN_B_LENGTH; i++) begin : g_chain_b
+        assign readback_in[CHAIN_B[i]] = readback_out[CHAIN_B[i-1]];
+    end
+
+    assign table_read_data = readback_out[CHAIN_A[CHAIN_A_LENGTH-1]]
+                           | readback_out[CHAIN_B[CHAIN_B_LENGTH-1]];
+
     scd_sram u_sram_p0 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[P0]),
-        .read_addr  (memory_addr[P0]),
-        .read_data  (memory_data[P0]),
-        .write      (table_write_select[P0]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[P0]),
+        .read_addr       (memory_addr[P0]),
+        .read_data       (memory_data[P0]),
+        .write           (table_write_select[P0]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[P0]),
+        .readback_in     (readback_in[P0]),
+        .readback_out    (readback_out[P0])
     );
 
     scd_sram u_sram_p1 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[P1]),
-        .read_addr  (memory_addr[P1]),
-        .read_data  (memory_data[P1]),
-        .write      (table_write_select[P1]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[P1]),
+        .read_addr       (memory_addr[P1]),
+        .read_data       (memory_data[P1]),
+        .write           (table_write_select[P1]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[P1]),
+        .readback_in     (readback_in[P1]),
+        .readback_out    (readback_out[P1])
     );
 
     scd_sram u_sram_l0 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[L0]),
-        .read_addr  (memory_addr[L0]),
-        .read_data  (memory_data[L0]),
-        .write      (table_write_select[L0]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[L0]),
+        .read_addr       (memory_addr[L0]),
+        .read_data       (memory_data[L0]),
+        .write           (table_write_select[L0]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[L0]),
+        .readback_in     (readback_in[L0]),
+        .readback_out    (readback_out[L0])
     );
 
     scd_sram u_sram_l1 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[L1]),
-        .read_addr  (memory_addr[L1]),
-        .read_data  (memory_data[L1]),
-        .write      (table_write_select[L1]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[L1]),
+        .read_addr       (memory_addr[L1]),
+        .read_data       (memory_data[L1]),
+        .write           (table_write_select[L1]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[L1]),
+        .readback_in     (readback_in[L1]),
+        .readback_out    (readback_out[L1])
     );
 
     scd_sram u_sram_w0 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[W0]),
-        .read_addr  (memory_addr[W0]),
-        .read_data  (memory_data[W0]),
-        .write      (table_write_select[W0]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[W0]),
+        .read_addr       (memory_addr[W0]),
+        .read_data       (memory_data[W0]),
+        .write           (table_write_select[W0]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[W0]),
+        .readback_in     (readback_in[W0]),
+        .readback_out    (readback_out[W0])
     );
 
     scd_sram u_sram_w1 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[W0+1]),
-        .read_addr  (memory_addr[W0+1]),
-        .read_data  (memory_data[W0+1]),
-        .write      (table_write_select[W0+1]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[W1]),
+        .read_addr       (memory_addr[W1]),
+        .read_data       (memory_data[W1]),
+        .write           (table_write_select[W1]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[W1]),
+        .readback_in     (readback_in[W1]),
+        .readback_out    (readback_out[W1])
     );
 
     scd_sram u_sram_w2 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[W0+2]),
-        .read_addr  (memory_addr[W0+2]),
-        .read_data  (memory_data[W0+2]),
-        .write      (table_write_select[W0+2]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[W2]),
+        .read_addr       (memory_addr[W2]),
+        .read_data       (memory_data[W2]),
+        .write           (table_write_select[W2]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[W2]),
+        .readback_in     (readback_in[W2]),
+        .readback_out    (readback_out[W2])
     );
 
     scd_sram u_sram_w3 (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .read       (memory_read[W0+3]),
-        .read_addr  (memory_addr[W0+3]),
-        .read_data  (memory_data[W0+3]),
-        .write      (table_write_select[W0+3]),
-        .write_addr (table_write_addr),
-        .write_data (table_write_data),
-        .write_mask (table_write_mask)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (scan_mode),
+        .read            (memory_read[W3]),
+        .read_addr       (memory_addr[W3]),
+        .read_data       (memory_data[W3]),
+        .write           (table_write_select[W3]),
+        .write_addr      (table_write_addr),
+        .write_data      (table_write_data),
+        .write_mask      (table_write_mask),
+        .readback_select (table_read_select[W3]),
+        .readback_in     (readback_in[W3]),
+        .readback_out    (readback_out[W3])
     );
 
     // -----------------------------------------------------------------------

@@ -33,7 +33,7 @@ module scd_ctrl #(
     output logic [3:0]                   table_write_mask,
     output logic [7:0]                   table_read_select,
     output logic [8:0]                   table_read_addr,
-    input  logic [255:0]                 table_read_data
+    input  logic [31:0]                  table_read_data
 );
 
     localparam int         STEP_WIDTH  = $clog2(LANES + 1);
@@ -138,10 +138,8 @@ module scd_ctrl #(
     // Table access
     // -----------------------------------------------------------------------
 
-    logic        table_start;
-    logic [2:0]  table_pending;
-    logic [2:0]  read_macro;
-    logic [31:0] table_value;
+    logic       table_start;
+    logic [2:0] table_pending;
 
     assign table_start = table_read_start | table_write_start;
 
@@ -163,13 +161,10 @@ module scd_ctrl #(
             table_write_addr <= table_word;
             table_write_data <= req_wdata;
             table_write_mask <= req_strb;
-            read_macro       <= table_macro;
         end
     end
 
     assign table_read_addr = table_write_addr;
-
-    assign table_value = table_read_data[32*read_macro +: 32];
 
     // -----------------------------------------------------------------------
     // Control and status
@@ -277,7 +272,7 @@ module scd_ctrl #(
     // side is still capturing.
     always_ff @(posedge clk) begin
         if (table_pending[2]) begin
-            response_data  <= table_value;
+            response_data  <= table_read_data;
             response_error <= 1'b0;
         end else if (start) begin
             response_data  <= register_value;

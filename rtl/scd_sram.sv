@@ -14,7 +14,11 @@ module scd_sram (
     input  logic        write,
     input  logic [8:0]  write_addr,
     input  logic [31:0] write_data,
-    input  logic [3:0]  write_mask
+    input  logic [3:0]  write_mask,
+
+    input  logic        readback_select,
+    input  logic [31:0] readback_in,
+    output logic [31:0] readback_out
 );
 
     logic        write_strobe;
@@ -23,6 +27,8 @@ module scd_sram (
     logic [3:0]  write_mask_pin;
     logic [31:0] read_port;
     logic [31:0] write_port_unused;
+    logic        select_port;
+    logic        selected;
 
     // -----------------------------------------------------------------------
     // Write port registers
@@ -55,6 +61,24 @@ module scd_sram (
     always_ff @(posedge clk) begin
         read_data <= read_port;
     end
+
+    // -----------------------------------------------------------------------
+    // Readback chain
+    // -----------------------------------------------------------------------
+
+    // The select is delayed through the macro read and the capture register.
+    // No reset, since both stages hold post-reset selects before a response loads.
+    always_ff @(posedge clk) begin
+        select_port <= readback_select;
+        selected    <= select_port;
+    end
+
+    // The kept word holds one OR stage beside each macro, so that synthesis
+    // does not merge the chain into one wide OR at the control block.
+    (* keep *) logic [31:0] readback_word;
+
+    assign readback_word = readback_in | (read_data & {32{selected}});
+    assign readback_out  = readback_word;
 
     // -----------------------------------------------------------------------
     // Macro
