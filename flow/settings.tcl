@@ -223,19 +223,31 @@ set route_threads          [setting_from_env PNR_THREADS 8]
 set route_bottom_layer     met1
 set route_top_layer        met4
 set route_end_iteration    64
-set extraction_rules       $platform_dir/rcx_patterns.rules
+
+# ---- Extraction --------------------------------------------------------------
+
+# Routed parasitics are extracted as sign-off extracts them, with the kit's
+# rules by corner role, the cut resistances above and the same options, so
+# that each scene is timed on its own corner's wires.
+set rcx_rules_dir          $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# role  rules
+set extraction_rules [list \
+    slow     $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
+    typical  $rcx_rules_dir/rules.openrcx.sky130A.nom.calibre \
+    fast     $rcx_rules_dir/rules.openrcx.sky130A.min.calibre]
+set extraction_options     {-max_res 50 -coupling_threshold 0.1 -cc_model 10 -context_depth 5}
 
 # ---- Repair on the routed design ---------------------------------------------
 
 # The constraints' data transition limit, and the share of it (percent) that
-# the routed repair keeps in hand. Sign-off's extraction read a 950 um net
-# 19% slower than the flow's (run R9).
+# the routed repair keeps in hand. On the nets that the flow read above
+# 0.5 ns, sign-off read up to 8.4% more slew (run X2).
 set data_slew_limit        0.8
-set eco_slew_margin        25
+set eco_slew_margin        10
 set eco_rounds             6
-# Setup slack (ns) that the routed repair keeps in hand. Sign-off read
-# -0.015 ns where the flow read +0.019 ns (run R12).
-set eco_setup_margin       0.1
+# Setup slack (ns) that the routed repair keeps in hand. The flow read every
+# endpoint within 3 ns of failing 0.02 to 0.36 ns below sign-off (run X2).
+set eco_setup_margin       0.0
 
 # ---- Finish ------------------------------------------------------------------
 

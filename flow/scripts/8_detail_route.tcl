@@ -31,8 +31,7 @@ puts "router markers $markers, antenna violations $antennas"
 
 # ---- Timing ------------------------------------------------------------------
 
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing
+extract_scene_parasitics 8_detail_route
 report_scene_timing 8 "Timing after detailed routing: extracted parasitics, clocks propagated"
 report_clock_slews 8
 report_sram_clocks 8

@@ -16,9 +16,9 @@ file mkdir $flow_dir/reports
 # ---- Repair on extracted wires -----------------------------------------------
 
 # Global-route estimates missed the slew of some long channel nets by up to
-# 12% (run R6), and sign-off's extraction reads long nets up to 19% slower
-# than the flow's (run R9), so the last slew and load violations are repaired
-# on the extracted wires against a data limit lowered by the margin. Only the
+# 12% (run R6), and sign-off reads some nets up to 8% slower than the flow's
+# extraction (run X2), so the last slew and load violations are repaired on
+# the extracted wires against a data limit lowered by the margin. Only the
 # changed nets are routed again. A round can leave a new violation where its
 # own wires moved (run R7), so rounds repeat until none is left.
 set eco_slew_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
@@ -37,8 +37,7 @@ proc slew_violations {} {
     return $count
 }
 
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing
+extract_scene_parasitics 8_route_eco
 log_slack "detailed routing"
 
 # The scan ports stay free through the rounds, so that their trees are
@@ -72,7 +71,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set markers [router_markers $drc_report]
     set antennas [check_antennas -report_file $flow_dir/reports/8_eco_antennas.txt]
     puts "router markers $markers, antenna violations $antennas"
-    extract_parasitics -for_timing
+    extract_scene_parasitics 8_route_eco
 }
 set near [slew_violations]
 foreach scene [scene_names] {

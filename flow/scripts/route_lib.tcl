@@ -89,6 +89,28 @@ proc report_scene_timing {stage header} {
     }
 }
 
+# ---- Extraction ---------------------------------------------------------------
+
+# One extraction for each corner, read into that corner's scene in every mode.
+# The platform's RC script sets cut resistances of its own (via3 at 0.38 ohm,
+# not 3.41), so the kit's values are set again first, in kohm, the Liberty
+# unit that the script uses too.
+proc extract_scene_parasitics {stage} {
+    foreach {cut ohms} $::cut_resistance {
+        set_layer_rc -via $cut -resistance [expr {$ohms * 1e-3}]
+    }
+    file mkdir $::flow_dir/spef
+    foreach {corner role} $::corners {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file [dict get $::extraction_rules $role] {*}$::extraction_options
+        set spef $::flow_dir/spef/${stage}_$corner.spef
+        write_spef $spef
+        foreach mode $::scene_modes {
+            read_spef -corner ${mode}_$role $spef
+        }
+    }
+}
+
 # ---- Clock trees -------------------------------------------------------------
 
 # Clock nets from each clock port down to the register pins. A leaf net drives
