@@ -10,7 +10,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export PNR_THREADS
 
-.PHONY: clock-tree global-route detail-route route-eco finish gds route check-trunks check-trunks-bad
+.PHONY: clock-tree global-route detail-route route-eco trunk-repair finish gds route check-trunks check-trunks-bad
 
 # ---- Clock tree --------------------------------------------------------------
 
@@ -56,9 +56,23 @@ $(FLOW_DIR)/8_route_eco.odb &: $(STAMPS)/8_route_eco.sum
 
 route-eco: $(FLOW_DIR)/8_route_eco.odb
 
+# ---- Clock trunk repair ------------------------------------------------------
+
+# The router narrows a trunk where it cannot keep the rule's spacing to a
+# supply via stack or obstruction, so the trunks are redrawn or rerouted at
+# the rule's width before the finish, and routing and timing are checked again.
+$(STAMPS)/8_trunk_repair.sum: $(FLOW_DIR)/8_route_eco.odb $(CONSTRAINTS) $(SRAM_VIEW) \
+        $(ROUTE_COMMON) flow/scripts/8_trunk_repair.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/8_trunk_repair.odb $(FLOW_DIR)/8_trunk_repair.def &: $(STAMPS)/8_trunk_repair.sum
+	$(call run_stage,8_trunk_repair)
+
+trunk-repair: $(FLOW_DIR)/8_trunk_repair.odb
+
 # ---- Finish ------------------------------------------------------------------
 
-$(STAMPS)/9_finish.sum: $(FLOW_DIR)/8_route_eco.odb $(ROUTE_COMMON) flow/scripts/9_finish.tcl FORCE
+$(STAMPS)/9_finish.sum: $(FLOW_DIR)/8_trunk_repair.odb $(ROUTE_COMMON) flow/scripts/9_finish.tcl FORCE
 	$(stamp)
 
 $(FINAL_FILES) &: $(STAMPS)/9_finish.sum

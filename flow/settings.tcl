@@ -249,6 +249,17 @@ set eco_rounds             6
 # endpoint within 3 ns of failing 0.02 to 0.36 ns below sign-off (run X2).
 set eco_setup_margin       0.0
 
+# ---- Clock trunk repair ------------------------------------------------------
+
+# A trunk segment this close to a pin shape of its net is pin access, where
+# the router may taper the rule (um). It matches the trunk listing's reach.
+set trunk_pin_reach        2.5
+set trunk_repair_rounds    6
+# Margin (um) round a narrowed segment within which its net is routed again
+set trunk_repair_window    10.0
+# Worst slack (ns) that the trunk reroutes may cost in any scene
+set trunk_slack_tolerance  0.005
+
 # ---- Finish ------------------------------------------------------------------
 
 set fill_cells {

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/scripts/lib.tcl
 
-load_stage 8_route_eco
+load_stage 8_trunk_repair
 read_timing_views $timing_corner
 
 # ---- Fill --------------------------------------------------------------------
