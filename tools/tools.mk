@@ -7,7 +7,7 @@
 # ---------------------------------------------------------------------------
 
 SYNTH_THREADS ?= 8
-PNR_THREADS   ?= 8
+PNR_THREADS   ?= 4
 
 SYNTH   = gatesyn
 PNR     = laypnr -no_splash -exit -threads $(PNR_THREADS)
