@@ -22,7 +22,7 @@ STAMPS      := $(FLOW_DIR)/stamps
 SRAM_VIEW   := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF_COPY := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_COMMON := flow/settings.tcl flow/scripts/lib.tcl
-FLOW_PYTHON := flow/readers.py flow/floorplan.py flow/pins.py
+FLOW_PYTHON := flow/readers.py flow/floorplan.py flow/pins.py scripts/channel_plan.py
 CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
 
 .PHONY: synth floorplan place ci-flow check-place check-floorplan check-floorplan-bad check-floorplan-open-bad \
@@ -64,10 +64,13 @@ $(SRAM_LEF_COPY): scripts/sram_lef.py flow/settings.tcl
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) $(FLOW_PYTHON) flow/settings.tcl FORCE
 	$(stamp)
 
-$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/pins.tcl &: $(STAMPS)/floorplan.sum
+$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/place_groups.tcl &: $(STAMPS)/floorplan.sum
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --area $(SYNTH_AREA) --out $(FLOW_DIR)
 	$(PYTHON) flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_DIR)/floorplan.json \
 	    --out $(FLOW_DIR)/pins.tcl
+	$(PYTHON) scripts/channel_plan.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_DIR)/floorplan.json \
+	    --pins $(FLOW_DIR)/pins.tcl --groups $(FLOW_DIR)/place_groups.tcl \
+	    --json $(FLOW_DIR)/channel_plan.json > $(FLOW_DIR)/reports/channel_plan.txt
 
 $(STAMPS)/1_floorplan.sum: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(SYNTH_NETLIST) $(SRAM_VIEW) \
         $(FLOW_COMMON) flow/scripts/1_floorplan.tcl FORCE
@@ -93,7 +96,8 @@ $(STAMPS)/3_scan_swap.sum: $(FLOW_DIR)/2_power_grid.odb $(FLOW_COMMON) flow/scri
 $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/3_scan_swap.def &: $(STAMPS)/3_scan_swap.sum
 	$(call run_stage,3_scan_swap)
 
-$(STAMPS)/4_place_global.sum: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/floorplan.tcl $(CONSTRAINTS) $(SRAM_VIEW) \
+$(STAMPS)/4_place_global.sum: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/place_groups.tcl \
+        $(CONSTRAINTS) $(SRAM_VIEW) \
         $(FLOW_COMMON) flow/scripts/4_place_global.tcl flow/scripts/scan_stitch.tcl FORCE
 	$(stamp)
 

@@ -108,3 +108,51 @@ DR-15   On the layout outline, read capture registers    medium    None yet. The
 DR-16   The path from a W2 read pin to the court is      low       The plan gives about 0.8 mm for the layout      Slack of the weight read paths
         0.78 mm on the layout outline, not 0.7 mm.                 outline.
 ======  ===============================================  ========  ==============================================  ================================================
+
+4. Review of the channel plan
+=============================
+
+The channel plan, the unit regions, the APB row over the column 2/3 gap and
+the readback chains were reviewed by a reader who had only the requirements
+and the plan, and who recomputed the outlines, channel sums, track counts,
+region densities and the readback timing from them. The cases below were
+found. Points that checked out include both outlines and their channel sums,
+the gap track counts, the 3.2 ``clk`` edges in each ``pclk`` period and the
+readback select timing of a single read.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+DR-17   The channel met1 count took the rails as 48%     medium    The rails take two of the eight met1 tracks of  Channel plan report in the flow; run W30 at the
+        of the tracks and then the router's keep-back              a row, and the keep-back is applied once. The   corrected outline
+        again, so the middle column got 325 tracks at              middle column has 396 usable tracks at 45%
+        45%, not about 400, and the 30% outline only               (161 short) and 669 at 30% (83% used).
+        548.
+DR-18   The aligner and queue densities in the table     medium    The plan's region table gives each region in    Channel plan report; placement of run W30
+        did not follow from the regions as described,              the flow's band notation, with its density on
+        and the queue region stays about 85% full at               both outlines. The queues take the east gap
+        30% if it holds only the court and the east                beside the court and the channels' ends (74%
+        gap's middle row.                                          at 30%).
+DR-19   The 45% run fenced only three units, yet the     medium    The record states that the small units'         Run V45 in ``runs/r09_channel_plan.rst``
+        plan called the small regions over 100%, and               regions were refused by global placement at
+        it read the court's overflow as the cut                    45% (113% and 145% with padding and the rows
+        counts' prediction.                                        beside halos and taps), that no 45% run used
+                                                                   every region, and where the overflow lay.
+DR-20   The plan gave two layout outlines (25% in the    medium    One layout outline, 30%, in sections 8.1, 8.3   Floorplan check against the layout utilization
+        freeze table, 30% in section 8.1).                         and 12.
+DR-21   At 45% the 102 um APB row is wider than the      medium    None on the 45% outline, which does not route   Global-route overflow of the north edge channel
+        50 um column 2/3 gap, so 33 pins on each side              for the cut above. On the 30% outline the gap   in the routed runs
+        sit over W2 and W0 and their wires load the                is 89 um and the row overhangs by 7 um a side.
+        north edge channel beside the write bus.
+DR-22   A control read of one pointer bank while the     low       None needed. The control block reads tables     Bench run ``table_access`` (readback of every
+        datapath reads the other raises two chain                  only while the datapath is disabled and idle,   table); mutants on the select registers
+        selects, and the response is the OR of both.               its select is one-hot, and the datapath's
+                                                                   reads raise no select. The plan says so.
+DR-23   ``apb_pslverr`` from a register without reset    low       None needed. ``apb_pslverr`` is a ``pclk``      Four-state reset simulation (``make xcheck``)
+        is unknown after reset.                                    register with reset; only the core's response
+                                                                   fields have none.
+DR-24   The freeze section said no RTL change followed   low       Section 12 records the readback chains as a     Bench, mutants, coverage and equivalence of
+        the freeze, and the plan counted 86 nets                   change after the freeze with its reason. The    commit a1e0e1c
+        between APB and control against 53 in the bus              86 nets are both directions (53 and 34).
+        table.
+======  ===============================================  ========  ==============================================  ================================================

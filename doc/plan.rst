@@ -215,6 +215,18 @@ reset itself end at once with an error. These rules were checked with a Murphi
 model of the handshake (section 11), which also shows that the handshake needs
 at least three ``clk`` edges in every ``pclk`` period.
 
+A table read returns its word over two 32-bit readback chains, one through
+the read ports in channel A (P0, L0, W2, L1, W0) and one through channel B
+(P1, W3, W1). Each table wrapper ORs its captured word onto the chain when
+the control block has read that table, with the select delayed by two
+registers so that it marks exactly the cycle in which the capture register
+holds the word. The two chain ends are ORed at the control block, whose
+response register loads on the same edge as before, so the APB latency is
+unchanged. The control block reads a table only while the datapath is
+disabled and idle, and its select is one-hot, so one word is on a chain at a
+time. The chains replace eight 32-bit words into the control block, so that
+32 wires a chain cross each cut of the floorplan (section 8.4).
+
 The only signals that cross the domains are ``req``, ``ack``, the core-reset
 flag and the request and response fields. Every crossing is bounded by a
 maximum delay of one period of the receiving clock, which is well inside the
@@ -241,35 +253,40 @@ throughput targets synthesizes to 33,647 cells and 339,793 um2.
 The outline is a rectangle of aspect ratio 1.6:1. Starting utilization is the
 standard-cell area of the scan-inserted netlist over the core area outside the
 macros, so at 45% the core area is the macro area (2.276 mm2) plus 2.22 times
-the cell area. The floorplan script derives the outline from the synthesized
-area.
+the cell area. The outline frozen with the RTL is 2,242.04 x 1,400.80 um
+(3.141 mm2), and it stays the target after later netlist changes.
 
-The scan-inserted cell area of 389,296 um2 gives a target outline of 2,242.04
-x 1,400.80 um (3.141 mm2). The macros then cover 72% of the core and block
-met1 to met4, so that 151.2 um of height is left for the four horizontal
-channels and 192.7 um of width for the four vertical gaps. Global routing on
-this outline overflowed in three different attempts, by 42,431 tracks at
-best, and channel A alone needs about 155 um. The layout is therefore built
-on the highest utilization that routed, 25%, which gives 2,476.64 x
-1,547.68 um (3.833 mm2). The 45% target stays open, and the floorplan check
-reports it as a miss.
+On the target outline the macros cover 72% of the core and block met1 to
+met4, so that 151.2 um of height is left for the four horizontal channels
+and 192.7 um of width for the four vertical gaps. The channel plan of
+section 8.4 shows that the wires between the west and east halves of the
+array need more tracks than the channels carry, and global routing on this
+outline overflowed in four attempts (section 8.5). The layout is therefore
+built at 30%, the highest utilization that routed with the channel plan's
+floorplan, which gives 2,392.00 x 1,496.00 um (3.578 mm2). The 45% target
+stays open, and the floorplan check and the outline goal report it as a
+miss.
 
-The channels and gaps start from the widths that global routing needed on
-larger outlines, and the script scales them to the outline on the SRAM edge
-grid. The table gives both.
+The channels and gaps take their first widths from the channel plan, and the
+floorplan script scales them to the outline on the SRAM edge grid. The table
+gives the widths on both outlines.
 
-==============  ==========  ===================
-Channel         First um    On the 25% outline
-==============  ==========  ===================
-south edge      20          19.66
-channel B       95          94.06
-channel A       150         155.46
-north edge      30          28.88
-west gap        30          54.74
-gap 1/2         80          145.36
-gap 2/3         45          81.88
-east gap        80          145.36
-==============  ==========  ===================
+==============  ==========  =============  =============
+Channel         First um    45% outline    30% outline
+==============  ==========  =============  =============
+south edge      21          19.66          33.46
+channel B       48          51.96          79.56
+channel A       61          59.56          100.96
+north edge      21          20.00          32.40
+west gap        22          22.08          39.10
+gap 1/2         60          60.26          107.18
+gap 2/3         50          50.14          89.24
+east gap        60          60.26          107.18
+==============  ==========  =============  =============
+
+The edge channels carry the write bus of three macros each (45 nets along
+the whole row), so they take 21 um, which holds about 45 tracks after the
+rails and halos.
 
 8.2 Macro array
 ---------------
@@ -286,27 +303,19 @@ South    R0, port 1 faces channel B    P1          W3          W1
 =======  ============================  ==========  ==========  ===========
 
 Channel A runs between the north and middle rows and channel B between the
-middle and south rows. The spike register sits in the west gap between P0 and
-P1. The sequencer and expander run along channel A from L0 and L1 toward the
-court. Two weight banks face each of channels A and B within one column of the
-court, so that no weight word travels more than about 0.8 mm on the layout
-outline. The court holds the weight address register and the aligner on its
-west side, the crossbar in its middle and the 16 queues along the east edge
-beside their pins. The APB logic sits at the north end of the gap between
-columns 1 and 2.
-
-These places are aims of the timing-driven placer, which no region fences.
-On the layout outline the spike register was placed in the gap between
-columns 1 and 2, and some read capture registers up to 1.2 mm from their
-macro (L0), with the read paths still met. A region for each capture group
-would hold them beside the macro.
+middle and south rows. The assignment was weighed against the cut counts of
+section 8.4 and kept. Every other assignment that keeps the court beside
+the bank pins on the east edge moves a table with a wider bus (a weight bank
+carries 64 nets to the aligner, a pointer bank 30 to the pointer logic)
+further from its reader. Sharing the read ports evenly between channels A
+and B would turn the middle row, whose write port then faces channel A, and
+put the L0 and L1 write bus beside five read ports, so channel A keeps the
+read ports of P0, W2, W0, L0 and L1.
 
 Each macro keeps a placement halo. The pins on its long edges are on met4, so
 met3 is blocked in the halo bands along those edges, which keeps the clock
 trunks from running beside the read pins, where the router narrowed them. No
-other routing blockage is drawn outside a macro. The channel widths are
-derived from the macros' pin map and a track count by the floorplan script,
-which prints them.
+other routing blockage is drawn outside a macro.
 
 8.3 Pins
 --------
@@ -317,11 +326,166 @@ The pins are placed by interface, as the table shows.
 Group                         Edge    Order
 ============================  ======  ===========================================
 spike link (``spk_*``)        west    beside L0
-bank ports (``bank_*``)       east    bank 0 north to bank 15 south, 16 pins each
-APB (``apb_*``), scan         north   APB over the column 1/2 gap
-``clk``, ``rst_n``            north   over the column 2/3 gap
-``pclk``, ``presetn``         north   over the column 1/2 gap
+bank ports (``bank_*``)       east    bank 0 north to bank 15 south, 16 pins each,
+                                      beside the court
+APB (``apb_*``), scan         north   one row at 0.92 um over the column 2/3 gap
+``pclk``, ``presetn``         north   in the row, over the column 2/3 gap
+``clk``, ``rst_n``            north   in the row, over the column 2/3 gap
 ============================  ======  ===========================================
+
+The APB row moved from the column 1/2 gap to the column 2/3 gap, beside the
+control logic, because the channel plan counted 86 nets between the APB
+logic and the control block, which would otherwise cross the middle column.
+At 0.92 um the row of 111 pins is 102 um wide and centered on the gap, with
+the APB inputs, ``pclk``, ``presetn`` and the APB outputs first and the scan
+pins, ``clk`` and ``rst_n`` after them. On the layout outline the gap is
+89 um wide, so the row overhangs it by about 7 um on each side, and ``pclk``
+lies 2 um west and ``clk`` 40 um east of the gap's middle, both over the
+gap. On the 45% outline the row would overhang by 26 um on each side and
+``clk`` would lie over W0.
+
+8.4 Channel plan
+----------------
+
+The channel plan counts, before anything is placed, the tracks that each
+channel and gap carries and the nets that must cross each cut between the
+regions of the floorplan. ``scripts/channel_plan.py`` computes it from the
+synthesized netlist, the floorplan and the pin places, and the flow writes
+it to ``build/flow/reports/channel_plan.txt``.
+
+A channel carries met1 and met3 along it. The rails take two of the eight
+met1 tracks of each 2.72 um row, and met3 loses the 4 um halo band beside
+each macro edge and three tracks for each double-width clock trunk. A gap
+carries met2 and met4, and met4 loses each supply strap pair (1.6 + 2.0 +
+1.6 um and a track each side) and three tracks for the trunk in the column
+2/3 gap. Global routing keeps back 30% of met1 and met2 and 10% of met3 and
+met4, so the usable tracks are those that remain. The tables give them on
+the target and layout outlines.
+
+==============  =========  ======  ======  ==========  ==========
+Channel         Height um  met1    met3    Usable 45%  Usable 30%
+==============  =========  ======  ======  ==========  ==========
+south edge      19.66      44      23      51          91
+channel B       51.96      115     62      136         215
+channel A       59.56      131     73      158         276
+north edge      20.00      44      24      52          88
+==============  =========  ======  ======  ==========  ==========
+
+==============  =========  ======  ======  ==========  ==========
+Gap             Width um   met2    met4    Usable 45%  Usable 30%
+==============  =========  ======  ======  ==========  ==========
+west gap        22.08      48      16      48          91
+gap 1/2         60.26      131     58      144         261
+gap 2/3         50.14      109     44      116         214
+east gap        60.26      131     58      144         261
+==============  =========  ======  ======  ==========  ==========
+
+The heights, widths and track columns are those of the 45% outline.
+
+Each unit is found in the netlist by its instance names, and every gate
+joins the unit of the register that it feeds, nearest first. A gate that
+mostly reads one table wrapper's registers, such as a readback stage, stays
+with that wrapper. The table wrappers' pin registers are left free beside
+their macro pins. The other units are fenced into regions by data flow for
+global placement, and the fences are removed once the cells are legal, so
+that repair and clock buffers can go beside the cells that they serve.
+
+The table gives each region in the band notation of the flow settings:
+rows s S B M A N n from south to north and columns w c1 g12 c2 g23 c3 e
+from west to east, a share of the width after @, a share of the height
+after /, and | joining rectangles. The densities are the scan-inserted area
+over the region's area on both outlines.
+
+=========  ==============================================  ===========  =====  =====
+Unit       Region                                          Area um2     45%    30%
+=========  ==============================================  ===========  =====  =====
+spike      M:w                                             1,249        14%    8%
+pointer    M:g12/0.5-1                                     6,150        49%    28%
+list       M:g12/0-0.5                                     4,726        38%    21%
+expander   M:c3@0-0.3 | M:g23                              68,960       65%    56%
+align      M:c3@0.3-0.42 | A:c3/0-0.75 | B:c3/0.25-1       86,551       95%    68%
+queues     M:c3@0.42-1 | B..A:e@0.2-1 | N:e@0.2-1/0-0.35   177,744      87%    74%
+           | S:e@0.2-1/0.65-1
+ctrl, apb  N:g23                                           19,363       93%    52%
+=========  ==============================================  ===========  =====  =====
+
+The expander sits between the list sequencer and the aligner on the court's
+west side, the aligner in the court next to it and in the channels where
+the four weight banks deliver, and the queues beside the bank pins on the
+court's east edge. The control and APB logic sit under the APB pins, between
+the court and the column 2/3 gap that the write bus and the readback chains
+reach.
+
+The main buses between units follow. A net is counted once for each unit
+that it reaches.
+
+==========================================  ======
+Bus                                         Nets
+==========================================  ======
+queues to bank ports                        240
+aligner and crossbar to queues              155
+expander to aligner                         119
+aligner to control (counters, idle)         110
+pointer to list sequencer                   106
+queues to control (counts, idle)            87
+aligner to expander (stall, credit)         80
+weight wrapper to aligner, each             64
+control to each table wrapper (write bus)   40 to 50
+APB to control                              53
+list sequencer to aligner (weight base)     51
+==========================================  ======
+
+A cut is a line across the array through the middle of a macro column or
+row, where only the channels or gaps (and the court) carry wires. A net must
+cross it when it has pins on both sides. The table gives the nets against
+the usable tracks.
+
+==============  ======  ==========  ==========  ==============================================
+Cut             Nets    Tracks 45%  Tracks 30%  Largest contributors
+==============  ======  ==========  ==========  ==============================================
+column 1        256     396         669         write bus 36, readback chains 64
+column 2        557     396         669         list and pointer to aligner 73, L1 address
+                                                40, write bus 36, readback chains 63
+column 3        430     1,591       1,864       aligner to queues 155, queues to control 73
+south row       94      452         827         write bus 37
+middle row      809     2,070       2,445       queues to bank pins 118, pointer to list 106
+north row       447     452         827         aligner to control 110, queues to control 87
+==============  ======  ==========  ==========  ==============================================
+
+The middle-column cut is over capacity on the target outline by 161 tracks
+(141%), about 53 um of channel height at three usable tracks a micron, and
+the regions of the aligner, the queues and the control logic need 87 to 95%
+density before any repair or clock buffer. The channel plan therefore shows
+before placement that the 45% outline cannot route with this array. At 30%
+the same cut is 83% used and the regions are at most 74% full.
+
+The gate grouping is an estimate: a gate between two units goes with the
+one that it feeds, and cells beside the macro pins are counted at the pin
+that they reach.
+
+8.5 Floorplan attempts on the target outline
+--------------------------------------------
+
+Four attempts were made on the 45% outline. The table gives the overflow of
+global routing, in tracks summed over gcells.
+
+=====  ============================================================  ==========
+Run    Change                                                        Overflow
+=====  ============================================================  ==========
+G1     the plan's floorplan, placement free                          87,328
+F2     channels kept clear of logic, a mirrored list row             77,034
+F3     a placement density of 0.80 that draws logic into the court   42,431
+V45    channel plan: units fenced by data flow, readback chains,     19,864
+       APB row over the column 2/3 gap
+=====  ============================================================  ==========
+
+Run V45 fenced only the aligner, the queues and the expander. Global
+placement refused the small units' regions on this outline, since with cell
+padding and without the rows beside the halos and taps the control region
+was 113% full and the pointer's 145%. No 45% run therefore used every
+region. Its overflow lies in channel A, the court and the column 2/3 gap,
+where the aligner and queue regions at 87 to 95% leave too few tracks, and
+over the SRAMs, where the router put wires that found no channel.
 
 9. Power and clock structure
 ============================
@@ -401,19 +565,22 @@ design is one level, so flat timing across a hierarchy does not apply.
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit 2917394. The full routed runs and the sign-off
-run on them called for no RTL change: the bench, gate simulation,
-equivalence, structure and crossing checks all pass. The table gives the
-figures that the freeze fixes.
+The RTL was frozen at commit 2917394, and the die outline at 45% was fixed
+from it. The table gives the figures of the freeze and of the RTL that the
+layout is built from.
 
-===================================  ========================================
-Figure                               Value
-===================================  ========================================
-Synthesized standard-cell area       339,793 um2 (33,647 cells)
-Scan-inserted standard-cell area     389,296 um2
-Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um (3,140,650 um2)
-Layout outline (section 8.1)         2,476.64 x 1,547.68 um (3,833,046 um2)
-===================================  ========================================
+===================================  ==========================  ==========================
+Figure                               Freeze (2917394)            Layout (a1e0e1c)
+===================================  ==========================  ==========================
+Synthesized standard-cell area       339,793 um2 (33,647 cells)  340,215 um2 (33,686 cells)
+Scan-inserted standard-cell area     389,296 um2                 389,799 um2
+Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um      the same (3,140,650 um2)
+Layout outline (section 8.1)         ..                          2,392.00 x 1,496.00 um
+                                                                 (3,578,432 um2) at 30%
+===================================  ==========================  ==========================
 
 After the freeze every RTL change needs a reason from a report, a review or
-a failing test.
+a failing test. One change followed: the table readback over two chains
+(section 6, commit a1e0e1c), for the cut counts of the channel plan
+(section 8.4). It passed the bench, coverage, mutants and equivalence, as
+``runs/r09_channel_plan.rst`` records.

@@ -151,9 +151,14 @@ def main():
         side = snap(math.sqrt(ratio * core), site_width)
         return side, snap(side / ratio, row_height)
 
+    # The outline frozen with the RTL is the target; later netlists keep it.
     target_width, target_height = outline_at(utilization)
+    if settings.items("frozen_outline"):
+        target_width, target_height = settings.numbers("frozen_outline")
     target_achieved = scan_area / (target_width * target_height - macro_area)
     width, height = outline_at(layout_utilization)
+    if abs(layout_utilization - utilization) < 1e-9:
+        width, height = target_width, target_height
     free_area = width * height - macro_area
     achieved = scan_area / free_area
 

@@ -94,20 +94,16 @@ def main():
     west_pitch = settings.number("pin_pitch_west")
     places = []
 
-    # APB around pclk and scan around clk on the north edge
+    # APB and scan in one row over one gap on the north edge
 
-    def gap_center(name):
-        return (gaps[name]["from"] + gaps[name]["to"]) / 2
-
-    for clock, reset, inputs, outputs, gap in (
-            ("pclk", "presetn", groups["apb_in"], groups["apb_out"], "gap 1/2"),
-            ("clk", "rst_n", groups["scan_in"], groups["scan_out"], "gap 2/3")):
-        center = on_track(gap_center(gap), north_offset, north_track)
-        row = inputs + [single[clock], single[reset]] + outputs
-        start = center - north_pitch * len(inputs)
-        for index, name in enumerate(row):
-            x = on_track(start + north_pitch * index, north_offset, north_track)
-            places.append((name, north_layer, x, height, "north"))
+    gap = gaps[settings.text("north_pin_gap")]
+    center = on_track((gap["from"] + gap["to"]) / 2, north_offset, north_track)
+    row = groups["apb_in"] + [single["pclk"], single["presetn"]] + groups["apb_out"]
+    row += groups["scan_in"] + [single["clk"], single["rst_n"]] + groups["scan_out"]
+    start = center - north_pitch * (len(row) - 1) / 2
+    for index, name in enumerate(row):
+        x = on_track(start + north_pitch * index, north_offset, north_track)
+        places.append((name, north_layer, x, height, "north"))
 
     # Spike link beside L0 on the west edge
 

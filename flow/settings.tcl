@@ -55,18 +55,21 @@ set site_name              unithd
 set utilization            0.45
 set utilization_tolerance  0.01
 set aspect_ratio           1.6
+# die outline at RTL freeze (um)
+set frozen_outline         {2242.04 1400.80}
 
 # Global routing overflows on the 45% outline, whose channels carry too few
-# tracks for the wires between the macros, so the layout is built on a larger
-# outline. The utilization miss stays open.
-set layout_utilization     0.25
+# tracks across the middle column (channel plan), so the layout is built at
+# the highest utilization that routed with the channel plan's regions (run
+# W30; 31% and more overflowed). The utilization miss stays open.
+set layout_utilization     0.30
 
-# Channel and gap widths that global routing needed on the diagnostic
-# outlines; the floorplan scales them to the outline.
+# Channel and gap widths from the channel plan; the floorplan scales them to
+# the outline. The edge channels carry the write bus of three macros each.
 # south edge, channel B, channel A, north edge (um)
-set channel_first          {20 95 150 30}
+set channel_first          {21 48 61 21}
 # west gap, gap 1/2, gap 2/3, east gap (um)
-set gap_first              {30 80 45 80}
+set gap_first              {22 60 50 60}
 
 # SRAM top edges sit this far above a multiple of the pitch; 2.5 and 3.6 um
 # overflowed in global routing.
@@ -85,6 +88,32 @@ set macro_slots {
     W1  {south  east    R0}
 }
 
+# Units by data flow, each fenced into its region for global placement.
+# Regions are given by bands: rows s S B M A N n from south to north, and
+# columns w c1 g12 c2 g23 c3 e from west to east. @x0-x1 and /y0-y1 take a
+# share of the band, | joins rectangles. The wrappers' pin registers stay
+# free, beside the macro pins that they drive or capture.
+# unit  instances  region
+set place_groups {
+    sram_p0   {u_sram_p0\..*}         pins
+    sram_p1   {u_sram_p1\..*}         pins
+    sram_l0   {u_sram_l0\..*}         pins
+    sram_l1   {u_sram_l1\..*}         pins
+    sram_w0   {u_sram_w0\..*}         pins
+    sram_w1   {u_sram_w1\..*}         pins
+    sram_w2   {u_sram_w2\..*}         pins
+    sram_w3   {u_sram_w3\..*}         pins
+    spike     {u_spike_in\..*}        M:w
+    pointer   {u_pointer\..*}         M:g12/0.5-1
+    list      {u_list_seq\..*}        M:g12/0-0.5
+    expander  {u_expander\..*}        M:c3@0-0.3|M:g23
+    align     {u_weight_align\..*}    M:c3@0.3-0.42|A:c3/0-0.75|B:c3/0.25-1
+    queues    {g_bank\[\d+\]\..*}     M:c3@0.42-1|B..A:e@0.2-1|N:e@0.2-1/0-0.35|S:e@0.2-1/0.65-1
+    ctrl      {u_ctrl\..*}            N:g23
+    apb       {u_apb\..*}             N:g23
+    resets    {u_\w+_reset\..*}       N:g23
+}
+
 # x y (um), placement only
 set macro_halo             {4.0 4.0}
 set row_min_width          14.0
@@ -95,7 +124,10 @@ set tap_distance           14
 
 set pin_layer_north        met2
 set pin_layer_side         met3
-set pin_pitch_north        2.76
+# APB and scan sit over the gap beside the control logic in the court, close
+# enough that the row stays near the width of the gap.
+set north_pin_gap          {gap 2/3}
+set pin_pitch_north        0.92
 set pin_pitch_west         2.72
 # empty pin places between two banks on the east edge
 set bank_pin_gap           1
@@ -214,12 +246,14 @@ set sram_antenna_lef        $flow_dir/kit/$sram_master.lef
 set diode_cell              sky130_fd_sc_hd__diode_2
 set antenna_iterations      5
 set antenna_ratio_margin    30
-# setup miss at the slow corner that still lets detailed routing start (ns)
-set route_setup_allowance   0.2
+# Setup miss at the slow corner that still lets detailed routing start (ns).
+# Global-route estimates read run W30 at -0.26 ns, and its extracted wires
+# after detailed routing at +0.33 ns.
+set route_setup_allowance   0.35
 
 # ---- Detailed routing --------------------------------------------------------
 
-set route_threads          [setting_from_env PNR_THREADS 8]
+set route_threads          [setting_from_env PNR_THREADS 4]
 set route_bottom_layer     met1
 set route_top_layer        met4
 set route_end_iteration    64

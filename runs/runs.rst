@@ -44,6 +44,24 @@ R10    (tree)     routed repair   -0.58     -4.95       +0.11   ..        0     
 R11    (tree)     routed repair   -0.10     -0.18       +0.11   ..        0      ..            ``r07_first_signoff.rst``
 R12    (tree)     routed repair   -0.02     -0.03       +0.11   ..        0      ..            ``r07_first_signoff.rst``
 R13    b40b0c2    sign-off        +0.18     0.00        +0.11   ..        0      458,819 um2   ``r07_first_signoff.rst``
+X1     b40b0c2    routed repair   +0.17     0.00        +0.10   ..        0      ..            ``r08_extraction.rst``
+X2     b40b0c2    routed repair   +0.01     0.00        +0.11   ..        0      ..            ``r08_extraction.rst``
+X3     (tree)     routed repair   +0.25     0.00        +0.11   ..        0      ..            ``r08_extraction.rst``
+A45    c315ea3    global route    ..        ..          ..      86,309    ..     419,412 um2   ``r09_channel_plan.rst``
+S35    c315ea3    global route    ..        ..          ..      43,882    ..     418,843 um2   ``r09_channel_plan.rst``
+S30    c315ea3    global route    ..        ..          ..      36,912    ..     418,111 um2   ``r09_channel_plan.rst``
+V45    (tree)     global route    ..        ..          ..      19,864    ..     411,964 um2   ``r09_channel_plan.rst``
+V33    (tree)     global route    -1.03     ..          ..      4,069     ..     413,574 um2   ``r09_channel_plan.rst``
+W32    (tree)     global route    ..        ..          ..      9,217     ..     414,650 um2   ``r09_channel_plan.rst``
+W31    (tree)     global route    ..        ..          ..      6,378     ..     413,977 um2   ``r09_channel_plan.rst``
+W30    (tree)     detail route    +0.33     0.00        +0.09   0         0      415,371 um2   ``r09_channel_plan.rst``
+W29    (tree)     global route    -1.37     -149.43     +0.11   0         ..     414,419 um2   ``r09_channel_plan.rst``
+V30    (tree)     global route    -1.44     -1720.00    +0.12   0         ..     413,929 um2   ``r09_channel_plan.rst``
+C27    (tree)     global route    +0.33     0.00        +0.12   0         ..     415,053 um2   ``r09_channel_plan.rst``
+Q30    (tree)     global route    ..        ..          ..      25,591    ..     414,128 um2   ``r09_channel_plan.rst``
+R30    (tree)     global route    -1.98     -3650.16    +0.12   0         ..     414,040 um2   ``r09_channel_plan.rst``
+M30    (tree)     detail route    ..        ..          ..      0         2,209  415,504 um2   ``r09_channel_plan.rst``
+M28    (tree)     detail route    ..        ..          ..      0         4,845  415,385 um2   ``r09_channel_plan.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -59,3 +77,13 @@ after detailed routing for run U3; their cell area is the placed figure.
 Runs F2 and F3 used a copy of the flow settings (a mirrored list row, and a
 placement density of 0.80), which the committed flow does not hold. Their WNS
 is the placed figure.
+
+Runs X1 and X2 time run R13's routed database again, X1 with the extraction
+of commit b40b0c2 and X2 with the extraction by corner. Run X3 is that flow
+from run R13's global route; its slack is sign-off's from the slack and
+electrical groups alone. Runs A45 to R30 search the floorplan of the channel
+plan. Their overflow is the congestion total of the router's final report,
+with 0 where no gcell edge was left without a free track and global routing
+accepted the route; their WNS and hold are after the repair on global routes,
+and for run W30 after detailed routing. Their cell area is the placed
+figure.

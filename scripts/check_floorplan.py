@@ -422,7 +422,12 @@ class Checker:
         # clocks over their gaps, resets beside them
         columns = getattr(self, "columns", [])
         if len(columns) == 3:
-            gaps = {"pclk": (columns[0][1], columns[1][0]), "clk": (columns[1][1], columns[2][0])}
+            between = {"gap 1/2": (columns[0][1], columns[1][0]), "gap 2/3": (columns[1][1], columns[2][0])}
+            gap = self.settings.text("north_pin_gap")
+            if gap not in between:
+                self.fail(f"north_pin_gap '{gap}' is not an inner gap")
+                between[gap] = (0.0, 0.0)
+            gaps = {"pclk": between[gap], "clk": between[gap]}
             for name in ("clk", "rst_n", "pclk", "presetn"):
                 if name not in self.design.pins:
                     self.fail(f"pin {name} is missing")

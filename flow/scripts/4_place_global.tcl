@@ -30,6 +30,33 @@ if {$mouth_blockages} {
     }
 }
 
+# ---- Unit regions ------------------------------------------------------------
+
+# Each unit is fenced into the region of the channel plan while the placer
+# spreads the netlist. The fences go again once the cells are legal, so that
+# repair and clock buffers can be placed beside the cells that they serve.
+source $flow_dir/place_groups.tcl
+set fence_groups {}
+foreach {unit boxes} $unit_regions {
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    }
+    dict set fence_groups $unit [odb::dbGroup_create $region $unit]
+}
+set fenced 0
+foreach {name unit} $unit_members {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "unit member $name is not in the netlist"
+    }
+    [dict get $fence_groups $unit] addInst $inst
+    incr fenced
+}
+puts "unit regions [dict size $fence_groups], fenced cells $fenced"
+
 # ---- Global placement --------------------------------------------------------
 
 # Repair waits for detailed placement, so this database still holds the
@@ -50,6 +77,12 @@ source flow/scripts/scan_stitch.tcl
 # check reads this database for taps, so its cells are made legal here.
 set_cell_padding
 detailed_placement
+
+foreach unit [dict keys $fence_groups] {
+    set region [[dict get $fence_groups $unit] getRegion]
+    odb::dbGroup_destroy [dict get $fence_groups $unit]
+    odb::dbRegion_destroy $region
+}
 
 save_stage 4_place_global
 write_verilog -remove_cells [list $tap_cell] $flow_dir/4_place_global.v
