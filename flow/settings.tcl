@@ -248,8 +248,8 @@ set antenna_iterations      5
 set antenna_ratio_margin    30
 # Setup miss at the slow corner that still lets detailed routing start (ns).
 # Global-route estimates read run W30 at -0.26 ns, and its extracted wires
-# after detailed routing at +0.33 ns.
-set route_setup_allowance   0.35
+# after detailed routing at +0.33 ns; the routed repair also repairs setup.
+set route_setup_allowance   0.8
 
 # ---- Detailed routing --------------------------------------------------------
 
@@ -277,6 +277,12 @@ set extraction_options     {-max_res 50 -coupling_threshold 0.1 -cc_model 10 -co
 # the routed repair keeps in hand. On the nets that the flow read above
 # 0.5 ns, sign-off read up to 8.4% more slew (run X2).
 set data_slew_limit        0.8
+# The constraints' clock transition limit, and the share (percent) that the
+# flow's extraction may read over it. The flow read two trunk nets of run
+# R13 at 0.413 and 0.408 ns where sign-off read 0.390 and 0.391 (run X2),
+# so sign-off's electrical check judges the limit itself.
+set clock_slew_limit       0.4
+set clock_slew_tolerance   6
 set eco_slew_margin        10
 set eco_rounds             6
 # Setup slack (ns) that the routed repair keeps in hand. The flow read every

@@ -37,17 +37,44 @@ proc slew_violations {} {
     return $count
 }
 
+# Design repair leaves clock nets alone, so the rounds count data nets only,
+# with the clock-path limit lifted. A clock pin that the max-RC extraction
+# read 0.02 ns over its limit kept every round of run R14 going, and each
+# reroute in the crowded court left knots. The clock limit is judged again
+# after the rounds.
+proc set_clock_slew_limit {limit} {
+    foreach scene [scene_names] {
+        set_mode $scene
+        set_max_transition -clock_path $limit [all_clocks]
+    }
+}
+
 extract_scene_parasitics 8_route_eco
 log_slack "detailed routing"
 
 # The scan ports stay free through the rounds, so that their trees are
 # counted and repaired like any other net.
 free_scan_ports
+set_clock_slew_limit 10.0
 set markers 0
 set antennas 0
+# A round repairs against the limit less the whole margin, and a further
+# round starts only for nets over the limit less half of it, since each
+# round's reroute in the crowded court risks knots that no retry opens
+# (run R14).
+set eco_accept_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 200.0)}]
+proc set_data_slew_limit {limit} {
+    foreach scene [scene_names] {
+        set_mode $scene
+        set_max_transition $limit [current_design]
+    }
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set_data_slew_limit $eco_accept_limit
     set violations [slew_violations]
-    puts [format "repair round %d: %d slew and load violations against %.3f ns" $round $violations $eco_slew_limit]
+    set_data_slew_limit $eco_slew_limit
+    puts [format "repair round %d: %d slew and load violations against %.3f ns, %d against %.3f ns" $round \
+        $violations $eco_accept_limit [slew_violations] $eco_slew_limit]
     if {!$violations} {
         break
     }
@@ -71,16 +98,47 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set markers [router_markers $drc_report]
     set antennas [check_antennas -report_file $flow_dir/reports/8_eco_antennas.txt]
     puts "router markers $markers, antenna violations $antennas"
+
+    # On the 30% outline a round's route stopped with a few knots left and
+    # new long nets over the antenna ratio, and the knots stayed through two
+    # further calls (run R14). Each retry puts diodes on the nets that need
+    # them and routes the nets at the markers again from global routes.
+    set retries 4
+    for {set retry 1} {($markers || $antennas) && $retry <= $retries} {incr retry} {
+        if {$antennas} {
+            repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+        }
+        global_route -start_incremental
+        set file [open $drc_report]
+        set knotted [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+        close $file
+        foreach name $knotted {
+            set net [[ord::get_db_block] findNet [string range $name 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        file delete -force $drc_report
+        detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
+            -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration -verbose 1
+        set markers [router_markers $drc_report]
+        set antennas [check_antennas -report_file $flow_dir/reports/8_eco_antennas.txt]
+        puts "route retry $retry: router markers $markers, antenna violations $antennas"
+    }
+    if {$markers} {
+        break
+    }
     extract_scene_parasitics 8_route_eco
 }
 set near [slew_violations]
-foreach scene [scene_names] {
-    set_mode $scene
-    set_max_transition $data_slew_limit [current_design]
-}
+set_data_slew_limit $data_slew_limit
+set_clock_slew_limit [expr {$clock_slew_limit * (1.0 + $clock_slew_tolerance / 100.0)}]
 set violations [slew_violations]
-puts [format "after the routed repair: %d slew and load violations against %.3f ns, %d against %.3f ns" \
-    $near $eco_slew_limit $violations $data_slew_limit]
+puts [format "after the routed repair: %d slew and load violations against %.3f ns, %d against %.3f ns\
+    and clock pins against %.3f ns" $near $eco_slew_limit $violations $data_slew_limit \
+    [expr {$clock_slew_limit * (1.0 + $clock_slew_tolerance / 100.0)}]]
+set_clock_slew_limit $clock_slew_limit
 set report $flow_dir/reports/8_eco_violators.txt
 file delete -force $report
 foreach scene [scene_names] {
