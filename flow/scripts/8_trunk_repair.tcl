@@ -503,8 +503,7 @@ proc redraw_free_paths {narrowed} {
 
 # ---- Timing before -----------------------------------------------------------
 
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing
+extract_scene_parasitics 8_trunk_repair
 set before [dict create]
 foreach scene [scene_names] {
     dict set before $scene [list [lindex [scene_slack $scene max] 0] [lindex [scene_slack $scene min] 0]]
@@ -640,7 +639,7 @@ if {$faults_after > $faults_before} {
 
 # ---- Timing ------------------------------------------------------------------
 
-extract_parasitics -for_timing
+extract_scene_parasitics 8_trunk_repair
 report_scene_timing 8_trunk "Timing after the trunk repair: extracted parasitics, clocks propagated"
 report_clock_slews 8_trunk
 set misses [report_sram_clocks 8_trunk]
