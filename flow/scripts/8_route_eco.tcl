@@ -21,7 +21,7 @@ file mkdir $flow_dir/reports
 # the extracted wires against a data limit lowered by the margin. Only the
 # changed nets are routed again. A round can leave a new violation where its
 # own wires moved (run R7), so rounds repeat until none is left.
-set eco_slew_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set eco_slew_limit [expr {$data_slew_limit * (1.0 - 1.5 * $eco_slew_margin / 100.0)}]
 foreach scene [scene_names] {
     set_mode $scene
     set_max_transition $eco_slew_limit [current_design]
@@ -58,10 +58,12 @@ free_scan_ports
 set_clock_slew_limit 10.0
 set markers 0
 set antennas 0
-# A round repairs against the limit less the whole margin, and a further
-# round starts only for nets over the limit less half of it, since each
-# round's reroute in the crowded court risks knots that no retry opens
-# (run R14).
+# A further round starts only for nets over the limit less half the margin,
+# since a second round's reroute in the crowded court left knots that no
+# retry opened (runs R14 and R16). Design repair estimates the nets that it
+# changes from placement RC, which left 192 of 1,008 repaired pins over that
+# on the extracted wires (run R16), so the rounds repair against the limit
+# less one and a half margins (set above).
 set eco_accept_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 200.0)}]
 proc set_data_slew_limit {limit} {
     foreach scene [scene_names] {
