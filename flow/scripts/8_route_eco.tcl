@@ -58,13 +58,15 @@ free_scan_ports
 set_clock_slew_limit 10.0
 set markers 0
 set antennas 0
-# A further round starts only for nets over the limit less half the margin,
-# since a second round's reroute in the crowded court left knots that no
-# retry opened (runs R14 and R16). Design repair estimates the nets that it
-# changes from placement RC, which left 192 of 1,008 repaired pins over that
-# on the extracted wires (run R16), so the rounds repair against the limit
-# less one and a half margins (set above).
+# The first round repairs every net over the limit less one and a half
+# margins (set above), since design repair estimates the nets that it
+# changes from placement RC, and starts if a net is over the limit less half
+# a margin. A second round's reroute of all those nets in the crowded court
+# left knots that no retry opened (runs R14 and R16), and 27 pins on 10
+# nets stayed over the limit itself after one round (run ONE), so later
+# rounds repair only the nets over the limit, to the same depth.
 set eco_accept_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 200.0)}]
+set eco_depth [expr {1.5 * $eco_slew_margin}]
 proc set_data_slew_limit {limit} {
     foreach scene [scene_names] {
         set_mode $scene
@@ -72,16 +74,21 @@ proc set_data_slew_limit {limit} {
     }
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set_data_slew_limit $eco_accept_limit
+    set start_limit [expr {$round == 1 ? $eco_accept_limit : $data_slew_limit}]
+    set_data_slew_limit $start_limit
     set violations [slew_violations]
-    set_data_slew_limit $eco_slew_limit
-    puts [format "repair round %d: %d slew and load violations against %.3f ns, %d against %.3f ns" $round \
-        $violations $eco_accept_limit [slew_violations] $eco_slew_limit]
+    puts [format "repair round %d: %d slew and load violations against %.3f ns" $round $violations $start_limit]
     if {!$violations} {
         break
     }
     global_route -start_incremental
-    repair_design
+    if {$round == 1} {
+        set_data_slew_limit $eco_slew_limit
+        repair_design
+    } else {
+        set_data_slew_limit $data_slew_limit
+        repair_design -slew_margin $eco_depth
+    }
 
     # Buffers on the long channel nets cost setup slack (0.58 ns in run
     # R10), so each round repairs setup too, with the modes' case analysis.
@@ -133,6 +140,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     extract_scene_parasitics 8_route_eco
 }
+set_data_slew_limit $eco_slew_limit
 set near [slew_violations]
 set_data_slew_limit $data_slew_limit
 set_clock_slew_limit [expr {$clock_slew_limit * (1.0 + $clock_slew_tolerance / 100.0)}]
