@@ -21,7 +21,7 @@ file mkdir $flow_dir/reports
 # the extracted wires against a data limit lowered by the margin. Only the
 # changed nets are routed again. A round can leave a new violation where its
 # own wires moved (run R7), so rounds repeat until none is left.
-set eco_slew_limit [expr {$data_slew_limit * (1.0 - 1.5 * $eco_slew_margin / 100.0)}]
+set eco_slew_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 foreach scene [scene_names] {
     set_mode $scene
     set_max_transition $eco_slew_limit [current_design]
@@ -58,15 +58,14 @@ free_scan_ports
 set_clock_slew_limit 10.0
 set markers 0
 set antennas 0
-# The first round repairs every net over the limit less one and a half
-# margins (set above), since design repair estimates the nets that it
-# changes from placement RC, and starts if a net is over the limit less half
-# a margin. A second round's reroute of all those nets in the crowded court
-# left knots that no retry opened (runs R14 and R16), and 27 pins on 10
-# nets stayed over the limit itself after one round (run ONE), so later
-# rounds repair only the nets over the limit, to the same depth.
+# The first round repairs every net over the limit less the margin (set
+# above), and starts if a net is over the limit less half the margin. A
+# second round's reroute of all those nets in the crowded court left knots
+# that no retry opened (runs R14 and R16), a deeper first round cost 0.44 ns
+# of setup (run ONE), and one round left a few nets over the limit itself,
+# so later rounds repair only those, to the same depth.
 set eco_accept_limit [expr {$data_slew_limit * (1.0 - $eco_slew_margin / 200.0)}]
-set eco_depth [expr {1.5 * $eco_slew_margin}]
+set eco_depth $eco_slew_margin
 proc set_data_slew_limit {limit} {
     foreach scene [scene_names] {
         set_mode $scene
