@@ -499,7 +499,11 @@ with each SRAM at 5 mW.
 The ``clk`` trunk enters at the north edge over the column 2/3 gap and runs
 down that gap on met4 and along channels A and B on met3, at double width and
 double spacing, through the last buffer level. Only leaf nets use met1 and
-met2.
+met2. The router narrows a trunk to the default width where it cannot keep
+the double spacing, mostly beside the supply via stacks under the met4
+straps, so a stage after the routed repair redraws such segments at the
+rule's width where the spacing is free and routes the rest again with
+keep-outs round the shapes in the way.
 
 10. Timing budgets
 ==================

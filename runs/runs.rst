@@ -62,6 +62,15 @@ Q30    (tree)     global route    ..        ..          ..      25,591    ..    
 R30    (tree)     global route    -1.98     -3650.16    +0.12   0         ..     414,040 um2   ``r09_channel_plan.rst``
 M30    (tree)     detail route    ..        ..          ..      0         2,209  415,504 um2   ``r09_channel_plan.rst``
 M28    (tree)     detail route    ..        ..          ..      0         4,845  415,385 um2   ``r09_channel_plan.rst``
+R14    (tree)     routed repair   +0.04     0.00        +0.09   0         6      415,371 um2   ``r10_routed_repair.rst``
+R15    (tree)     global route    -0.69     -2.66       +0.11   0         ..     415,371 um2   ``r10_routed_repair.rst``
+N27    (tree)     detail route    ..        ..          ..      0         1,113  ..            ``r10_routed_repair.rst``
+B25    (tree)     global route    ..        ..          ..      16,532    ..     414,473 um2   ``r10_routed_repair.rst``
+R16    ca61cbc    routed repair   ..        ..          ..      0         20     415,371 um2   ``r10_routed_repair.rst``
+R17    b12b377    routed repair   ..        ..          ..      0         ..     415,371 um2   ``r10_routed_repair.rst``
+ONE    (tree)     sign-off        -0.39     ..          +0.09   0         0      458,330 um2   ``r10_routed_repair.rst``
+R18    547240c    trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r10_routed_repair.rst``
+R18X   547240c    sign-off        +0.17     0.00        +0.09   0         0      458,644 um2   ``r10_routed_repair.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -87,3 +96,9 @@ with 0 where no gcell edge was left without a free track and global routing
 accepted the route; their WNS and hold are after the repair on global routes,
 and for run W30 after detailed routing. Their cell area is the placed
 figure.
+
+Runs R14 to R18X build the 30% layout. Run R18 is ``make signoff`` from a
+clean checkout, which stopped in the trunk repair for lack of time; its
+figures are the flow's after the routed repair. Run R18X is sign-off's full
+run on run R18's layout before the trunk repair. Run ONE is a variant of
+the routed repair with a single round, with sign-off's slack.

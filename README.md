@@ -12,35 +12,53 @@ under an automotive grade change, with eight sky130 512 x 32 SRAM macros.
 
 ## Status
 
-The design is routed to GDS, and the full sign-off run on it gives SIGNOFF
-PASS in both modes at every corner. It is not signed off, because two of the
-project's own target checks do not pass on the same layout: the layout is
-built on a 25% outline, since the 45% target outline does not route, and the
-router narrows 14 short pieces of the clock trunks. Both misses are open in
-`signoff/pending`. The figures below come from commit b40b0c2 (run R13 in
-`runs/runs.rst`, with its sign-off run), unless a row names another run.
+The design is routed to GDS on a 30% outline, and the full sign-off run on
+that layout gives SIGNOFF FAIL on one pin. It is not signed off. The sign-off command ran
+on the layout of commit 547240c after its routed repair (run R18X): 26 checks pass, one pin over the 0.8 ns slew limit fails
+the electrical check, the outline goal is open, and the record check fails
+because `runs/signoff.csv` still holds run R13's figures. The recorded `make
+signoff` of that commit (run R18) did not finish within the session: its
+clock-trunk repair stage was still rerouting 26 trunk nets, so its GDS, the
+trunk listing and its sign-off run are missing. All misses stand in
+`signoff/pending`. The
+figures below come from commit 547240c (run R18X in `runs/runs.rst`: the
+layout of run R18's clean checkout through the routed repair, finished
+without the trunk repair, and the full sign-off command on it), unless a row
+names another run.
 
-RTL freeze is declared at commit 2917394. The synthesized standard-cell area
-is 339,793 um2 (389,296 um2 with scan), and the die outline that 45%
-starting utilization gives at 1.6:1 is 2,242.04 x 1,400.80 um
-(3,140,650 um2). After freeze every RTL change needs a reason from a report,
-a review or a failing test.
+The channel plan (plan section 8.4) counts 557 nets across the middle macro
+column against 396 usable tracks on the 45% outline, so that outline cannot
+route with this array; a fourth attempt with the units fenced by data flow
+and the readback chains still overflowed by 19,864 tracks (run V45). With the
+same regions the layout routes at 30% and not at 31% or 32%
+(`runs/r09_channel_plan.rst`), which shrinks the die from 3.833 to 3.578 mm2.
+On that outline the routed repair leaves one pin over the slew limit, and
+only after its later rounds were limited to the few nets still over it
+(`runs/r10_routed_repair.rst`).
+
+RTL freeze was declared at commit 2917394, with the 45% die outline of
+2,242.04 x 1,400.80 um (3,140,650 um2). One RTL change followed, for the
+channel plan: the table readback over two 32-bit chains (commit a1e0e1c),
+which passed the bench, coverage, mutants and equivalence. The synthesized
+standard-cell area is now 340,215 um2 (389,799 um2 with scan).
 
 | Item | State |
 |---|---|
-| Interface specification, plan, review table, integration notes | closed; the plan was reviewed again for the layout outline (DR-13 to DR-16) |
+| Interface specification, plan, review table, integration notes | closed; the channel plan and the readback chains were reviewed afresh (DR-17 to DR-24) |
 | Python reference model and generated test cases | closed |
 | Murphi models of the handshake and the collision pipeline | closed, both pass (`make model`) |
-| RTL at full size, W = 8 | frozen at commit 2917394 |
-| Testbench, 12 runs | all pass in the sign-off bench check, and on the synthesized and routed netlists in its gate-simulation check |
+| RTL at full size, W = 8 | frozen at commit 2917394; one change after it, the table readback over two chains (commit a1e0e1c), for the channel plan |
+| Testbench, 16 runs | all pass in the sign-off bench check |
 | Mutants | 29 of 30 over all modules, 20 of 20 in control logic (survivor 28 listed) |
 | Coverage | 99.7% of lines and 99.5% of branches, in CI |
 | Constraints by mode with the grade change | closed; the constraint check passes and rejects an SDC without the end-of-life derate |
-| Floorplan | open: built at 25%, not at the 45% target (`signoff/pending`) |
-| Placement, clock tree, routing, GDS | closed on the 25% outline: no router marker, no antenna violation |
-| Clock trunks on met3 and met4 at double width | open: 14 segments (32 um of 47.0 mm) narrowed by the router (`signoff/pending`) |
-| Scan shift and four-state simulations | pass on the routed netlist |
-| Full sign-off | SIGNOFF PASS, 29 checks passed (`runs/r07_first_signoff.rst`, `runs/signoff.csv`) |
+| Channel plan and unit regions | closed: tracks and cut counts in plan section 8.4, units fenced by data flow for placement |
+| Floorplan | open: built at 30%, not at the 45% target (`signoff/pending`) |
+| Placement, clock tree, routing, routed repair, GDS | routed on the 30% outline: no router marker, no antenna violation, DRC and LVS clean (R18X) |
+| Clock trunks on met3 and met4 at double width | open: 132 narrowed segments on 26 of 228 trunk nets (715.9 um) before the trunk repair stage, which did not finish in run R18; on run ONE the stage left one net of 18.5 um |
+| Extraction | the flow extracts each corner with the kit's rules, as sign-off does (`runs/r08_extraction.rst`) |
+| Scan shift and four-state simulations | pass on the synthesized netlist (CI); not run on the R18X routed netlist |
+| Full sign-off | SIGNOFF FAIL on R18X: 26 passed; electrical (one pin) and record fail; outline goal open (`runs/r10_routed_repair.rst`) |
 | Hand-off views (LEF, Liberty, SPEF, SDC) | open, not built yet |
 
 Open items stand in `signoff/pending` with their figures.
@@ -54,20 +72,21 @@ hold, unless stated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz at ss | setup slack +0.176 ns | R13 |
-| Hold | every corner | +0.114 ns at ff, +0.434 ns at ss | R13 |
-| APB clock | 25 MHz, asynchronous | met in both modes at every corner | R13 |
-| Scan shift | 20 MHz | setup +20.5 ns, hold +0.114 ns (mode `shift`) | R13 |
+| Core clock | 80 MHz at ss | setup slack +0.171 ns | R18X |
+| Hold | every corner | +0.091 ns at ff, +0.363 ns at ss | R18X |
+| APB clock | 25 MHz, asynchronous | met in both modes at every corner | R18X |
+| Scan shift | 20 MHz | setup +21.4 ns, hold +0.091 ns (mode `shift`) | R18X |
 | Sustained throughput | 7.6 updates a cycle (0.95 W) | 8.00 | bench `test=workload` |
 | Latency | at most 10 cycles | 10 | bench `test=latency` |
-| Size | about 36,000 cells | 33,647 synthesized; 40,989 placed with repair and the clock tree (458,819 um2) | R13 |
-| Outline | 1.6:1 at 45% utilization | miss: 2,476.64 x 1,547.68 um (3.833 mm2) at 25.0%; 45% overflowed global routing by 42,431 tracks at best | U3, F3 |
-| Routing | met1 to met4, met5 for supplies only | no router marker, no antenna violation, DRC and LVS clean | R13 |
-| Transition | 0.8 ns data, 0.4 ns clock | no pin over its limit; 122.6 ps at the clock sinks | R13 |
-| Clock trunks | met3 and met4 at double width | miss: 14 segments, 32 um of 47.0 mm, at the default width | R13 |
-| Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,116 flops on clk, 98 on pclk; shift and table readback pass on the routed netlist | R13 |
-| Static IR drop | 3% per rail | 0.05% (0.83 mV), an estimate: macro power from Liberty and the limits' 5 mW | R13 |
-| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF PASS; floorplan and trunk checks open | R13 |
+| Size | about 36,000 cells | 33,686 synthesized; 42,682 placed with repair and the clock tree (458,644 um2) | R18X |
+| Outline | 1.6:1 at 45% utilization | miss: 2,392.00 x 1,496.00 um (3.578 mm2) at 30%; the 45% outline overflowed global routing by 19,864 tracks at best | R18X, V45 |
+| Routing | met1 to met4, met5 for supplies only | no router marker, no antenna violation, DRC and LVS clean | R18X |
+| Transition | 0.8 ns data, 0.4 ns clock | miss: one data pin at 0.997 ns at ss; 144.3 ps at the clock sinks | R18X |
+| Clock trunks | met3 and met4 at double width | miss: 26 nets narrowed before the trunk repair, which did not finish | R18X |
+| Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,118 flops on clk (one of 1,117), 98 on pclk | R18X |
+| Static IR drop | 3% per rail | 0.05% (0.83 mV), an estimate: macro power from Liberty and the limits' 5 mW | R18X |
+| Power | | 117.4 mW on the sustained workload | R18X |
+| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF FAIL: one slew pin, the record; outline goal and trunk listing open | R18X |
 
 ## Layout of the repository
 
@@ -105,7 +124,7 @@ rebuilds the design from synthesis to GDS, runs the project's own checks on
 the routed design (floorplan and scan targets, clock-trunk listing,
 constraint targets, four-state and scan shift simulations of the routed
 netlist) and then the full sign-off run, and ends with a summary and the
-verdict. It takes about 40 minutes on 8 cores. `SIGNOFF_ARGS=--record`
+verdict. It takes about 80 minutes, with placement and routing on 4 threads. `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`.
 
 Both need the installed sign-off command (`signoff`), OpenROAD, KLayout,
