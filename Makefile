@@ -207,6 +207,10 @@ model:
 
 include flow/route.mk
 
+# ---- Hand-off views ----------------------------------------------------------
+
+include flow/views.mk
+
 # ---- Own simulations ---------------------------------------------------------
 
 include tools/sim.mk
