@@ -14,7 +14,7 @@ ifeq ($(VIEW_CORNERS),)
 $(error views.mk: no corner found in the corners table of flow/settings.tcl)
 endif
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
 # The sessions run one after the other, so that the views take no more
 # threads than a layout stage.
@@ -60,3 +60,25 @@ $(VIEWS_DIR)/scd.v: $(VIEWS_DIR)/layout.sum
 
 $(VIEWS_DIR)/scd.gds: $(VIEWS_DIR)/layout.sum
 	cp $(FLOW_DIR)/final.gds $@
+
+# ---- Checks ------------------------------------------------------------------
+
+check-views: $(VIEW_FILES) scripts/check_views.py
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) $(addprefix --corner ,$(VIEW_CORNERS)) \
+	    2>&1 | tee $(FLOW_DIR)/logs/check_views.log
+
+# The check must fail on views that disagree; exit 1 with the renamed pin is
+# that failure, and anything else means the check did not run.
+check-views-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
+	$(PYTHON) scripts/check_views.py --views tests/cases/views_bad --corner tt_025C_1v80 --mode func \
+	    > $(FLOW_DIR)/logs/check_views_bad.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL scd.lef: port q of the netlist is missing' \
+	        $(FLOW_DIR)/logs/check_views_bad.log; then \
+	    cat $(FLOW_DIR)/logs/check_views_bad.log; \
+	    echo "check-views-bad: the check ended with $$status on a renamed LEF pin, not 1"; exit 1; \
+	fi; \
+	echo "check-views-bad: $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_views_bad.log) failures" \
+	    "on the renamed LEF pin, as there must be"
