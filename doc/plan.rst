@@ -588,3 +588,100 @@ a failing test. One change followed: the table readback over two chains
 (section 6, commit a1e0e1c), for the cut counts of the channel plan
 (section 8.4). It passed the bench, coverage, mutants and equivalence, as
 ``runs/r09_channel_plan.rst`` records.
+
+13. Hand-off views
+==================
+
+13.1 Views
+----------
+
+The block is handed to the chip level as the views below. ``make views``
+writes them into ``build/views`` from the finished layout, and rebuilds a
+view when the layout's content, its script or the constraints change. The
+netlist and the GDS are copies of the flow's final ones, and the other views
+are written by the place-and-route tool from the finished database. The
+sizes are those of the 30% layout.
+
+================================  ====================================================  =============
+View                              Contents                                              Size
+================================  ====================================================  =============
+``scd.lef``                       abstract: 383 signal pins, with antenna areas where   0.2 MB
+                                  they reach a cell, and the ``VPWR`` and ``VGND``
+                                  straps on met5
+``scd_<corner>.lib``              timing model of one corner, cell ``scd``              0.9 to 1.0 MB
+``scd_<corner>.spef``             routed parasitics of one corner                       95 to 102 MB
+``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.17 MB each
+``scd.v``                         netlist without tap, fill, decap and diode cells      6.4 MB
+``scd.gds``                       layout with the cells and macros merged in            93 MB
+================================  ====================================================  =============
+
+The corners are those of the flow settings: ``ss_100C_1v60``,
+``tt_025C_1v80`` and ``ff_n40C_1v95``. Every layer that the block uses (the
+wells, li1 and met1 to met5) is one obstruction over the whole outline in the
+abstract, since met1 to met4 are full of signal wires and met5 carries the
+supply straps. These obstructions reach 0.24 um beyond the lower and upper
+edges of the outline, where half of the 0.48 um met1 rails of the outer
+rows lie, so the chip level must keep its own shapes that far off. The
+constraints are written from the loaded design at the slow corner, so the
+port budgets name their reference pins (Olomao-SCD integration notes,
+section 3) and nothing is sourced from outside the file. They hold the slow
+corner's derates, and the other corners take those of section 10.1.
+
+13.2 Timing views
+-----------------
+
+Each corner's model and parasitics are written in a session of their own,
+in which only that corner's cell library and the SRAM view are loaded. The
+routed wires are extracted with that corner's rules and the flow's
+extraction settings, and the functional constraints are read from a
+run-time copy without the ``set_driving_cell`` line, with the grade change
+of the corner's role. This keeps the fast model from taking the slow
+corner's clock-to-output, and keeps a port driver out of every arc. On the
+30% layout a session with all three corners loaded, and one with the
+driving cell kept, gave the same fast-corner arcs within 2 ps.
+
+The setup, hold and minimum period checks of the models include the grade
+change. The clock-to-output arcs and the clock tree paths do not: at the
+slow corner ``bank_valid[0]`` reads 5.23 ns in the model at an ideal clock
+edge and 10 fF, where the flat timing gives 5.03 ns early and 5.93 ns late
+with the derates, and 5.30 and 5.33 ns without them. The chip level must therefore derate the block's
+delay arcs as section 10.1 does for cells, and leave its checks alone, which
+is what the grade change of these constraints does to a cell that is not an
+SRAM.
+
+The table gives some arcs of the models, read at 0.1 ns transition on the
+clock and data pins and a 10 fF load (ns).
+
+=================================  ========  ========  ========
+Arc                                ss        tt        ff
+=================================  ========  ========  ========
+``clk`` to ``bank_valid[0]``       5.28      2.79      1.79
+``clk`` to ``spk_ready``           4.78      2.56      1.67
+``clk`` to ``scan_out[0]``         6.44      3.35      2.13
+``pclk`` to ``apb_prdata[0]``      1.60      0.84      0.55
+setup of ``spk_valid``             1.85      0.80      0.54
+hold of ``spk_valid``              1.99      0.91      0.60
+setup of ``bank_ready[0]``         0.91      0.28      0.21
+setup of ``apb_psel``              3.98      1.77      1.05
+``clk`` tree, earliest to latest   3.02 to   1.67 to   1.12 to
+                                   3.71      2.02      1.33
+=================================  ========  ========  ========
+
+The models leave out the path exceptions given with ``-to``, which here are
+the crossings inside the block, so they can be tighter than the block. The
+inputs ``apb_paddr[1:0]`` reach no cell and have no arc. Every model gives
+the nominal 25 C and 1.80 V in its header and an area of 2,734,951 um2,
+that of the cells and macros without fill, tap and decap cells, rather than
+the 3,578,432 um2 of the outline.
+
+13.3 Check
+----------
+
+``make check-views`` reads every view and fails when a port of the netlist
+is missing from the LEF, the GDS labels, a model or a parasitics file, or
+has another direction there, when a constraint names a port that the
+netlist lacks, when a clocked port has no setup, hold or clock-to-output
+arc in a model, or when an output is not faster at a faster corner. A view
+that it cannot read fails it too. ``make check-views-bad`` runs it on a
+small hand-made set of views with one LEF pin renamed, on which it must
+fail.

@@ -59,7 +59,7 @@ standard-cell area is now 340,215 um2 (389,799 um2 with scan).
 | Extraction | the flow extracts each corner with the kit's rules, as sign-off does (`runs/r08_extraction.rst`) |
 | Scan shift and four-state simulations | pass on the synthesized netlist (CI); not run on the R18X routed netlist |
 | Full sign-off | SIGNOFF FAIL on R18X: 26 passed; electrical (one pin) and record fail; outline goal open (`runs/r10_routed_repair.rst`) |
-| Hand-off views (LEF, Liberty, SPEF, SDC) | open, not built yet |
+| Hand-off views (LEF, Liberty, SPEF, SDC) | `make views` builds them from the finished layout, one timing session a corner (plan section 13); `make check-views` passes on them; not yet built from a signed-off layout |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -130,5 +130,6 @@ renews `runs/signoff.csv`.
 Both need the installed sign-off command (`signoff`), OpenROAD, KLayout,
 Verilator, Yosys and the tools listed in `tools/README.rst`, with the sky130A
 kit in `$PDK_ROOT`. Other targets: `make synth`, `make place`, `make route`,
-`make picture-routed` and `make model` (the Murphi models, which need the
+`make views` and `make check-views` (the hand-off views of a finished layout
+and their check), `make picture-routed` and `make model` (the Murphi models, which need the
 Debian package `rumur`).
