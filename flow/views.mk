@@ -63,7 +63,7 @@ $(VIEWS_DIR)/scd.gds: $(VIEWS_DIR)/layout.sum
 
 # ---- Checks ------------------------------------------------------------------
 
-check-views: $(VIEW_FILES) scripts/check_views.py
+check-views: views scripts/check_views.py
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) $(addprefix --corner ,$(VIEW_CORNERS)) \
 	    2>&1 | tee $(FLOW_DIR)/logs/check_views.log
