@@ -120,7 +120,8 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 
 # ---- Checks ------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-trunks-bad $(SRAM_LEF_COPY)
+ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-trunks-bad check-views-bad \
+        $(SRAM_LEF_COPY)
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)
 	@mkdir -p $(FLOW_DIR)/logs

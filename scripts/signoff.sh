@@ -14,6 +14,7 @@ source "$(dirname "$0")/steps.sh"
 # ---- Layout ------------------------------------------------------------------
 
 step layout      make gds
+step views       make check-views
 
 # ---- Project checks on the routed design -------------------------------------
 
