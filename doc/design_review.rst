@@ -102,9 +102,11 @@ DR-14   With the utilization miss listed, the floorplan  medium    The check als
         check accepted any outline: a placement grown              utilization and counts only the netlist's       must fail on the placed design checked against
         to 31% passed.                                             cells.                                          a layout utilization of 31%
 DR-15   On the layout outline, read capture registers    medium    None yet. The read paths are met, and a region  Slack of the read capture paths in each sign-off
-        lie up to 1.2 mm from their macro (L0) and the             per capture group is the fix if they are not.   run
-        spike register sits in the gap between columns
-        1 and 2, not beside their pins as planned.
+        lie up to 1.2 mm from their macro (L0) and the             per capture group is the fix if they are not.   run. Measured again on the 30% layout (run
+        spike register sits in the gap between columns             On the 30% layout they are met with the rest    R18X): the registers fed by the read port lie
+        1 and 2, not beside their pins as planned.                 of the design.                                  up to 1,145 um from it at L0, 1,195 um at P1
+                                                                                                                   and 1,033 um at W3, and within 631 um at the
+                                                                                                                   other five macros
 DR-16   The path from a W2 read pin to the court is      low       The plan gives about 0.8 mm for the layout      Slack of the weight read paths
         0.78 mm on the layout outline, not 0.7 mm.                 outline.
 ======  ===============================================  ========  ==============================================  ================================================
