@@ -460,7 +460,6 @@ proc remove_paths_near {net areas} {
 proc redraw_free_paths {narrowed} {
     set wires [wire_shapes]
     set redrawn 0
-    set ::blockers [dict create]
     dict for {name segments} $narrowed {
         set net [$::block findNet $name]
         set paths [wire_paths [$net getWire]]
@@ -481,11 +480,6 @@ proc redraw_free_paths {narrowed} {
             set fixed [llength [shapes_in $::fixed_shapes $layer $area]]
             if {[llength $others] || $fixed} {
                 lappend blocked $index
-                foreach other $others {
-                    if {![dict exists $::blockers $name] || $other ni [dict get $::blockers $name]} {
-                        dict lappend ::blockers $name $other
-                    }
-                }
                 puts [format "  %s %s (%.3f %.3f) (%.3f %.3f) is in the spacing of %d fixed shapes and nets {%s}" \
                     $name $layer {*}[lmap value [lrange $segment 3 end] {microns $value}] $fixed [join $others]]
             }
@@ -640,24 +634,31 @@ while {1} {
         puts "trunk repair round $round: $name routed again in [llength $areas] places,\
             $removed paths taken off, $count temporary obstructions"
 
-        # Where the last round left the net narrowed too, the wires of the
-        # nets in its spacing are taken off there as well, and the router
-        # draws with another seed. On run R18's layout two nets in the
-        # aligner's channel beside the court stayed narrowed through six
-        # rounds, each time at other segments, while only their own wire was
-        # routed again. Taking off every net within the window instead left
-        # more trunks narrowed after the next round.
+        # Where the last round left the net as it was, the wires of the other
+        # nets there are taken off too, and the router draws with another seed.
+        # Taking off the wires in a trunk's spacing whenever it stayed
+        # narrowed (run R19) left two of those nets drawn far round the court
+        # and over the slew limit.
         set first {}
-        if {[dict exists $previous $name] && [dict exists $::blockers $name]} {
+        if {[dict exists $previous $name] && [dict get $previous $name] eq $segments} {
             set neighbours 0
-            foreach other [dict get $::blockers $name] {
-                set net [$block findNet $other]
-                if {$net ne "NULL" && [$net getWire] ne "NULL" && [remove_paths_near $net $areas]} {
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getName] eq $name || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                set box [[$net getWire] getBBox]
+                set near 0
+                foreach area $areas {
+                    if {[boxes_touch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $area]} {
+                        set near 1
+                    }
+                }
+                if {$near && [remove_paths_near $net $areas]} {
                     incr neighbours
                 }
             }
             set first [list -or_seed $round]
-            puts "trunk repair round $round: wires of $neighbours nets in the spacing of $name taken off"
+            puts "trunk repair round $round: wires of $neighbours nets near $name taken off"
         }
 
         hold_trunk_layers
