@@ -503,7 +503,12 @@ met2. The router narrows a trunk to the default width where it cannot keep
 the double spacing, mostly beside the supply via stacks under the met4
 straps, so a stage after the routed repair redraws such segments at the
 rule's width where the spacing is free and routes the rest again with
-keep-outs round the shapes in the way.
+keep-outs round the shapes in the way. On the 30% layout two trunk nets in
+the aligner's channel beside the court keep 18.4 um of narrowed wire, where
+the aligner's nets fill the double spacing (``signoff/pending``). The same
+stage first routes again, from a new global route, any net drawn more than
+four times the half perimeter of its pins and over a millimetre longer, as
+the router can do in the crowded court.
 
 10. Timing budgets
 ==================
@@ -649,8 +654,8 @@ delay arcs as section 10.1 does for cells, and leave its checks alone, which
 is what the grade change of these constraints does to a cell that is not an
 SRAM.
 
-The table gives some arcs of the models, read at 0.1 ns transition on the
-clock and data pins and a 10 fF load (ns).
+The table gives some arcs of the models of run R18X's layout, read at
+0.1 ns transition on the clock and data pins and a 10 fF load (ns).
 
 =================================  ========  ========  ========
 Arc                                ss        tt        ff

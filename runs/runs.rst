@@ -71,6 +71,15 @@ R17    b12b377    routed repair   ..        ..          ..      0         ..    
 ONE    (tree)     sign-off        -0.39     ..          +0.09   0         0      458,330 um2   ``r10_routed_repair.rst``
 R18    547240c    trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r10_routed_repair.rst``
 R18X   547240c    sign-off        +0.17     0.00        +0.09   0         0      458,644 um2   ``r10_routed_repair.rst``
+K1     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+K2     (tree)     trunk repair    ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
+K3     (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+K4     (tree)     trunk repair    ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
+E1     0d5cf1b    routed repair   +0.01     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+R19    e80a07c    sign-off        +0.27     0.00        +0.09   0         0      458,646 um2   ``r11_trunks_and_record.rst``
+K5     (tree)     trunk repair    -0.05     ..          +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+K1S    (tree)     sign-off        ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
+R20    a682fdf    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r11_trunks_and_record.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -102,3 +111,11 @@ clean checkout, which stopped in the trunk repair for lack of time; its
 figures are the flow's after the routed repair. Run R18X is sign-off's full
 run on run R18's layout before the trunk repair. Run ONE is a variant of
 the routed repair with a single round, with sign-off's slack.
+
+Runs K1 to K5 run the trunk repair stage alone on run R18's routed-repair
+database, each with another way of routing the last narrowed trunks; their
+figures are the flow's after the stage. Run E1 builds the flow from an empty
+build folder through the routed repair, and wrote run R18's database byte
+for byte. Runs R19 and R20 are ``make signoff --record`` from clean
+checkouts, with sign-off's figures, and run K1S is sign-off's electrical
+group alone on run K1's layout.

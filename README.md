@@ -12,19 +12,17 @@ under an automotive grade change, with eight sky130 512 x 32 SRAM macros.
 
 ## Status
 
-The design is routed to GDS on a 30% outline, and the full sign-off run on
-that layout gives SIGNOFF FAIL on one pin. It is not signed off. The sign-off command ran
-on the layout of commit 547240c after its routed repair (run R18X): 26 checks pass, one pin over the 0.8 ns slew limit fails
-the electrical check, the outline goal is open, and the record check fails
-because `runs/signoff.csv` still holds run R13's figures. The recorded `make
-signoff` of that commit (run R18) did not finish within the session: its
-clock-trunk repair stage was still rerouting 26 trunk nets, so its GDS, the
-trunk listing and its sign-off run are missing. All misses stand in
-`signoff/pending`. The
-figures below come from commit 547240c (run R18X in `runs/runs.rst`: the
-layout of run R18's clean checkout through the routed repair, finished
-without the trunk repair, and the full sign-off command on it), unless a row
-names another run.
+The design is routed to GDS on a 30% outline and is not signed off. The
+recorded `make signoff` of commit a682fdf from a clean checkout (run R20)
+gives SIGNOFF OPEN: all 28 groups of the sign-off command that apply pass,
+timing, electrical, DRC, LVS, antennas and IR drop included, and the outline
+goal stays open. Of the project's own checks on the routed design, the
+trunk listing fails on two trunk nets with 18.4 um of narrowed wire, and the
+floorplan check reports the utilization miss as open; the constraint check,
+the four-state and scan shift simulations of the routed netlist and the
+hand-off views check pass. Both misses stand in `signoff/pending`. The
+figures below come from run R20 (`runs/runs.rst`), unless a row names
+another run, and `runs/signoff.csv` holds its recorded figures.
 
 The channel plan (plan section 8.4) counts 557 nets across the middle macro
 column against 396 usable tracks on the 45% outline, so that outline cannot
@@ -32,9 +30,11 @@ route with this array; a fourth attempt with the units fenced by data flow
 and the readback chains still overflowed by 19,864 tracks (run V45). With the
 same regions the layout routes at 30% and not at 31% or 32%
 (`runs/r09_channel_plan.rst`), which shrinks the die from 3.833 to 3.578 mm2.
-On that outline the routed repair leaves one pin over the slew limit, and
-only after its later rounds were limited to the few nets still over it
-(`runs/r10_routed_repair.rst`).
+On that outline the routed repair is limited to the few nets still over the
+slew limit after its first round (`runs/r10_routed_repair.rst`), and the
+trunk repair stage routes again the nets that the router drew far round the
+crowded court before it redraws the narrowed trunks
+(`runs/r11_trunks_and_record.rst`).
 
 RTL freeze was declared at commit 2917394, with the 45% die outline of
 2,242.04 x 1,400.80 um (3,140,650 um2). One RTL change followed, for the
@@ -54,12 +54,12 @@ standard-cell area is now 340,215 um2 (389,799 um2 with scan).
 | Constraints by mode with the grade change | closed; the constraint check passes and rejects an SDC without the end-of-life derate |
 | Channel plan and unit regions | closed: tracks and cut counts in plan section 8.4, units fenced by data flow for placement |
 | Floorplan | open: built at 30%, not at the 45% target (`signoff/pending`) |
-| Placement, clock tree, routing, routed repair, GDS | routed on the 30% outline: no router marker, no antenna violation, DRC and LVS clean (R18X) |
-| Clock trunks on met3 and met4 at double width | open: 132 narrowed segments on 26 of 228 trunk nets (715.9 um) before the trunk repair stage, which did not finish in run R18; on run ONE the stage left one net of 18.5 um |
+| Placement, clock tree, routing, routed repair, GDS | closed on the 30% outline: no router marker, no antenna violation, DRC and LVS clean, every slew limit met (R20) |
+| Clock trunks on met3 and met4 at double width | open: the trunk repair takes 26 narrowed nets (715.9 um) down to 2 nets (18.4 um) in the aligner's channel beside the court; three other ways of rerouting them did no better (`runs/r11_trunks_and_record.rst`) |
 | Extraction | the flow extracts each corner with the kit's rules, as sign-off does (`runs/r08_extraction.rst`) |
-| Scan shift and four-state simulations | pass on the synthesized netlist (CI); not run on the R18X routed netlist |
-| Full sign-off | SIGNOFF FAIL on R18X: 26 passed; electrical (one pin) and record fail; outline goal open (`runs/r10_routed_repair.rst`) |
-| Hand-off views (LEF, Liberty, SPEF, SDC) | `make views` builds them from the finished layout, one timing session a corner (plan section 13); `make check-views` passes on them; not yet built from a signed-off layout |
+| Scan shift and four-state simulations | pass on the synthesized netlist (CI) and on the routed netlist (R20) |
+| Full sign-off | SIGNOFF OPEN on R20: 28 groups pass, the outline goal is open; recorded in `runs/signoff.csv` |
+| Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | built by `make views` in R20, one timing session a corner (plan section 13); `make check-views` passes; the Liberty models leave the grade-change derates out of their delay arcs (plan section 13.2) |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -72,21 +72,21 @@ hold, unless stated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz at ss | setup slack +0.171 ns | R18X |
-| Hold | every corner | +0.091 ns at ff, +0.363 ns at ss | R18X |
-| APB clock | 25 MHz, asynchronous | met in both modes at every corner | R18X |
-| Scan shift | 20 MHz | setup +21.4 ns, hold +0.091 ns (mode `shift`) | R18X |
+| Core clock | 80 MHz at ss | setup slack +0.293 ns | R20 |
+| Hold | every corner | +0.094 ns at ff, +0.371 ns at ss | R20 |
+| APB clock | 25 MHz, asynchronous | met in both modes at every corner | R20 |
+| Scan shift | 20 MHz | setup +21.4 ns, hold +0.094 ns (mode `shift`) | R20 |
 | Sustained throughput | 7.6 updates a cycle (0.95 W) | 8.00 | bench `test=workload` |
 | Latency | at most 10 cycles | 10 | bench `test=latency` |
-| Size | about 36,000 cells | 33,686 synthesized; 42,682 placed with repair and the clock tree (458,644 um2) | R18X |
-| Outline | 1.6:1 at 45% utilization | miss: 2,392.00 x 1,496.00 um (3.578 mm2) at 30%; the 45% outline overflowed global routing by 19,864 tracks at best | R18X, V45 |
-| Routing | met1 to met4, met5 for supplies only | no router marker, no antenna violation, DRC and LVS clean | R18X |
-| Transition | 0.8 ns data, 0.4 ns clock | miss: one data pin at 0.997 ns at ss; 144.3 ps at the clock sinks | R18X |
-| Clock trunks | met3 and met4 at double width | miss: 26 nets narrowed before the trunk repair, which did not finish | R18X |
-| Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,118 flops on clk (one of 1,117), 98 on pclk | R18X |
-| Static IR drop | 3% per rail | 0.05% (0.83 mV), an estimate: macro power from Liberty and the limits' 5 mW | R18X |
-| Power | | 117.4 mW on the sustained workload | R18X |
-| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF FAIL: one slew pin, the record; outline goal and trunk listing open | R18X |
+| Size | about 36,000 cells | 33,686 synthesized; 42,684 placed with repair and the clock tree (458,649 um2) | R20 |
+| Outline | 1.6:1 at 45% utilization | miss: 2,392.00 x 1,496.00 um (3.578 mm2) at 30%; the 45% outline overflowed global routing by 19,864 tracks at best | R20, V45 |
+| Routing | met1 to met4, met5 for supplies only | no router marker, no antenna violation, DRC and LVS clean | R20 |
+| Transition | 0.8 ns data, 0.4 ns clock | met; 144.2 ps at the clock sinks | R20 |
+| Clock trunks | met3 and met4 at double width | miss: 2 of 228 trunk nets keep 18.4 um at the default width | R20 |
+| Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,118 flops on clk (one of 1,117), 98 on pclk | R20 |
+| Static IR drop | 3% per rail | 0.05% (0.83 mV), an estimate: macro power from Liberty and the limits' 5 mW | R20 |
+| Power | | 117.4 mW on the sustained workload | R20 |
+| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF OPEN (outline goal); trunk listing and floorplan utilization open | R20 |
 
 ## Layout of the repository
 
@@ -124,8 +124,9 @@ rebuilds the design from synthesis to GDS, runs the project's own checks on
 the routed design (floorplan and scan targets, clock-trunk listing,
 constraint targets, four-state and scan shift simulations of the routed
 netlist) and then the full sign-off run, and ends with a summary and the
-verdict. It takes about 80 minutes, with placement and routing on 4 threads. `SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`.
+verdict. It also builds the hand-off views (`make views`) and checks them.
+From an empty build folder it takes about 85 minutes, with placement and
+routing on 4 threads. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Both need the installed sign-off command (`signoff`), OpenROAD, KLayout,
 Verilator, Yosys and the tools listed in `tools/README.rst`, with the sky130A
