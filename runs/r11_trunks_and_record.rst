@@ -44,7 +44,7 @@ clock outside its window only where the routed repair left it inside, and on
 lost slack only where a scene ends with negative slack, since the reroutes
 move clock arrivals by a few picoseconds either way.
 
-Four ways of routing the last narrowed trunks were tried, each from run R18's
+Five ways of routing the last narrowed trunks were tried, each from run R18's
 database after the routed repair, which run E1 later rebuilt bit for bit
 from an empty build folder.
 
@@ -59,9 +59,14 @@ K4     the trunk redrawn over the nets in its spacing, those nets      ..       
        routed again from new global routes                                              violations, stopped
 K5     the nets in the trunk's spacing routed again from new global    3 nets, 44.4 um  setup -0.054 ns in the flow
        routes
+K6     as K1, then keep-out strips in the spacing of each segment      1 net, 34.4 um   the nets came back beside
+       left, while the nets there are routed again from new global                      the strips' ends, and the
+       routes, and the segment redrawn                                                  last check rerouted the
+                                                                                        trunk
 =====  ==============================================================  ===============  ============================
 
-Run K3's rule went into commit 3dbd945, and run R19 is ``make signoff
+Run K6 was made after run R20, on the same database, and left the stage as
+run K1 has it. Run K3's rule went into commit 3dbd945, and run R19 is ``make signoff
 --record`` of commit e80a07c with it. Sign-off then read two data nets over
 the slew limit, ``_01149_`` (2,079 um of wire for 430 um between its pins,
 462 um in run K1) and ``_01350_`` (332 um for 106 um, 113 um in run K1):

@@ -80,6 +80,7 @@ R19    e80a07c    sign-off        +0.27     0.00        +0.09   0         0     
 K5     (tree)     trunk repair    -0.05     ..          +0.09   0         0      ..            ``r11_trunks_and_record.rst``
 K1S    (tree)     sign-off        ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
 R20    a682fdf    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r11_trunks_and_record.rst``
+K6     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -112,7 +113,7 @@ figures are the flow's after the routed repair. Run R18X is sign-off's full
 run on run R18's layout before the trunk repair. Run ONE is a variant of
 the routed repair with a single round, with sign-off's slack.
 
-Runs K1 to K5 run the trunk repair stage alone on run R18's routed-repair
+Runs K1 to K6 run the trunk repair stage alone on run R18's routed-repair
 database, each with another way of routing the last narrowed trunks; their
 figures are the flow's after the stage. Run E1 builds the flow from an empty
 build folder through the routed repair, and wrote run R18's database byte

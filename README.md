@@ -55,7 +55,7 @@ standard-cell area is now 340,215 um2 (389,799 um2 with scan).
 | Channel plan and unit regions | closed: tracks and cut counts in plan section 8.4, units fenced by data flow for placement |
 | Floorplan | open: built at 30%, not at the 45% target (`signoff/pending`) |
 | Placement, clock tree, routing, routed repair, GDS | closed on the 30% outline: no router marker, no antenna violation, DRC and LVS clean, every slew limit met (R20) |
-| Clock trunks on met3 and met4 at double width | open: the trunk repair takes 26 narrowed nets (715.9 um) down to 2 nets (18.4 um) in the aligner's channel beside the court; three other ways of rerouting them did no better (`runs/r11_trunks_and_record.rst`) |
+| Clock trunks on met3 and met4 at double width | open: the trunk repair takes 26 narrowed nets (715.9 um) down to 2 nets (18.4 um) in the aligner's channel beside the court; five other ways of rerouting them did no better (`runs/r11_trunks_and_record.rst`) |
 | Extraction | the flow extracts each corner with the kit's rules, as sign-off does (`runs/r08_extraction.rst`) |
 | Scan shift and four-state simulations | pass on the synthesized netlist (CI) and on the routed netlist (R20) |
 | Full sign-off | SIGNOFF OPEN on R20: 28 groups pass, the outline goal is open; recorded in `runs/signoff.csv` |
