@@ -148,6 +148,9 @@ empty build folder takes about 85 minutes on 4 router threads.
 ============
 
 Two trunk nets keep 18.4 um of narrowed wire, so the trunk listing fails
-(``signoff/pending``). The 45% outline and the die area goal stay open. Each
+(``signoff/pending``). The detour rule of the trunk stage (four times the
+half perimeter and a millimetre more) would not catch a short net drawn
+three times its span, as ``_01350_`` was in run R19; only sign-off's slew
+check judges such a net. The 45% outline and the die area goal stay open. Each
 run used one placement seed, and the 30% layout routes only at the pinned
 thread count.
