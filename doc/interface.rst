@@ -220,6 +220,13 @@ whose lists each hold a multiple of W targets, and the rate is the number of
 updates transferred at all bank ports divided by the number of cycles from the
 first such transfer to the last, inclusive.
 
+Lists of a single group are delivered at one list a cycle. With every
+``bank_ready`` high and a spike offered at every edge, the updates of N
+consecutive spikes whose lists are run-length lists of exactly W targets in one
+or two words, no two of them in one bank, are transferred within N cycles,
+from the first such transfer to the last inclusive, whatever the weight base
+of each list.
+
 The latency of a spike is the number of rising edges of ``clk`` from the edge at
 which it is accepted to the edge at which its first update is transferred at a
 bank port, when the block was idle and every ``bank_ready`` is high. It is at

@@ -135,8 +135,10 @@ Run                       Cover                                                F
                           must be accepted at every edge after the first
                           16. Prints ``FIGURE updates_per_cycle`` for the
                           whole stream, fails when the stream or any
-                          section is below 0.95 W, and fails above the W
-                          of STATUS.lanes.
+                          section is below 0.95 W or a section of
+                          one-group lists misses the bound of the
+                          interface specification, section 6.4, and fails
+                          above the W of STATUS.lanes.
 ``test=latency``          Single spikes into an idle block: one word, three
                           words, bitmap lists, a list across address 1,023,
                           200 targets, window 31 alone, twelve one-target
@@ -260,28 +262,20 @@ holds ``spk_ready`` to the value read.
 
    25 enable writes ended with pslverr, 3 of them carried out
 
-With every run passing, the bench caught 29 of the 30 mutants drawn over all
-modules and all 20 in control logic. Two control mutants (93 and 103) were
-set aside as changing only idle RAM pins or reads that no output uses, and
-were drawn again. The former survivor that delays the first tail read of a
-list (mutant 18 of this draw) is now caught by ``test=workload``. The table
-below gives the survivor.
+With every run passing on the RTL of commit a1e0e1c, the bench caught all 30
+mutants drawn over all modules and all 20 in control logic, and no mutant
+survives. Two control mutants (93 and 103) were set aside as changing only
+idle RAM pins or reads that no output uses, and were drawn again.
 
-========  ==========================================================================
-Mutant    Reason
-========  ==========================================================================
-28        Counts an extra head read in flight in the weight aligner, so its head
-          queue admits one list fewer. ``test=workload`` then loses one cycle in
-          each of two sections of one-group lists (7.84 and 7.88 updates a cycle
-          against 8.00), and the other runs print the same results as without
-          it. The interface specification states a sustained rate and no buffer
-          depth, so no test within it can hold the aligner to that cycle.
-========  ==========================================================================
-
-Two checks were added for survivors of earlier draws. The STATUS.idle reads
-in ``test=table_access`` catch an idle flag that ignores a spike held before
-the expander, and the section rates of ``test=workload`` catch the delayed
-tail read.
+Three checks were added for survivors of this and earlier draws. The
+STATUS.idle reads in ``test=table_access`` catch an idle flag that ignores a
+spike held before the expander. The section rates of ``test=workload`` catch
+a delayed first tail read of a list (mutant 18). The bound on sections of
+one-group lists in ``test=workload`` catches mutant 28, which counts an extra
+head read in flight in the weight aligner, so that its head queue admits one
+list fewer. With the mutant every section still reaches 0.95 W, but the 48
+spikes of source 35 take 49 cycles and the 64 spikes of the last section take
+65 (7.84 and 7.88 updates a cycle), against one cycle a spike without it.
 
 5. Case files
 =============

@@ -137,32 +137,19 @@ module scd_scan_tb;
   // APB master
   // =========================================================================
 
+  `include "scd_apb_tasks.svh"
+
   task automatic apb_transfer(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit ok);
-    int cycles = 0;
+    int cycles;
 
-    @(posedge pclk);
-    #1;
-    apb_psel   = 1'b1;
-    apb_pwrite = write;
-    apb_paddr  = addr;
-    apb_pwdata = wdata;
-    apb_pstrb  = write ? 4'hF : 4'h0;
-    @(posedge pclk);
-    #1;
-    apb_penable = 1'b1;
-    do begin
-      @(posedge pclk);
-      cycles++;
-    end while (apb_pready !== 1'b1 && cycles < APB_LIMIT);
-    rdata = apb_prdata;
-    ok    = apb_pready === 1'b1 && apb_pslverr === 1'b0;
+    apb_exchange(write, addr, wdata, APB_LIMIT, rdata, cycles);
+    ok = apb_pready === 1'b1 && apb_pslverr === 1'b0;
     if (!ok)
       fail($sformatf("APB %s at %04h ended with pready %b, pslverr %b after %0d cycles",
                      write ? "write" : "read", addr, apb_pready, apb_pslverr, cycles));
     #1;
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    apb_idle();
   endtask
 
   function automatic logic [31:0] table_value(input logic [15:0] addr);

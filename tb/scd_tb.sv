@@ -509,6 +509,8 @@ module scd_tb;
   // APB master
   // =========================================================================
 
+  `include "scd_apb_tasks.svh"
+
   realtime apb_last_end  = -1.0;
   bit      apb_start_now = 1'b0;
 
@@ -549,13 +551,8 @@ module scd_tb;
 
     // Inputs change just after the edge, so that no sampling edge races with them.
     #0.01;
-    start       = $realtime;
-    apb_psel    = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite  = write;
-    apb_paddr   = addr;
-    apb_pwdata  = write ? data : random32();
-    apb_pstrb   = write ? strb : 4'h0;
+    start = $realtime;
+    apb_setup(write, addr, write ? data : random32(), write ? strb : 4'h0);
 
     @(posedge pclk or negedge presetn);
     if (presetn) begin
@@ -582,8 +579,7 @@ module scd_tb;
       #0.01;
       apb_last_end = $realtime;
     end
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    apb_idle();
     apb_paddr   = random32()[15:0];
     apb_pwdata  = random32();
   endtask

@@ -94,24 +94,43 @@
   // Sustained run-length workload
   // =========================================================================
 
+  // W run-length targets in one or two words, none of them colliding
+  function automatic bit one_group(input int spike);
+    int          source     = int'(spike_word[spike][9:0]);
+    logic [31:0] descriptor = shadow[source];
+
+    if (!shadow_known[source] || spike >= collide_high.size()) return 1'b0;
+    return spike_updates[spike] == lanes && !descriptor[30] && descriptor[29:24] inside {6'd1, 6'd2} &&
+           collide_high[spike] == 0;
+  endfunction
+
   // Every section of the stream is itself a back-to-back stream of such
-  // lists, so it must reach the rate on its own.
+  // lists, so it must reach the rate on its own. A section of one-group
+  // lists must deliver one list a cycle.
   task automatic section_rates();
     int     first = 0;
     longint updates;
     longint cycles;
     real    rate;
+    bit     single;
+    string  kind;
 
     for (int i = 1; i <= spike_word.size(); i++) begin
       if (i < spike_word.size() && !spike_word[i][17]) continue;
       updates = sum_updates(first, i);
       cycles  = last_transfer[i - 1] - first_transfer[first] + 1;
       rate    = real'(updates) / real'(cycles);
-      $display("spikes %0d to %0d (source %0d first): %0d updates in %0d cycles, %0.2f a cycle",
-               first, i - 1, spike_word[first][9:0], updates, cycles, rate);
+      single  = 1'b1;
+      for (int s = first; s < i; s++) single &= one_group(s);
+      kind    = single ? ", one group a list" : "";
+      $display("spikes %0d to %0d (source %0d first): %0d updates in %0d cycles, %0.2f a cycle%s",
+               first, i - 1, spike_word[first][9:0], updates, cycles, rate, kind);
       if (rate < 0.95 * real'(lanes))
         fail($sformatf("spikes %0d to %0d (source %0d first) give %0.2f updates a cycle, below 0.95 of %0d lanes",
                        first, i - 1, spike_word[first][9:0], rate, lanes));
+      if (single && cycles > longint'(i - first))
+        fail($sformatf("spikes %0d to %0d (source %0d first) of one group each take %0d cycles, more than one a spike",
+                       first, i - 1, spike_word[first][9:0], cycles));
       first = i;
     end
   endtask

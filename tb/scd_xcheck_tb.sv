@@ -133,27 +133,16 @@ module scd_xcheck_tb;
   // APB read
   // =========================================================================
 
-  task automatic apb_read(input logic [15:0] addr, output logic [31:0] rdata, output logic err);
-    int cycles = 0;
+  `include "scd_apb_tasks.svh"
 
-    @(posedge pclk);
+  // The write data of a read stays unknown.
+  task automatic apb_read(input logic [15:0] addr, output logic [31:0] rdata, output logic err);
+    int cycles;
+
+    apb_exchange(1'b0, addr, 'x, APB_LIMIT, rdata, cycles);
+    err = (apb_pready !== 1'b1) || (apb_pslverr !== 1'b0);
     #1;
-    apb_psel   = 1'b1;
-    apb_pwrite = 1'b0;
-    apb_paddr  = addr;
-    apb_pstrb  = 4'h0;
-    @(posedge pclk);
-    #1;
-    apb_penable = 1'b1;
-    do begin
-      @(posedge pclk);
-      cycles++;
-    end while (apb_pready !== 1'b1 && cycles < APB_LIMIT);
-    rdata = apb_prdata;
-    err   = (apb_pready !== 1'b1) || (apb_pslverr !== 1'b0);
-    #1;
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    apb_idle();
     apb_pwrite  = 1'bx;
     apb_paddr   = 'x;
     apb_pstrb   = 'x;
