@@ -15,6 +15,7 @@ CELL_MODELS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_CELLS    = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
                -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 SRAM_MODEL   = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+TB_INCLUDES  = +incdir+tb
 PLACED       = $(FLOW_DIR)/4_place_global.v
 CHAIN_LIST   = $(FLOW_DIR)/scan_chains.json
 
@@ -64,11 +65,11 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
-	$(call sim_run,$(XCHECK_DIR)/rtl/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) tb/scd_xcheck_tb.sv)
+	$(call sim_run,$(XCHECK_DIR)/rtl/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
 	$(call expect_pass,$(XCHECK_DIR)/rtl/sim.log,XCHECK PASS)
 
 xcheck-netlist: $(PLACED)
-	$(call sim_run,$(XCHECK_DIR)/netlist/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) tb/scd_xcheck_tb.sv)
+	$(call sim_run,$(XCHECK_DIR)/netlist/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
 	$(call expect_pass,$(XCHECK_DIR)/netlist/sim.log,XCHECK PASS)
 
 # The patch is applied to a copy of the RTL, never to rtl/ itself.
@@ -78,7 +79,7 @@ xcheck-bad:
 	mkdir -p $(XCHECK_DIR)/bad
 	cp -r rtl $(XCHECK_DIR)/bad/
 	patch --batch --forward --silent -p1 -d $(XCHECK_DIR)/bad < $(XCHECK_BAD_PATCH)
-	$(call sim_run,$(XCHECK_DIR)/bad/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) tb/scd_xcheck_tb.sv)
+	$(call sim_run,$(XCHECK_DIR)/bad/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
 	$(call expect_fail,$(XCHECK_DIR)/bad/sim.log,^UNKNOWN .*apb_pready)
 
 # ---------------------------------------------------------------------------
@@ -90,12 +91,12 @@ $(SCAN_SIM_DIR)/chains.f: $(CHAIN_LIST) scripts/scan_chain_args.py
 	$(PYTHON) scripts/scan_chain_args.py --chains $(CHAIN_LIST) --out $@
 
 scan-sim: $(PLACED) $(SCAN_SIM_DIR)/chains.f
-	$(call sim_run,$(SCAN_SIM_DIR)/run/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
+	$(call sim_run,$(SCAN_SIM_DIR)/run/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) $(TB_INCLUDES) tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
 	$(call expect_pass,$(SCAN_SIM_DIR)/run/sim.log,SCAN PASS)
 
 scan-sim-bad: $(PLACED) $(SCAN_SIM_DIR)/chains.f
 	@mkdir -p $(SCAN_SIM_DIR)/bad
 	$(PYTHON) scripts/break_scan_chain.py --netlist $(PLACED) --chains $(CHAIN_LIST) \
 	    --fault $(SCAN_BAD_FAULT) --out $(SCAN_SIM_DIR)/bad/4_place_global.v
-	$(call sim_run,$(SCAN_SIM_DIR)/bad/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(SCAN_SIM_DIR)/bad/4_place_global.v tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
+	$(call sim_run,$(SCAN_SIM_DIR)/bad/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(SCAN_SIM_DIR)/bad/4_place_global.v $(TB_INCLUDES) tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
 	$(call expect_fail,$(SCAN_SIM_DIR)/bad/sim.log,^ERROR.*chain [0-9]*: the pattern comes out after)
