@@ -120,7 +120,7 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 
 # ---- Checks ------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-trunks-bad check-views-bad \
+ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-trunks-bad check-views-bad readback-bad \
         $(SRAM_LEF_COPY)
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)

@@ -4,17 +4,23 @@
 
 VIEWS_DIR     ?= build/views
 VIEW_CORNERS  := $(shell sed -n '/^set corners *{/,/^}/p' flow/settings.tcl | awk 'NF == 2 {print $$1}')
-VIEW_LAYOUT   := $(FLOW_DIR)/9_finish.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
+VIEW_LAYOUT   := $(FLOW_DIR)/9_finish.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final_physical.v \
+                 $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 VIEW_SCRIPTS  := $(ROUTE_COMMON) $(CONSTRAINTS) $(SRAM_VIEW)
 VIEW_FILES    := $(VIEWS_DIR)/scd.lef $(VIEWS_DIR)/scd.sdc $(VIEWS_DIR)/scd_shift.sdc \
-                 $(VIEWS_DIR)/scd.v $(VIEWS_DIR)/scd.gds \
+                 $(VIEWS_DIR)/scd.v $(VIEWS_DIR)/scd_power.v $(VIEWS_DIR)/scd.gds \
+                 $(VIEWS_DIR)/scd_trunks.txt \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scd_$(corner).lib $(VIEWS_DIR)/scd_$(corner).spef)
 
 ifeq ($(VIEW_CORNERS),)
 $(error views.mk: no corner found in the corners table of flow/settings.tcl)
 endif
 
-.PHONY: views check-views check-views-bad
+READBACK_DIR  := $(VIEWS_DIR)/readback
+READBACK_FILES := $(READBACK_DIR)/power.log \
+                 $(foreach corner,$(VIEW_CORNERS),$(READBACK_DIR)/model_$(corner).txt)
+
+.PHONY: views check-views check-views-bad handoff readback readback-bad
 
 # The sessions run one after the other, so that the views take no more
 # threads than a layout stage.
@@ -25,7 +31,7 @@ views: $(VIEW_FILES)
 define run_view
 	@mkdir -p $(FLOW_DIR)/logs
 	@start=$$SECONDS; \
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(3) $(PNR) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(3) PYTHON=$(PYTHON) $(PNR) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
 	echo "$(2): $$((SECONDS - start)) s" | tee -a $(FLOW_DIR)/logs/$(2).log
 endef
 
@@ -42,24 +48,33 @@ $(VIEWS_DIR)/layout.sum: FORCE
 	@sha256sum $(VIEW_LAYOUT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# ---- Abstract and constraints ------------------------------------------------
+# ---- Abstract, netlist and constraints ---------------------------------------
 
-$(VIEWS_DIR)/scd.lef $(VIEWS_DIR)/scd.sdc $(VIEWS_DIR)/scd_shift.sdc &: $(VIEWS_DIR)/layout.sum \
+$(VIEWS_DIR)/scd.lef $(VIEWS_DIR)/scd.v $(VIEWS_DIR)/scd.sdc $(VIEWS_DIR)/scd_shift.sdc &: $(VIEWS_DIR)/layout.sum \
         $(VIEW_SCRIPTS) flow/scripts/11_abstract.tcl
 	$(call run_view,11_abstract,11_abstract,)
 
 # ---- Timing views by corner --------------------------------------------------
 
-$(VIEWS_DIR)/scd_%.lib $(VIEWS_DIR)/scd_%.spef: $(VIEWS_DIR)/layout.sum $(VIEW_SCRIPTS) flow/scripts/11_views.tcl
+$(VIEWS_DIR)/scd_%.lib $(VIEWS_DIR)/scd_%.spef: $(VIEWS_DIR)/layout.sum $(VIEW_SCRIPTS) flow/scripts/11_views.tcl \
+        scripts/derate_sdf.py
 	$(call run_view,11_views,11_views_$*,$*)
 
 # ---- Netlist and GDS ---------------------------------------------------------
 
-$(VIEWS_DIR)/scd.v: $(VIEWS_DIR)/layout.sum
-	cp $(FLOW_DIR)/final.v $@
+$(VIEWS_DIR)/scd_power.v: $(VIEWS_DIR)/layout.sum
+	cp $(FLOW_DIR)/final_physical.v $@
 
 $(VIEWS_DIR)/scd.gds: $(VIEWS_DIR)/layout.sum
 	cp $(FLOW_DIR)/final.gds $@
+
+# The listing is written whether the trunks pass or not, and the trunk check
+# of make signoff judges them; any status but 0 or 1 means it did not run.
+$(VIEWS_DIR)/scd_trunks.txt: $(VIEWS_DIR)/layout.sum scripts/clock_trunks.py
+	@status=0; \
+	$(PYTHON) scripts/clock_trunks.py --def $(FLOW_DIR)/final.def --clock clk --clock pclk > $@.new || status=$$?; \
+	if [ $$status -gt 1 ]; then tail -n 20 $@.new; rm -f $@.new; exit 1; fi; \
+	mv $@.new $@; tail -n 3 $@
 
 # ---- Checks ------------------------------------------------------------------
 
@@ -82,3 +97,75 @@ check-views-bad:
 	fi; \
 	echo "check-views-bad: $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_views_bad.log) failures" \
 	    "on the renamed LEF pin, as there must be"
+
+# ---- Read-back ---------------------------------------------------------------
+
+# Every view is read by a tool that uses it: the netlist with supply pins and
+# the flat netlist with its parasitics and constraints by the timer, the
+# abstract and each model by the timer in a wrapper, the netlist by the
+# simulator, and the GDS by check-views. The model's port slacks are compared
+# with flat timing under the same budgets. The views are written one session
+# at a time, and the read-back sessions three at a time.
+handoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory -j3 readback
+
+# $(1): session, $(2): corner
+define run_readback
+	@mkdir -p $(READBACK_DIR)
+	@start=$$SECONDS; status=0; \
+	VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) VIEWS_CORNER=$(2) VIEWS_READBACK=$(1) \
+	    $(PNR) flow/scripts/12_readback.tcl > $(READBACK_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
+	echo "read-back $(1) $(2): $$((SECONDS - start)) s, status $$status"; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(READBACK_DIR)/$(1)_$(2).log; exit 1; fi
+endef
+
+READBACK_INPUTS := flow/scripts/12_readback.tcl $(VIEWS_DIR)/layout.sum
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(foreach file,flat_$(corner).txt ports_$(corner).sdc \
+                converted_$(corner).txt,$(READBACK_DIR)/$(file)))
+
+$(READBACK_DIR)/power.log: $(VIEWS_DIR)/scd_power.v $(READBACK_INPUTS)
+	$(call run_readback,power,$(firstword $(VIEW_CORNERS)))
+	@cp $(READBACK_DIR)/power_$(firstword $(VIEW_CORNERS)).log $@
+
+$(READBACK_DIR)/flat_%.txt $(READBACK_DIR)/ports_%.sdc &: $(VIEWS_DIR)/scd.v $(VIEWS_DIR)/scd_%.spef \
+        $(CONSTRAINTS) $(READBACK_INPUTS)
+	$(call run_readback,signoff,$*)
+
+$(READBACK_DIR)/converted_%.txt: $(READBACK_DIR)/ports_%.sdc
+	$(call run_readback,converted,$*)
+
+$(READBACK_DIR)/scd_wrapper.v: $(VIEWS_DIR)/scd.v scripts/handoff_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_ports.py wrapper --netlist $< --out $@
+
+$(READBACK_DIR)/model_%.txt: $(VIEWS_DIR)/scd_%.lib $(VIEWS_DIR)/scd.lef $(READBACK_DIR)/scd_wrapper.v \
+        $(READBACK_DIR)/ports_%.sdc $(READBACK_DIR)/converted_%.txt
+	$(call run_readback,model,$*)
+
+readback: $(READBACK_FILES) scripts/handoff_ports.py
+	$(PYTHON) scripts/handoff_ports.py compare --dir $(READBACK_DIR) $(addprefix --corner ,$(VIEW_CORNERS)) \
+	    2>&1 | tee $(READBACK_DIR)/ports.txt
+	$(MAKE) --no-print-directory xcheck-netlist PLACED=$(VIEWS_DIR)/scd.v XCHECK_DIR=$(READBACK_DIR)/xcheck
+
+# The model read-back must fail on the hand-made views whose abstract has a
+# renamed pin; exit 1 with that message is the failure, anything else means
+# the read-back did not run.
+readback-bad:
+	@rm -rf $(FLOW_DIR)/readback_bad
+	@mkdir -p $(FLOW_DIR)/readback_bad $(FLOW_DIR)/logs
+	@$(PYTHON) scripts/handoff_ports.py wrapper --netlist tests/cases/views_bad/scd.v \
+	    --out $(FLOW_DIR)/readback_bad/scd_wrapper.v > /dev/null
+	@cp tests/cases/views_bad/scd.sdc $(FLOW_DIR)/readback_bad/ports_tt_025C_1v80.sdc
+	@status=0; \
+	VIEWS_DIR=tests/cases/views_bad READBACK_DIR=$(FLOW_DIR)/readback_bad VIEWS_CORNER=tt_025C_1v80 \
+	    VIEWS_READBACK=model $(PNR) flow/scripts/12_readback.tcl \
+	    > $(FLOW_DIR)/logs/readback_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'ports of the wrapper have no pin in the abstract' \
+	        $(FLOW_DIR)/logs/readback_bad.log; then \
+	    tail -n 20 $(FLOW_DIR)/logs/readback_bad.log; \
+	    echo "readback-bad: the read-back ended with $$status on a renamed LEF pin, not 1"; exit 1; \
+	fi; \
+	echo "readback-bad: the read-back rejects the renamed LEF pin, as it must"

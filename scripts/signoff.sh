@@ -14,7 +14,7 @@ source "$(dirname "$0")/steps.sh"
 # ---- Layout ------------------------------------------------------------------
 
 step layout      make gds
-step views       make check-views
+step handoff     make handoff
 
 # ---- Project checks on the routed design -------------------------------------
 

@@ -60,6 +60,93 @@ read_timing_scenes
 extract_scene_parasitics 11_views
 file rename -force $flow_dir/spef/11_views_$view_corner.spef $views_dir/scd_$view_corner.spef
 
+# ---- Grade change in the delays ----------------------------------------------
+
+# The model writer sets the derating factors aside, so a model would carry
+# the bare delays. Each delay is written to SDF instead, scaled by the early
+# and late derates that timing gives it, and read back as an annotation,
+# which the writer keeps.
+proc record_derate {args} {
+    set edge ""
+    set path both
+    set kinds {}
+    set values {}
+    foreach word $args {
+        switch -- $word {
+            -early - -late { set edge [string range $word 1 end] }
+            -clock - -data { set path [string range $word 1 end] }
+            -cell_delay - -net_delay - -cell_check { lappend kinds [string range $word 1 end] }
+            default { lappend values $word }
+        }
+    }
+    if {$edge eq "" || ![llength $kinds] || [llength $values] ni {1 2}} {
+        error "set_timing_derate $args: a form that the views cannot carry"
+    }
+    lassign $values factor cells
+    foreach kind $kinds {
+        lappend ::derate_rows [list $edge $path $kind $factor [expr {$cells eq "" ? "-" : $cells}]]
+    }
+}
+
+proc lib_cell_pattern {pattern} {
+    return $pattern
+}
+
+set derate_rows {}
+set reader [interp create]
+$reader eval [list set ::SIGNOFF_ROLE $view_role]
+$reader alias set_timing_derate record_derate
+$reader alias get_lib_cells lib_cell_pattern
+foreach command {current_design all_clocks set_max_transition} {
+    $reader eval [list proc $command args {}]
+}
+$reader eval [list source $constraints_dir/grade_change.tcl]
+interp delete $reader
+
+set derate_table $flow_dir/views/derates_$view_corner.txt
+set stream [open $derate_table w]
+foreach row $derate_rows {
+    puts $stream [join $row " "]
+}
+close $stream
+
+set clock_instances $flow_dir/views/clock_instances_$view_corner.txt
+set stream [open $clock_instances w]
+set block [ord::get_db_block]
+dict for {name kind} [clock_tree_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            puts $stream [[$iterm getInst] getName]
+        }
+    }
+}
+close $stream
+
+set derated_slack [list [scene_slack $scene max] [scene_slack $scene min]]
+set bare_sdf    $flow_dir/views/scd_${view_corner}_bare.sdf
+set derated_sdf $flow_dir/views/scd_${view_corner}_derated.sdf
+write_sdf -scene $scene -digits 5 $bare_sdf
+puts [exec [setting_from_env PYTHON python3] scripts/derate_sdf.py --sdf $bare_sdf --derates $derate_table \
+          --clock-instances $clock_instances {*}[concat {*}[lmap port $clock_ports {list --clock-port $port}]] \
+          --out $derated_sdf]
+unset_timing_derate
+read_sdf -scene $scene $derated_sdf
+
+# The annotated design must time as the derated one did. An SDF row holds one
+# rise and one fall delay between two pins, the widest over the arcs of both
+# senses, so paths through xor, xnor, adder sum and mux select arcs time a
+# little worse, and none may time better.
+set annotation_optimism    0.001
+set annotation_pessimism   0.050
+set annotated_slack [list [scene_slack $scene max] [scene_slack $scene min]]
+foreach side {setup hold} derated $derated_slack annotated $annotated_slack {
+    set difference [expr {[lindex $annotated 0] - [lindex $derated 0]}]
+    puts [format "%-5s worst slack %8.4f ns derated, %8.4f ns annotated" $side [lindex $derated 0] [lindex $annotated 0]]
+    if {$difference > $annotation_optimism || $difference < -$annotation_pessimism} {
+        error "$side slack moved by [format %.4f $difference] ns when the derates went into the SDF"
+    }
+}
+
 # ---- Timing model ------------------------------------------------------------
 
 report_checks -scenes $scene -path_delay max -format end -group_path_count 5

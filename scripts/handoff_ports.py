@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# handoff_ports.py  Wrapper of the block and port slack comparison
+# ==============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from readers import Netlist, ReadError  # noqa: E402
+
+# ---- Wrapper -----------------------------------------------------------------
+
+def write_wrapper(netlist_path, design, out_path):
+    ports = Netlist(netlist_path).top(design).ports
+    signal = [port for port in ports if port[0] not in ("VPWR", "VGND")]
+    if not signal:
+        raise ReadError(f"{netlist_path}: module {design} has no signal port")
+    lines = [f"module {design}_wrapper ("]
+    lines += [f"    {name}{',' if index < len(signal) - 1 else ''}" for index, (name, *_rest) in enumerate(signal)]
+    lines.append(");")
+    for name, direction, msb, lsb in signal:
+        width = "" if msb is None else f" [{msb}:{lsb}]"
+        lines.append(f"    {direction}{width} {name};")
+    lines.append(f"    {design} u_{design} (")
+    lines += [f"        .{name}({name}){',' if index < len(signal) - 1 else ''}"
+              for index, (name, *_rest) in enumerate(signal)]
+    lines.append("    );")
+    lines.append("endmodule")
+    Path(out_path).write_text("\n".join(lines) + "\n")
+    print(f"wrapper of {len(signal)} ports written to {out_path}")
+
+
+# ---- Comparison --------------------------------------------------------------
+
+def read_slacks(path):
+    slacks = {}
+    lines = Path(path).read_text().splitlines()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if len(words) != 3 or words[1] not in ("setup", "hold"):
+            raise ReadError(f"{path}:{number}: unread line '{line}'")
+        slacks[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
+    if not slacks:
+        raise ReadError(f"{path}: no port slack")
+    return slacks
+
+
+def bus(port):
+    return port.split("[")[0]
+
+
+def span(values):
+    return f"{min(values):+.3f} to {max(values):+.3f}" if values else "none"
+
+
+def compare(corner, signoff, converted, model):
+    """Read-back faults, and the port slacks by bus against flat timing."""
+    failures = []
+    for key in sorted(set(signoff) | set(converted) | set(model)):
+        if key not in signoff or key not in converted or key not in model:
+            failures.append(f"{key[0]} {key[1]}: missing from a read-back")
+        elif (signoff[key] is None) != (model[key] is None):
+            failures.append(f"{key[0]} {key[1]}: {'no path in the model' if model[key] is None else 'no flat path'}")
+
+    groups = {}
+    for key, flat in signoff.items():
+        if flat is None or converted.get(key) is None or model.get(key) is None:
+            continue
+        row = groups.setdefault((bus(key[0]), key[1]), {"flat": [], "model": [], "total": [], "model error": []})
+        row["flat"].append(flat)
+        row["model"].append(model[key])
+        row["total"].append(model[key] - flat)
+        row["model error"].append(model[key] - converted[key])
+
+    print(f"Corner {corner}: worst slack and differences in ns")
+    print(f"  {'ports':14} {'check':6} {'bits':>4} {'flat':>8} {'model':>8}  {'model - flat':>17}  "
+          f"{'model - flat, same budgets':>26}")
+    for (name, side), row in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
+        print(f"  {name:14} {side:6} {len(row['flat']):4} {min(row['flat']):+8.3f} {min(row['model']):+8.3f}  "
+              f"{span(row['total']):>17}  {span(row['model error']):>26}")
+    for failure in failures:
+        print(f"FAIL {corner} {failure}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Wrapper netlist of the block, and its port slacks "
+                                                 "from the timing model against flat timing.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    wrapper = commands.add_parser("wrapper")
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--design", default="scd")
+    wrapper.add_argument("--out", required=True)
+    table = commands.add_parser("compare")
+    table.add_argument("--dir", required=True, help="folder of the read-back slack files")
+    table.add_argument("--corner", action="append", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "wrapper":
+            write_wrapper(arguments.netlist, arguments.design, arguments.out)
+            return 0
+        failures = []
+        for corner in arguments.corner:
+            folder = Path(arguments.dir)
+            failures += compare(corner, read_slacks(folder / f"flat_{corner}.txt"),
+                                read_slacks(folder / f"converted_{corner}.txt"),
+                                read_slacks(folder / f"model_{corner}.txt"))
+    except (ReadError, OSError) as error:
+        print(f"FAIL {error}")
+        return 1
+    print(f"{'FAIL' if failures else 'PASS'} port slacks of the models against flat timing, "
+          f"{len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
