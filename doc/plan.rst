@@ -600,37 +600,45 @@ a failing test. One change followed: the table readback over two chains
 13.1 Views
 ----------
 
-The block is handed to the chip level as the views below. ``make views``
-writes them into ``build/views`` from the finished layout, and rebuilds a
-view when the layout's content, its script or the constraints change. The
-netlist and the GDS are copies of the flow's final ones, and the other views
-are written by the place-and-route tool from the finished database. The
-sizes are those of the 30% layout.
+The block is handed to the chip level as the views below. ``make handoff``
+writes them into ``build/views`` from the finished layout, rebuilds a view
+when the layout's content, its script or the constraints change, and reads
+every view back (section 13.4). The GDS and the supply netlist are copies of
+the flow's final ones, the trunk listing is that of the project's trunk
+check, and the other views are written by the place-and-route tool from the
+finished database. The sizes are those of the 30% layout in run R21.
 
 ================================  ====================================================  =============
 View                              Contents                                              Size
 ================================  ====================================================  =============
 ``scd.lef``                       abstract: 383 signal pins, with antenna areas where   0.2 MB
-                                  they reach a cell, and the ``VPWR`` and ``VGND``
-                                  straps on met5
-``scd_<corner>.lib``              timing model of one corner, cell ``scd``              0.9 to 1.0 MB
-``scd_<corner>.spef``             routed parasitics of one corner                       95 to 102 MB
-``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.17 MB each
-``scd.v``                         netlist without tap, fill, decap and diode cells      6.4 MB
-``scd.gds``                       layout with the cells and macros merged in            93 MB
+                                  they reach a cell, the ``VPWR`` and ``VGND`` straps
+                                  on met5, and the wells, li1 and met1 to met4
+                                  obstructed
+``scd_<corner>.lib``              timing model of one corner, cell ``scd``, mode        0.7 MB
+                                  ``func``, with the grade change in its delays and
+                                  checks
+``scd_<corner>.spef``             routed parasitics of one corner                       91 to 98 MB
+``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.16 MB each
+``scd.v``                         netlist without supply pins, tap and fill cells,      6.1 MB
+                                  with the antenna diodes
+``scd_power.v``                   netlist with supply pins and every cell               21 MB
+``scd.gds``                       layout with the cells and macros merged in            89 MB
+``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.5 MB
+                                  width and length
 ================================  ====================================================  =============
 
 The corners are those of the flow settings: ``ss_100C_1v60``,
-``tt_025C_1v80`` and ``ff_n40C_1v95``. Every layer that the block uses (the
-wells, li1 and met1 to met5) is one obstruction over the whole outline in the
-abstract, since met1 to met4 are full of signal wires and met5 carries the
-supply straps. These obstructions reach 0.24 um beyond the lower and upper
-edges of the outline, where half of the 0.48 um met1 rails of the outer
-rows lie, so the chip level must keep its own shapes that far off. The
-constraints are written from the loaded design at the slow corner, so the
-port budgets name their reference pins (Olomao-SCD integration notes,
-section 3) and nothing is sourced from outside the file. They hold the slow
-corner's derates, and the other corners take those of section 10.1.
+``tt_025C_1v80`` and ``ff_n40C_1v95``. The wells, li1 and met1 to met4 are
+each one obstruction over the whole outline in the abstract, since met1 to
+met4 are full of signal wires. Met5 carries only the supply straps, which
+are pins, so it is left open to the chip level between them. The
+obstructions reach 0.24 um beyond the lower and upper edges of the outline,
+where half of the 0.48 um met1 rails of the outer rows lie, so the chip
+level must keep its own shapes that far off. The constraints are written
+from the loaded design at the slow corner, so the port budgets name their
+reference pins (Olomao-SCD integration notes, section 2) and nothing is
+sourced from outside the file.
 
 13.2 Timing views
 -----------------
@@ -641,43 +649,50 @@ routed wires are extracted with that corner's rules and the flow's
 extraction settings, and the functional constraints are read from a
 run-time copy without the ``set_driving_cell`` line, with the grade change
 of the corner's role. This keeps the fast model from taking the slow
-corner's clock-to-output, and keeps a port driver out of every arc. On the
-30% layout a session with all three corners loaded, and one with the
-driving cell kept, gave the same fast-corner arcs within 2 ps.
+corner's clock-to-output, and keeps a port driver out of every arc.
 
-The setup, hold and minimum period checks of the models include the grade
-change. The clock-to-output arcs and the clock tree paths do not: at the
-slow corner ``bank_valid[0]`` reads 5.23 ns in the model at an ideal clock
-edge and 10 fF, where the flat timing gives 5.03 ns early and 5.93 ns late
-with the derates, and 5.30 and 5.33 ns without them. The chip level must therefore derate the block's
-delay arcs as section 10.1 does for cells, and leave its checks alone, which
-is what the grade change of these constraints does to a cell that is not an
-SRAM.
+The model writer sets the design's derating factors aside while it writes
+the model. Each delay of the corner is therefore written to SDF, scaled by
+the early and late derate that timing gives its cell or net (clock or data
+path, SRAM or cell), and read back as an annotation, which the writer keeps.
+The SRAM setup checks take their late check factor the same way. The
+models thus carry the grade change in their clock-to-output arcs, checks
+and clock tree paths, and the chip level must not derate the block again.
+An SDF row holds one rise and one fall delay for a pin pair, the widest
+over the arcs of both senses, so the paths through xor, xnor, adder sum and
+mux select arcs come out a little pessimistic. The session compares the
+worst slacks before and after the annotation, and fails when the annotated
+design times better by more than 1 ps or worse by more than 50 ps. In run
+R21 it times 19 ps worse for setup at the slow corner and within 0.3 ps
+otherwise, and an SDF copied without the derates moved the typical setup
+slack by +0.280 ns, which the session rejected.
 
-The table gives some arcs of the models of run R18X's layout, read at
-0.1 ns transition on the clock and data pins and a 10 fF load (ns).
+The table gives some arcs of the models of run R21, read at 0.1 ns
+transition on the clock and data pins and a 10 fF load (ns).
 
 =================================  ========  ========  ========
 Arc                                ss        tt        ff
 =================================  ========  ========  ========
-``clk`` to ``bank_valid[0]``       5.28      2.79      1.79
-``clk`` to ``spk_ready``           4.78      2.56      1.67
-``clk`` to ``scan_out[0]``         6.44      3.35      2.13
-``pclk`` to ``apb_prdata[0]``      1.60      0.84      0.55
-setup of ``spk_valid``             1.85      0.80      0.54
-hold of ``spk_valid``              1.99      0.91      0.60
-setup of ``bank_ready[0]``         0.91      0.28      0.21
-setup of ``apb_psel``              3.98      1.77      1.05
-``clk`` tree, earliest to latest   3.02 to   1.67 to   1.12 to
-                                   3.71      2.02      1.33
+``clk`` to ``bank_valid[0]``       5.96      2.97      1.92
+``clk`` to ``spk_ready``           5.39      2.73      1.79
+``clk`` to ``scan_out[0]``         7.24      3.56      2.28
+``pclk`` to ``apb_prdata[0]``      1.87      0.92      0.60
+setup of ``spk_valid``             1.84      0.80      0.51
+hold of ``spk_valid``              1.96      0.90      0.59
+setup of ``bank_ready[0]``         0.91      0.27      0.18
+setup of ``apb_psel``              3.97      1.76      1.05
+``clk`` tree, earliest to latest   2.82 to   1.54 to   0.95 to
+                                   4.07      2.07      1.35
 =================================  ========  ========  ========
 
 The models leave out the path exceptions given with ``-to``, which here are
 the crossings inside the block, so they can be tighter than the block. The
 inputs ``apb_paddr[1:0]`` reach no cell and have no arc. Every model gives
-the nominal 25 C and 1.80 V in its header and an area of 2,734,951 um2,
-that of the cells and macros without fill, tap and decap cells, rather than
-the 3,578,432 um2 of the outline.
+the nominal 25 C and 1.80 V in its header and an area of 2,734,956 um2,
+that of the cells and macros without fill and tap cells, rather than the
+3,578,432 um2 of the outline. The models are written at an ideal input
+transition, so a scalar check cannot follow a slow edge at a data input
+(section 13.4).
 
 13.3 Check
 ----------
@@ -690,3 +705,50 @@ arc in a model, or when an output is not faster at a faster corner. A view
 that it cannot read fails it too. ``make check-views-bad`` runs it on a
 small hand-made set of views with one LEF pin renamed, on which it must
 fail.
+
+13.4 Read-back
+--------------
+
+``make handoff`` reads each view with a tool that uses it. The supply
+netlist is linked by the timer, which checks that every supply pin of every
+cell is on ``VPWR`` or ``VGND``. The flat netlist is timed with each
+corner's parasitics, and fails when a net with a load has none. The
+abstract and each model are linked by the timer in a wrapper of the same
+ports, which fails when a port reaches no pin of either. The netlist runs
+the four-state bench in the simulator. ``make readback-bad`` links the
+hand-made views of section 13.3, and the read-back must reject the renamed
+abstract pin.
+
+The port slacks are compared in three runs a corner. The flat netlist is
+timed under the sign-off constraints, and again under the same budgets
+moved to the clock edge at the port, with each reference pin replaced by its
+clock arrival and no driver on the clock ports. The model in its wrapper
+is timed under the second set. The table gives the ranges over the port
+groups in run R21, in ns, model minus flat.
+
+============================  ==========================  ==========================
+Corner and check              Same budgets                Sign-off constraints
+============================  ==========================  ==========================
+ss, setup                     -0.137 to +0.112            -0.572 to +0.274
+ss, hold                      -0.081 to +0.000            -0.698 to +0.449
+tt, setup                     -0.082 to +0.046            -0.208 to +0.134
+tt, hold                      -0.035 to +0.000            -0.257 to +0.233
+ff, setup                     -0.061 to +0.027            -0.172 to +0.069
+ff, hold                      -0.020 to +0.001            -0.199 to +0.151
+============================  ==========================  ==========================
+
+Under the same budgets the model is within 0.14 ns of flat timing. It is
+optimistic only at the setup of data inputs, by up to 0.112 ns at the slow
+corner (``scan_in``, ``bank_ready``), because the model is written at an
+ideal input transition while the flat run drives each input with a
+``sky130_fd_sc_hd__buf_2``. The chip level must allow for that at those
+inputs. The larger differences against the sign-off constraints come from
+the budgets and not from the model. An output budget that refers to a
+register clock pin gets the common clock path credit between that pin and
+the output's register, which no model can give, and the sign-off
+constraints drive the clock ports with a ``sky130_fd_sc_hd__buf_2`` as
+well. Together they move the flat port slacks by up to 0.70 ns at the slow
+corner. ``rst_n`` and ``presetn`` are bounded
+by a maximum delay that ignores the clock latency, which the model turns
+into a check against the clock, so they read 0.24 to 0.96 ns better in the
+model and are left out of the table.
