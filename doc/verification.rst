@@ -226,8 +226,8 @@ bench runs the clocks at their specified periods.
 4. Results
 ==========
 
-The last sign-off bench run (RTL of commit 2917394) gave the results below.
-All twelve runs pass, and they take 7.7 s of simulation together.
+The sign-off bench check of run R21 (RTL of commit a1e0e1c, bench of commit
+9a91697) gave the results below. All twelve runs pass.
 
 ========================  ======  ================================
 Run                       Result  Figure

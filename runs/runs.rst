@@ -81,6 +81,9 @@ K5     (tree)     trunk repair    -0.05     ..          +0.09   0         0     
 K1S    (tree)     sign-off        ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
 R20    a682fdf    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r11_trunks_and_record.rst``
 K6     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+E2     f911735    GDS             +0.03     0.00        +0.09   0         0      ..            ``r12_handoff_views.rst``
+R21    b5c7bfa    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+R22    b5c7bfa    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -120,3 +123,9 @@ build folder through the routed repair, and wrote run R18's database byte
 for byte. Runs R19 and R20 are ``make signoff --record`` from clean
 checkouts, with sign-off's figures, and run K1S is sign-off's electrical
 group alone on run K1's layout.
+
+Run E2 builds the layout from an empty build folder, with the flow's
+figures after the trunk repair, and the hand-off views were developed on it.
+Run R21 is ``make signoff --record`` of the release candidate from a clean
+checkout and an empty build folder, and wrote the layout of run E2 byte for
+byte. Run R22 is the sign-off command's release run on run R21's build.

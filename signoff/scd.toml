@@ -101,8 +101,9 @@ reason = "loaded on the clk edge that raises ack and held while ack is high, and
 # Ports the specification leaves to the implementation
 # ---------------------------------------------------------------------------
 
-# clocks and resets in func; every port in shift, where scan takes 40% of the
-# 50 ns period on each side
+# clocks and resets in func, and every port in shift, held at least to the
+# spike link's budgets; the shift SDC gives the scan ports 40% of the 50 ns
+# period on each side
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
