@@ -152,11 +152,11 @@ so the chip level may take the rest, about 53 mV (2.95%), for its own grid.
 
 This figure is an estimate. It takes each SRAM at 5 mW, as the limits of
 the block give, and feeds the grid at every point of the met5 pins, so it
-assumes that each strap is held at the supply along its whole length, and
-the chip grid must feed the straps so. A strap is 1.6 um of met5 across
-2,392 um, about 43 ohm at the nominal sheet resistance of the kit, so
-straps fed only at their ends add a drop that the figure leaves out and
-that comes out of the share of the chip level.
+assumes that each strap is held at the supply along its whole length. A
+strap is 1.6 um of met5 across 2,392 um, so a chip that reaches the straps
+only at the block's east and west edges sees more drop inside the block.
+Fed at both ends of every strap alone, the block drops 0.32% (5.8 mV) under
+the same power (run I1), which leaves the chip level 2.68% (48 mV).
 
 6. Clock domain crossings
 =========================

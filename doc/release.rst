@@ -96,9 +96,8 @@ Model input setup        under the same budgets the models read up to 0.112 ns
                          the slow corner, since they are written at an ideal
                          input transition (plan section 13.4).
 IR drop estimate         the sign-off figure feeds the grid along every met5
-                         strap and takes each SRAM at 5 mW. A chip that feeds
-                         the straps only at the block's edges adds drop that
-                         the figure leaves out.
+                         strap and takes each SRAM at 5 mW. Fed only at both
+                         ends of each strap, the block drops 0.32% (run I1).
 SRAM timing              the macros have a typical view only, so every macro
                          arc at ss and ff is an estimate under the SRAM
                          derates (integration notes, section 7).

@@ -134,3 +134,22 @@ compares the figures with the record and admits no open item.
 
 The failing goal is ``die_area_um2``, 3,578,432 um2 against at most
 3,140,650 um2, which ``signoff/pending`` lists.
+
+6. IR drop fed at the block's edges
+===================================
+
+Sign-off feeds each supply net over every shape of its met5 pins, as if the
+chip held each strap at the supply along its whole length. Run I1 ran the
+power and IR groups on run R21's build with a configuration, kept out of
+the repository, that feeds each of the 54 ``VPWR`` and 55 ``VGND`` straps
+only 0.8 um inside its west and east ends.
+
+==========================  ================  ================
+Feed                        Drop              Run
+==========================  ================  ================
+every met5 pin shape        0.05% (0.83 mV)   R21
+both ends of each strap     0.32% (5.8 mV)    I1
+==========================  ================  ================
+
+Both pass the 3% limit. The figure of run I1 is given in the integration
+notes as the block's share when the chip feeds the straps at the edges.

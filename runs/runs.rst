@@ -84,6 +84,7 @@ K6     (tree)     trunk repair    +0.03     0.00        +0.09   0         0     
 E2     f911735    GDS             +0.03     0.00        +0.09   0         0      ..            ``r12_handoff_views.rst``
 R21    b5c7bfa    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
 R22    b5c7bfa    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+I1     (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r12_handoff_views.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -128,4 +129,6 @@ Run E2 builds the layout from an empty build folder, with the flow's
 figures after the trunk repair, and the hand-off views were developed on it.
 Run R21 is ``make signoff --record`` of the release candidate from a clean
 checkout and an empty build folder, and wrote the layout of run E2 byte for
-byte. Run R22 is the sign-off command's release run on run R21's build.
+byte. Run R22 is the sign-off command's release run on run R21's build. Run
+I1 is sign-off's power and IR groups on run R21's build with a configuration
+of the working tree that feeds each met5 strap at its two ends only.
