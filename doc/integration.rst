@@ -267,7 +267,8 @@ the listing fails on ``clknet_2_1_0_clk`` and ``clknet_0__00516_``, with
 the block, whose timing and electrical checks include these segments as
 routed.
 
-``make handoff`` reads every view back, the netlists, the abstract and the
-models in the timer and the netlist in the simulator, and compares the
+``make handoff`` reads every view back, the netlists, the constraints, the
+abstract and the models in the timer, the netlist in the simulator and the
+GDS in KLayout, and compares the
 models' port slacks with flat timing under the same budgets (figures in
 the Olomao-SCD implementation plan, section 13.4).

@@ -711,7 +711,9 @@ fail.
 
 ``make handoff`` reads each view with a tool that uses it. The supply
 netlist is linked by the timer, which checks that every supply pin of every
-cell is on ``VPWR`` or ``VGND``. The flat netlist is timed with each
+cell is on ``VPWR`` or ``VGND``, and reads each constraint view on it, which
+must make both clocks. KLayout reads the GDS, whose only top cell must be
+``scd`` with its eight SRAM macros inside the abstract's outline. The flat netlist is timed with each
 corner's parasitics, and fails when a net with a load has none. The
 abstract and each model are linked by the timer in a wrapper of the same
 ports, which fails when a port reaches no pin of either. The netlist runs

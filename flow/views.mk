@@ -100,10 +100,10 @@ check-views-bad:
 
 # ---- Read-back ---------------------------------------------------------------
 
-# Every view is read by a tool that uses it: the netlist with supply pins and
-# the flat netlist with its parasitics and constraints by the timer, the
+# Every view is read by a tool that uses it: the netlist with supply pins,
+# the constraints and the flat netlist with its parasitics by the timer, the
 # abstract and each model by the timer in a wrapper, the netlist by the
-# simulator, and the GDS by check-views. The model's port slacks are compared
+# simulator, and the GDS by KLayout. The model's port slacks are compared
 # with flat timing under the same budgets. The views are written one session
 # at a time, and the read-back sessions three at a time.
 handoff:
@@ -126,7 +126,7 @@ READBACK_INPUTS := flow/scripts/12_readback.tcl $(VIEWS_DIR)/layout.sum
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(foreach file,flat_$(corner).txt ports_$(corner).sdc \
                 converted_$(corner).txt,$(READBACK_DIR)/$(file)))
 
-$(READBACK_DIR)/power.log: $(VIEWS_DIR)/scd_power.v $(READBACK_INPUTS)
+$(READBACK_DIR)/power.log: $(VIEWS_DIR)/scd_power.v $(VIEWS_DIR)/scd.sdc $(VIEWS_DIR)/scd_shift.sdc $(READBACK_INPUTS)
 	$(call run_readback,power,$(firstword $(VIEW_CORNERS)))
 	@cp $(READBACK_DIR)/power_$(firstword $(VIEW_CORNERS)).log $@
 
@@ -145,7 +145,13 @@ $(READBACK_DIR)/model_%.txt: $(VIEWS_DIR)/scd_%.lib $(VIEWS_DIR)/scd.lef $(READB
         $(READBACK_DIR)/ports_%.sdc $(READBACK_DIR)/converted_%.txt
 	$(call run_readback,model,$*)
 
-readback: $(READBACK_FILES) scripts/handoff_ports.py
+$(READBACK_DIR)/gds.log: $(VIEWS_DIR)/scd.gds $(VIEWS_DIR)/scd.lef scripts/handoff_ports.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/handoff_ports.py gds --gds $(VIEWS_DIR)/scd.gds --lef $(VIEWS_DIR)/scd.lef \
+	    > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+readback: $(READBACK_FILES) $(READBACK_DIR)/gds.log scripts/handoff_ports.py
 	$(PYTHON) scripts/handoff_ports.py compare --dir $(READBACK_DIR) $(addprefix --corner ,$(VIEW_CORNERS)) \
 	    2>&1 | tee $(READBACK_DIR)/ports.txt
 	$(MAKE) --no-print-directory xcheck-netlist PLACED=$(VIEWS_DIR)/scd.v XCHECK_DIR=$(READBACK_DIR)/xcheck

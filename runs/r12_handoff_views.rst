@@ -80,6 +80,10 @@ ff, setup                 -0.061 to +0.027    -0.172 to +0.069
 ff, hold                  -0.020 to +0.001    -0.199 to +0.151
 ========================  ==================  ====================
 
+The constraint views are read on the supply netlist, and a shift view
+without its ``pclk`` clock was rejected. KLayout reads the GDS, and rejected
+the hand-made views' GDS, which holds no SRAM macro.
+
 The model is optimistic only at the setup of data inputs, by up to 0.112 ns
 at the slow corner on ``scan_in`` and ``bank_ready``, because it is written
 at an ideal input transition. This is stated in the integration notes and

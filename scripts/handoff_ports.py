@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from readers import Netlist, ReadError  # noqa: E402
+from readers import Lef, Netlist, ReadError  # noqa: E402
 
 # ---- Wrapper -----------------------------------------------------------------
 
@@ -30,6 +30,35 @@ def write_wrapper(netlist_path, design, out_path):
     lines.append("endmodule")
     Path(out_path).write_text("\n".join(lines) + "\n")
     print(f"wrapper of {len(signal)} ports written to {out_path}")
+
+
+# ---- Layout ------------------------------------------------------------------
+
+def read_back_gds(gds_path, lef_path, design, macro):
+    """The GDS in KLayout: its top cell, outline and macro count against the abstract."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(gds_path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [design]:
+        raise ReadError(f"{gds_path}: top cells {tops}, not {design}")
+    top = layout.cell(design)
+    abstract = Lef([lef_path]).macros.get(design)
+    if abstract is None:
+        raise ReadError(f"{lef_path}: no macro {design}")
+    cell_box = db.Box(0, 0, round(abstract.width / layout.dbu), round(abstract.height / layout.dbu))
+    macros = sum(1 for instance in top.each_inst() if instance.cell.name == macro)
+    placed = top.child_instances()
+    outside = [instance.cell.name for instance in top.each_inst()
+               if not cell_box.contains(instance.bbox().center())]
+    print(f"{gds_path}: top cell {design}, {placed} instances, {macros} {macro}, "
+          f"bounding box {top.bbox().to_dtype(layout.dbu)}")
+    if macros != 8:
+        raise ReadError(f"{gds_path}: {macros} instances of {macro}, not 8")
+    if outside:
+        raise ReadError(f"{gds_path}: {len(outside)} instances centred outside the abstract's "
+                        f"{abstract.width} x {abstract.height} um, as {outside[:3]}")
 
 
 # ---- Comparison --------------------------------------------------------------
@@ -93,6 +122,11 @@ def main():
     wrapper.add_argument("--netlist", required=True)
     wrapper.add_argument("--design", default="scd")
     wrapper.add_argument("--out", required=True)
+    gds = commands.add_parser("gds")
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--lef", required=True)
+    gds.add_argument("--design", default="scd")
+    gds.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
     table = commands.add_parser("compare")
     table.add_argument("--dir", required=True, help="folder of the read-back slack files")
     table.add_argument("--corner", action="append", required=True)
@@ -101,6 +135,9 @@ def main():
     try:
         if arguments.command == "wrapper":
             write_wrapper(arguments.netlist, arguments.design, arguments.out)
+            return 0
+        if arguments.command == "gds":
+            read_back_gds(arguments.gds, arguments.lef, arguments.design, arguments.macro)
             return 0
         failures = []
         for corner in arguments.corner:

@@ -41,7 +41,7 @@ proc write_port_slacks {path} {
 }
 
 # ==============================================================================
-# Netlist with supply pins
+# Netlist with supply pins and constraints
 # ==============================================================================
 
 if {$readback eq "power"} {
@@ -74,6 +74,19 @@ if {$readback eq "power"} {
     }
     if {!$checked} {
         error "$views_dir/${design}_power.v connects no supply pin"
+    }
+
+    # Each constraint view must read on the netlist and make both clocks.
+    foreach sdc [list $views_dir/$design.sdc $views_dir/${design}_shift.sdc] {
+        foreach clock [all_clocks] {
+            delete_clock $clock
+        }
+        read_sdc $sdc
+        set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+        if {$clocks ne [lsort $clock_ports]} {
+            error "$sdc makes the clocks {$clocks}, not {$clock_ports}"
+        }
+        puts "$sdc read, clocks $clocks"
     }
     exit
 }
