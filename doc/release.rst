@@ -38,25 +38,32 @@ themselves (Olomao-SCD integration notes, section 1).
 2. Figures
 ==========
 
-Every figure of the release comes from commit b5c7bfa. The commits after it
-add this document, the run records and the README figures, and change no
-source, script or constraint that the runs read. Two runs were made on that
-commit from a clean checkout.
+Every figure of the release comes from commit ffce674. The commits after
+it add this document's figures, the run records and the README figures,
+and change no source, script or constraint that the runs read. Three runs
+were made from clean checkouts.
 
 ======  ===========================================  ========================
 Run     Command                                      Verdict
 ======  ===========================================  ========================
-R21     ``make signoff SIGNOFF_ARGS=--record``,      SIGNOFF OPEN; the trunk
-        from an empty build folder                   listing fails
-R22     ``signoff run signoff/scd.toml --release``   SIGNOFF FAIL on the
-        on the build of run R21                      die-area goal
+R21     ``make signoff SIGNOFF_ARGS=--record`` on    SIGNOFF OPEN; the trunk
+        commit b5c7bfa, from an empty build folder   listing fails
+R23     ``make signoff SIGNOFF_ARGS=--record`` on    SIGNOFF OPEN; the trunk
+        commit ffce674, with run R21's build         listing fails
+R24     ``signoff run signoff/scd.toml --release``   SIGNOFF FAIL on the
+        on commit ffce674 and run R23's build        die-area goal
 ======  ===========================================  ========================
 
-The main results of run R21 are below. The README gives the full table of
+Commit ffce674 differs from commit b5c7bfa in documents and in the
+read-back of the constraint and GDS views. Run R23 took the layout stages of
+run R21's build by their content stamps, and its layout, views, figures and
+verdict equal run R21's.
+
+The main results of run R23 are below. The README gives the full table of
 targets.
 
 =============================  ==============================================
-Result                         Run R21
+Result                         Run R23
 =============================  ==============================================
 Setup slack, ss                +0.293 ns (shift mode +21.4 ns)
 Hold slack                     +0.094 ns at ff, +0.371 ns at ss
@@ -72,10 +79,10 @@ Throughput and latency         8.00 updates a cycle, 10 cycles
 ======================
 
 The release is not signed off. Every check of the sign-off command passes on
-run R21 except the goal on the die area, and of the project's own checks
+run R23 except the goal on the die area, and of the project's own checks
 only the clock-trunk listing fails. A release run admits no open item, so
-run R22 fails on the goal, while its other 29 groups pass, the comparison
-with the recorded figures of run R21 included. The open items and the weaknesses known at release
+run R24 fails on the goal, while its other 29 groups pass, the comparison
+with the recorded figures included. The open items and the weaknesses known at release
 are listed below with their figures.
 
 =======================  ==========================================================

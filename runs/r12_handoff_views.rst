@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =============================================================
-Runs E2 to R22: hand-off views, their read-back and release
+Runs E2 to R24: hand-off views, their read-back and release
 =============================================================
 
 1. Layout rebuilt
@@ -157,3 +157,22 @@ both ends of each strap     0.32% (5.8 mV)    I1
 
 Both pass the 3% limit. The figure of run I1 is given in the integration
 notes as the block's share when the chip feeds the straps at the edges.
+
+7. Release commit
+=================
+
+Commit ffce674 added the read-back of the constraint and GDS views after
+runs R21 and R22. Run R23 ran ``make signoff SIGNOFF_ARGS=--record`` on it
+from a clean checkout with a copy of run R21's build, so the layout stages
+were taken by their content stamps (9 s), the views and their read-back
+took 86 s and the sign-off command 1,024 s. The layout, the views, the port
+comparison and every recorded figure equal run R21's, and the verdict is
+again SIGNOFF OPEN on the die-area goal, with the trunk listing failing.
+Run R24, the release run on run R23's build, gives the same result as run
+R22.
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL scd (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults

@@ -85,6 +85,8 @@ E2     f911735    GDS             +0.03     0.00        +0.09   0         0     
 R21    b5c7bfa    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
 R22    b5c7bfa    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
 I1     (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r12_handoff_views.rst``
+R23    ffce674    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+R24    ffce674    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
 =====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -131,4 +133,7 @@ Run R21 is ``make signoff --record`` of the release candidate from a clean
 checkout and an empty build folder, and wrote the layout of run E2 byte for
 byte. Run R22 is the sign-off command's release run on run R21's build. Run
 I1 is sign-off's power and IR groups on run R21's build with a configuration
-of the working tree that feeds each met5 strap at its two ends only.
+of the working tree that feeds each met5 strap at its two ends only. Run R23 is
+``make signoff --record`` of the release commit from a clean checkout with
+run R21's build, whose layout stages it took by their content stamps, and
+run R24 is the release run on its build.
