@@ -10,6 +10,9 @@ under an automotive grade change, with eight sky130 512 x 32 SRAM macros.
 
 ![Routed layout](doc/images/scd_routed.png)
 
+The picture was drawn from run R20's layout, which runs R21 and R23 built
+again byte for byte.
+
 ## Status
 
 Release 1.0 is not signed off. The recorded `make signoff` of commit
