@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# channel_plan.py  Channel capacity and cut counts from the netlist
+# channel_plan.py  Tracks and nets across cuts and region edges
 # ==============================================================================
 
 import argparse
@@ -12,7 +12,7 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from readers import Lef, ReadError, Settings, fail  # noqa: E402
+from readers import Lef, ReadError, Settings  # noqa: E402
 
 X_BANDS = ["w", "c1", "g12", "c2", "g23", "c3", "e"]
 Y_BANDS = ["s", "S", "B", "M", "A", "N", "n"]
@@ -112,6 +112,91 @@ class Design:
         return re.sub(r"\s+", "", text)
 
 
+# ---- Placed DEF --------------------------------------------------------------
+
+class Placement:
+    """Components, block pins and nets of a placed DEF."""
+
+    def __init__(self, path):
+        text = Path(path).read_text()
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        scale = float(units.group(1)) if units else 1000.0
+        placed = re.compile(r"\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?[\d.]+)\s+(-?[\d.]+)\s*\)\s*(\w+)")
+        self.components = {}
+        for statement in self._section(text, "COMPONENTS", path):
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)$", statement, re.S)
+            place = placed.search(match.group(3)) if match else None
+            if not place:
+                raise ReadError(f"{path}: component '{statement[:60]}' is not placed")
+            self.components[match.group(1)] = (match.group(2), float(place.group(1)) / scale,
+                                               float(place.group(2)) / scale, place.group(3))
+        self.ports = {}
+        for statement in self._section(text, "PINS", path):
+            match = re.match(r"-\s+(\S+)", statement)
+            place = placed.search(statement)
+            if match and place:
+                self.ports[match.group(1)] = (float(place.group(1)) / scale, float(place.group(2)) / scale)
+        self.nets = {}
+        for statement in self._section(text, "NETS", path):
+            match = re.match(r"-\s+(\S+)(.*)$", statement, re.S)
+            if not match:
+                continue
+            connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            use = re.search(r"\+\s*USE\s+(\w+)", match.group(2))
+            self.nets[match.group(1)] = (re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections),
+                                         use.group(1) if use else "SIGNAL")
+
+    @staticmethod
+    def _section(text, name, path):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}\b", text, re.S | re.M)
+        if not match:
+            raise ReadError(f"{path}: no {name} section")
+        return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def placed_terminals(placement, lef, settings, boxes):
+    """Points of every routed net of a placed DEF: cells at their middles,
+    macro pins where their wires leave the halo, block pins where placed."""
+    halo = settings.numbers("macro_halo")
+    supplies = {settings.text("power_net"), settings.text("ground_net")}
+    terminals = {}
+    clock_nets = set()
+    for net, (connections, use) in placement.nets.items():
+        if net in supplies or use in ("POWER", "GROUND"):
+            continue
+        points = []
+        owners = []
+        for component, pin in connections:
+            if component == "PIN":
+                if pin not in placement.ports:
+                    raise ReadError(f"block pin {pin} of net {net} is not placed")
+                points.append(placement.ports[pin])
+                owners.append("port")
+                continue
+            if component not in placement.components:
+                raise ReadError(f"net {net} reaches {component}, which is no component")
+            master, x, y, orient = placement.components[component]
+            macro = lef.macros.get(master)
+            if macro is None:
+                raise ReadError(f"{master} of {component} is in no LEF")
+            if macro.cell_class.startswith("BLOCK"):
+                if not macro.pins.get(pin):
+                    raise ReadError(f"macro {master} has no pin {pin}")
+                offset = pin_offset(macro, pin, orient)
+                points.append(clear_of_macros((x + offset[0], y + offset[1]), boxes, halo))
+            else:
+                if orient in ("E", "W", "FE", "FW"):
+                    points.append((x + macro.height / 2, y + macro.width / 2))
+                else:
+                    points.append((x + macro.width / 2, y + macro.height / 2))
+            owners.append(component)
+        if len(points) > 1:
+            terminals[net] = (points, owners)
+            if use == "CLOCK":
+                clock_nets.add(net)
+    return terminals, clock_nets
+
+
 # ---- Floorplan tiles ---------------------------------------------------------
 
 class Tiles:
@@ -141,6 +226,18 @@ class Tiles:
 
     def free(self, xband, yband):
         return (xband, yband) not in self.macro_tiles
+
+    def free_at(self, x, y):
+        """Whether the tile at a point is free of macros, None off the die."""
+        xband = next((band for band in X_BANDS if self.x[band][0] <= x < self.x[band][1]), None)
+        yband = next((band for band in Y_BANDS if self.y[band][0] <= y < self.y[band][1]), None)
+        if xband is None or yband is None:
+            return None
+        return self.free(xband, yband)
+
+    def macro_boxes(self):
+        return [(self.x[xband][0], self.y[yband][0], self.x[xband][1], self.y[yband][1])
+                for xband, yband in self.macro_tiles]
 
     def band_at(self, bands, table, value):
         for band in bands:
@@ -223,6 +320,35 @@ class Capacity:
         return {"met2": met2, "met4": met4,
                 "usable": met2 * (1 - self.kept.get("met2", 0)) + met4 * (1 - self.kept.get("met4", 0))}
 
+    def across(self, box, strap_pairs):
+        """Usable tracks across the edge of a rectangle, as global routing
+        counts them: horizontal layers across its west and east sides and
+        vertical layers across its south and north sides, wherever the tiles
+        on both sides of the edge are free. A side on the die edge has none."""
+        left, bottom, right, top = box
+        step = 0.01
+        tracks = {"horizontal": 0.0, "vertical": 0.0}
+        for x in (left, right):
+            for yband in Y_BANDS:
+                low, high = self.tiles.y[yband]
+                span = min(top, high) - max(bottom, low)
+                if span <= 1e-6:
+                    continue
+                middle = (max(bottom, low) + min(top, high)) / 2
+                if self.tiles.free_at(x - step, middle) and self.tiles.free_at(x + step, middle):
+                    tracks["horizontal"] += self.horizontal(yband)["usable"] * span / (high - low)
+        for y in (bottom, top):
+            for xband in X_BANDS:
+                low, high = self.tiles.x[xband]
+                span = min(right, high) - max(left, low)
+                if span <= 1e-6:
+                    continue
+                middle = (max(left, low) + min(right, high)) / 2
+                if self.tiles.free_at(middle, y - step) and self.tiles.free_at(middle, y + step):
+                    tracks["vertical"] += self.vertical(xband, strap_pairs)["usable"] * span / (high - low)
+        tracks["usable"] = tracks["horizontal"] + tracks["vertical"]
+        return tracks
+
 
 # ---- Groups ------------------------------------------------------------------
 
@@ -243,16 +369,34 @@ def macro_pin_places(lef, floorplan, design, master):
     for name, slot in slot_of.items():
         place = floorplan["slots"][slot]
         for pin, shapes in macro.pins.items():
-            if not shapes:
-                continue
-            _, x1, y1, x2, y2 = shapes[0]
-            x, y = (x1 + x2) / 2, (y1 + y2) / 2
-            if place["orient"] in ("MX", "R180"):
-                y = macro.height - y
-            if place["orient"] in ("MY", "R180"):
-                x = macro.width - x
-            places[(name, pin)] = (place["x"] + x, place["y"] + y)
+            if shapes:
+                x, y = pin_offset(macro, pin, place["orient"])
+                places[(name, pin)] = (place["x"] + x, place["y"] + y)
     return places, slot_of
+
+
+def pin_offset(macro, pin, orient):
+    """Middle of a pin's first shape from the macro's origin, in the
+    orientation of the floorplan (R0, MX, MY, R180) or of a DEF (N, FS, FN, S)."""
+    _, x1, y1, x2, y2 = macro.pins[pin][0]
+    x, y = (x1 + x2) / 2, (y1 + y2) / 2
+    if orient in ("MX", "FS", "R180", "S"):
+        y = macro.height - y
+    if orient in ("MY", "FN", "R180", "S"):
+        x = macro.width - x
+    return x, y
+
+
+def clear_of_macros(point, boxes, halo):
+    """A point inside a macro moved out across the macro's nearest edge and
+    past its halo, where the wire from a pin on that edge starts."""
+    x, y = point
+    for left, bottom, right, top in boxes:
+        if left < x < right and bottom < y < top:
+            exits = [(x - left, (left - halo[0], y)), (right - x, (right + halo[0], y)),
+                     (y - bottom, (x, bottom - halo[1])), (top - y, (x, top + halo[1]))]
+            return min(exits)[1]
+    return point
 
 
 def assign_groups(design, groups):
@@ -302,6 +446,10 @@ def assign_groups(design, groups):
     return group_of
 
 
+def middle(points):
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
 def region_middle(boxes):
     """Area-weighted middle of a union of rectangles."""
     total = sum((right - left) * (top - bottom) for left, bottom, right, top in boxes)
@@ -310,11 +458,129 @@ def region_middle(boxes):
     return (x, y)
 
 
+# ---- Crossings ---------------------------------------------------------------
+
+def crossing(terminals, inside):
+    """Nets with points on both sides of a boundary, and the largest
+    contributors: the driver's owner against the owners across from it."""
+    count = 0
+    pairs = defaultdict(int)
+    for points, owners in terminals.values():
+        sides = [inside(point) for point in points]
+        if any(sides) and not all(sides):
+            count += 1
+            others = sorted({owner for owner, side in zip(owners, sides) if side != sides[0]})
+            pairs[f"{owners[0]} > {'+'.join(others[:2])}"] += 1
+    return count, sorted(pairs.items(), key=lambda item: -item[1])
+
+
+def share_of(nets, tracks):
+    if tracks > 0:
+        return nets / tracks
+    return math.inf if nets else 0.0
+
+
+def cut_counts(tiles, capacity, strap_pairs, terminals):
+    """Nets across the line through the middle of each macro column and row."""
+    results = []
+    for band in ("c1", "c2", "c3", "S", "M", "N"):
+        axis = "x" if band in tiles.x else "y"
+        if axis == "x":
+            low, high = tiles.x[band]
+            free = [yband for yband in Y_BANDS if tiles.free(band, yband)]
+            tracks = {"met1": 0.0, "met3": 0.0, "usable": 0.0}
+            for yband in free:
+                for key, value in capacity.horizontal(yband).items():
+                    tracks[key] += value
+            name = f"column {band[1]}"
+        else:
+            low, high = tiles.y[band]
+            free = [xband for xband in X_BANDS if tiles.free(xband, band)]
+            tracks = {"met2": 0.0, "met4": 0.0, "usable": 0.0}
+            for xband in free:
+                for key, value in capacity.vertical(xband, strap_pairs).items():
+                    tracks[key] += value
+            name = f"{ROW_OF_BAND[band]} row"
+        position = (low + high) / 2
+        coordinate = 0 if axis == "x" else 1
+        nets, pairs = crossing(terminals, lambda point: point[coordinate] < position)
+        results.append({"cut": name, "axis": axis, "at": round(position, 2), "free": free,
+                        "tracks": {key: round(value) for key, value in tracks.items()},
+                        "nets": nets, "share": share_of(nets, tracks["usable"]), "pairs": pairs})
+    return results
+
+
+def edge_regions(tiles, die):
+    """Regions whose edge global routing counts: each macro column with the
+    gaps on its sides and each macro row with the channels on its sides,
+    over the whole die, every free slot of the array (the court), and the
+    edge channels and outer gaps as bands."""
+    left, bottom, right, top = die
+    regions = []
+    for number, column in enumerate(("c1", "c2", "c3"), start=1):
+        index = X_BANDS.index(column)
+        regions.append((f"column {number} + gaps",
+                        (tiles.x[X_BANDS[index - 1]][0], bottom, tiles.x[X_BANDS[index + 1]][1], top)))
+    courts = [(xband, yband) for yband in ("S", "M", "N") for xband in ("c1", "c2", "c3") if tiles.free(xband, yband)]
+    for xband, yband in courts:
+        name = "court" if len(courts) == 1 else f"court {ROW_OF_BAND[yband]} {COLUMN_OF_BAND[xband]}"
+        regions.append((name, (tiles.x[xband][0], tiles.y[yband][0], tiles.x[xband][1], tiles.y[yband][1])))
+    for row in ("S", "M", "N"):
+        index = Y_BANDS.index(row)
+        regions.append((f"{ROW_OF_BAND[row]} row + channels",
+                        (left, tiles.y[Y_BANDS[index - 1]][0], right, tiles.y[Y_BANDS[index + 1]][1])))
+    regions.append(("south edge channel", (left, tiles.y["s"][0], right, tiles.y["s"][1])))
+    regions.append(("north edge channel", (left, tiles.y["n"][0], right, tiles.y["n"][1])))
+    regions.append(("west gap", (tiles.x["w"][0], bottom, tiles.x["w"][1], top)))
+    regions.append(("east gap", (tiles.x["e"][0], bottom, tiles.x["e"][1], top)))
+    return regions
+
+
+def edge_counts(regions, capacity, strap_pairs, terminals, clock_nets=frozenset()):
+    """Nets with pins inside and outside each region against the usable
+    tracks across its edge."""
+    results = []
+    for name, box in regions:
+        left, bottom, right, top = box
+        inside = lambda point: left <= point[0] <= right and bottom <= point[1] <= top  # noqa: E731
+        nets, pairs = crossing(terminals, inside)
+        clocks, _ = crossing({net: terminals[net] for net in clock_nets}, inside)
+        tracks = capacity.across(box, strap_pairs)
+        results.append({"region": name, "box": [round(value, 2) for value in box], "nets": nets, "clock_nets": clocks,
+                        "tracks": {key: round(value) for key, value in tracks.items()},
+                        "share": share_of(nets, tracks["usable"]), "pairs": pairs[:12]})
+    return results
+
+
+def area_box(text):
+    try:
+        values = [float(value) for value in text.split(",")]
+    except ValueError:
+        values = []
+    if len(values) != 4 or values[0] >= values[2] or values[1] >= values[3]:
+        raise argparse.ArgumentTypeError(f"'{text}' is not X0,Y0,X1,Y1 with X0 < X1 and Y0 < Y1")
+    return tuple(values)
+
+
 # ---- Candidates --------------------------------------------------------------
 
+def misses(data, cut_bar, region_bar):
+    """Reasons why an arrangement misses the plan's bars, none if it meets them."""
+    reasons = [f"{result['cut']} at {result['share'] * 100:.0f}%" for result in data["cuts"]
+               if result["share"] > cut_bar]
+    reasons += [f"edge of {result['region']} at {result['share'] * 100:.0f}%" for result in data.get("edges", [])
+                if result["share"] > cut_bar]
+    if data.get("regions"):
+        region, density = max(data["regions"].items(), key=lambda item: item[1])
+        if density > region_bar:
+            reasons.append(f"region {region} at {density * 100:.0f}%")
+    return reasons
+
+
 def summarize(paths, settings):
-    """Table of candidate arrangements: every cut against its tracks, the
-    densest unit region, and whether the arrangement meets the plan's bars."""
+    """Table of candidate arrangements: every cut and region edge against
+    its tracks, the densest unit region, and whether the arrangement meets
+    the plan's bars."""
     cut_bar = settings.number("channel_plan_cut_share")
     region_bar = settings.number("channel_plan_region_density")
     candidates = []
@@ -325,65 +591,56 @@ def summarize(paths, settings):
         except (OSError, ValueError, KeyError) as error:
             raise ReadError(f"{path}: no channel plan figures ({error})") from error
     cuts = [result["cut"] for result in candidates[0][1]["cuts"]]
-    lines = [f"Candidate arrangements: nets / usable tracks across each cut (share), bars {cut_bar * 100:.0f}% "
-             f"of a cut and {region_bar * 100:.0f}% region density", ""]
-    header = f"  {'cut':<14}" + "".join(f"{name:>22}" for name, _ in candidates)
-    lines.append(header)
-    verdicts = {}
+    edges = []
+    for _, data in candidates:
+        edges += [result["region"] for result in data.get("edges", []) if result["region"] not in edges]
+
+    def cell(result):
+        if result is None:
+            return f"{'-':>22}"
+        text = f"{result['nets']}/{result['tracks']['usable']} ({result['share'] * 100:.0f}%)"
+        return f"{text:>22}"
+
+    lines = [f"Candidate arrangements: nets / usable tracks across each cut and region edge (share), bars "
+             f"{cut_bar * 100:.0f}% of a cut or edge and {region_bar * 100:.0f}% region density", ""]
+    lines.append(f"  {'cut':<22}" + "".join(f"{name:>22}" for name, _ in candidates))
     for cut in cuts:
-        row = f"  {cut:<14}"
+        row = f"  {cut:<22}"
         for name, data in candidates:
             result = next((item for item in data["cuts"] if item["cut"] == cut), None)
             if result is None:
                 raise ReadError(f"arrangement {name} has no cut '{cut}'")
-            cell = f"{result['nets']}/{result['tracks']['usable']} ({result['share'] * 100:.0f}%)"
-            row += f"{cell:>22}"
-            if result["share"] > cut_bar:
-                verdicts.setdefault(name, []).append(f"{cut} at {result['share'] * 100:.0f}%")
+            row += cell(result)
         lines.append(row)
-    row = f"  {'densest region':<14}"
+    lines.append("")
+    lines.append("  region edge")
+    for edge in edges:
+        lines.append(f"  {edge:<22}" + "".join(cell(next((item for item in data.get("edges", [])
+                                                              if item["region"] == edge), None))
+                                               for _, data in candidates))
+    lines.append("")
+    row = f"  {'densest region':<22}"
     for name, data in candidates:
-        region, density = max(data["regions"].items(), key=lambda item: item[1])
+        density = max(data["regions"].values()) if data["regions"] else 0.0
         row += f"{density * 100:>21.0f}%"
-        if density > region_bar:
-            verdicts.setdefault(name, []).append(f"region {region} at {density * 100:.0f}%")
     lines.append(row)
-    lines.append(f"  {'outline um':<14}" + "".join(f"{data['die'][2]:>13.2f} x {data['die'][3]:<7.2f}"
+    lines.append(f"  {'outline um':<22}" + "".join(f"{data['die'][2]:>13.2f} x {data['die'][3]:<7.2f}"
                                                    for _, data in candidates))
     lines.append("")
     for name, data in candidates:
-        reasons = verdicts.get(name)
+        reasons = misses(data, cut_bar, region_bar)
         lines.append(f"  {name}: " + ("meets both bars" if not reasons else "misses: " + "; ".join(reasons)))
     print("\n".join(lines))
 
 
-# ---- Main --------------------------------------------------------------------
+# ---- Planned places ----------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description="Count the nets across each cut of the floorplan.")
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--netlist")
-    parser.add_argument("--floorplan", help="floorplan.json of the outline")
-    parser.add_argument("--pins", help="place_pin commands of the outline")
-    parser.add_argument("--summary", nargs="+", metavar="JSON",
-                        help="compare the figures of several arrangements and write the table of candidates")
-    parser.add_argument("--groups", help="Tcl file to write: unit regions and their members")
-    parser.add_argument("--json", help="file to write: the figures")
-    arguments = parser.parse_args()
-    if arguments.summary:
-        summarize(arguments.summary, Settings(arguments.settings))
-        return
-    for option in ("netlist", "floorplan", "pins"):
-        if getattr(arguments, option) is None:
-            parser.error(f"--{option} is required")
-
-    floorplan = json.loads(Path(arguments.floorplan).read_text())
-    settings = Settings(arguments.settings, floorplan.get("arrangement"))
-    lef = Lef([settings.text("tech_lef"), settings.text("cell_lef"), settings.text("sram_lef")])
+def plan_units(arguments, settings, lef, floorplan, tiles, boxes):
+    """Terminals of every net with each unit's cells in its planned region,
+    and the units' figures for the report."""
     design = Design(arguments.netlist, lef, settings.text("design_name"))
-    tiles = Tiles(floorplan)
-    capacity = Capacity(settings, tiles)
     master = settings.text("sram_master")
+    halo = settings.numbers("macro_halo")
 
     # Terminals
 
@@ -396,6 +653,9 @@ def main():
     if missing:
         raise ReadError(f"{len(missing)} ports have no place, such as {missing[0]}")
     macro_places, slot_of = macro_pin_places(lef, floorplan, design, master)
+    # Wires leave a macro pin on the far side of the halo, so a region whose
+    # edge runs along the macro holds the pins that face into it.
+    macro_places = {key: clear_of_macros(place, boxes, halo) for key, place in macro_places.items()}
 
     table = settings.items("place_groups")
     if len(table) % 3:
@@ -433,7 +693,7 @@ def main():
                    for nodes in (design.nets[net]["drivers"], design.nets[net]["loads"])
                    for other, pin in nodes if (other, pin) in macro_places]
         if reached:
-            place_of[name] = (sum(p[0] for p in reached) / len(reached), sum(p[1] for p in reached) / len(reached))
+            place_of[name] = middle(reached)
         else:
             pending.append(name)
     for _ in range(8):
@@ -443,7 +703,7 @@ def main():
                     for nodes in (design.nets[net]["drivers"], design.nets[net]["loads"])
                     for other, _ in nodes if other in place_of and group_of.get(other) == group_of[name]]
             if near:
-                place_of[name] = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
+                place_of[name] = middle(near)
             else:
                 left_over.append(name)
         pending = left_over
@@ -451,7 +711,8 @@ def main():
         near = [place for other, place in place_of.items() if group_of[other] == group_of[name]]
         if not near:
             raise ReadError(f"{name} of {group_of[name]} found no place beside the macro pins")
-        place_of[name] = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
+        place_of[name] = middle(near)
+    place_of = {name: clear_of_macros(place, boxes, halo) for name, place in place_of.items()}
 
     # Group areas against their regions
 
@@ -470,7 +731,7 @@ def main():
             twin = re.sub(pattern, replacement, master_name)
             scan_area[group] += lef.area(twin) - lef.area(master_name)
 
-    # Nets across each cut
+    # Nets and their terminals
 
     clock_ports = set(settings.items("clock_ports"))
     terminals = {}
@@ -507,54 +768,80 @@ def main():
             if owner != owners[0]:
                 buses[(owners[0], owner)] += 1
 
+    region_area = defaultdict(float)
+    for group, _, region in groups:
+        if region_of[group] is not None:
+            region_area[region] = sum((right - left) * (top - bottom) for left, bottom, right, top in region_of[group])
+    region_load = defaultdict(float)
+    for group, _, region in groups:
+        region_load[region] += area[group] + scan_area[group]
+    return {"terminals": terminals, "groups": groups, "region_of": region_of, "unfenced": unfenced,
+            "group_of": group_of, "area": area, "count": count, "scan_area": scan_area, "buses": buses,
+            "region_area": region_area, "region_load": region_load}
+
+
+# ---- Main --------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Count the nets across each cut and region edge of the floorplan.")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--netlist")
+    parser.add_argument("--floorplan", help="floorplan.json of the outline")
+    parser.add_argument("--pins", help="place_pin commands of the outline")
+    parser.add_argument("--placed", metavar="DEF",
+                        help="count from the cells and nets of a placed DEF in place of the planned regions")
+    parser.add_argument("--area", action="append", default=[], type=area_box, metavar="X0,Y0,X1,Y1",
+                        help="count the edge of this rectangle (um) too, outside the bars; may be repeated")
+    parser.add_argument("--summary", nargs="+", metavar="JSON",
+                        help="compare the figures of several arrangements and write the table of candidates")
+    parser.add_argument("--groups", help="Tcl file to write: unit regions and their members")
+    parser.add_argument("--json", help="file to write: the figures")
+    parser.add_argument("--check", action="store_true",
+                        help="exit with 1 if a cut or region edge is over the bar or a planned region too dense")
+    arguments = parser.parse_args()
+    if arguments.summary:
+        summarize(arguments.summary, Settings(arguments.settings))
+        return 0
+    needed = ["floorplan"] if arguments.placed else ["netlist", "floorplan", "pins"]
+    for option in needed:
+        if getattr(arguments, option) is None:
+            parser.error(f"--{option} is required")
+    if arguments.placed and arguments.groups:
+        parser.error("--groups needs the planned regions, not --placed")
+
+    try:
+        floorplan = json.loads(Path(arguments.floorplan).read_text())
+    except (OSError, ValueError) as error:
+        raise ReadError(f"{arguments.floorplan}: no floorplan ({error})") from error
+    settings = Settings(arguments.settings, floorplan.get("arrangement"))
+    lef = Lef([settings.text("tech_lef"), settings.text("cell_lef"), settings.text("sram_lef")])
+    tiles = Tiles(floorplan)
+    capacity = Capacity(settings, tiles)
+    boxes = tiles.macro_boxes()
     strap_pairs = []
     floorplan_tcl = Path(arguments.floorplan).with_name("floorplan.tcl")
     if floorplan_tcl.is_file():
         match = re.search(r"set strap_pairs\s+\{([^}]*)\}", floorplan_tcl.read_text())
         if match:
             strap_pairs = [float(value) for value in match.group(1).split()]
-    cuts = []
-    for band in ("c1", "c2", "c3"):
-        low, high = tiles.x[band]
-        position = (low + high) / 2
-        free = [yband for yband in Y_BANDS if tiles.free(band, yband)]
-        tracks = {"met1": 0.0, "met3": 0.0, "usable": 0.0}
-        for yband in free:
-            for key, value in capacity.horizontal(yband).items():
-                tracks[key] += value
-        cuts.append(("x", position, f"column {band[1]}", free, tracks))
-    for band in ("S", "M", "N"):
-        low, high = tiles.y[band]
-        position = (low + high) / 2
-        free = [xband for xband in X_BANDS if tiles.free(xband, band)]
-        tracks = {"met2": 0.0, "met4": 0.0, "usable": 0.0}
-        for xband in free:
-            for key, value in capacity.vertical(xband, strap_pairs).items():
-                tracks[key] += value
-        cuts.append(("y", position, f"{ROW_OF_BAND[band]} row", free, tracks))
 
-    results = []
-    for axis, position, name, free, tracks in cuts:
-        crossing = 0
-        pairs = defaultdict(int)
-        for net, (points, owners) in terminals.items():
-            low_side = [owner for point, owner in zip(points, owners) if (point[0] if axis == "x" else point[1]) < position]
-            high_side = [owner for point, owner in zip(points, owners) if (point[0] if axis == "x" else point[1]) >= position]
-            if low_side and high_side:
-                crossing += 1
-                driver = owners[0]
-                others = high_side if driver in low_side else low_side
-                key = f"{driver} > {'+'.join(sorted(set(others))[:2])}"
-                pairs[key] += 1
-        results.append({"cut": name, "axis": axis, "at": round(position, 2), "free": free,
-                        "tracks": {key: round(value) for key, value in tracks.items()},
-                        "nets": crossing, "share": crossing / tracks["usable"] if tracks["usable"] else math.inf,
-                        "pairs": sorted(pairs.items(), key=lambda item: -item[1])})
+    if arguments.placed:
+        terminals, clock_nets = placed_terminals(Placement(arguments.placed), lef, settings, boxes)
+        units = None
+    else:
+        units = plan_units(arguments, settings, lef, floorplan, tiles, boxes)
+        terminals, clock_nets = units["terminals"], frozenset()
+
+    cuts = cut_counts(tiles, capacity, strap_pairs, terminals)
+    edges = edge_counts(edge_regions(tiles, floorplan["die"]), capacity, strap_pairs, terminals, clock_nets)
+    areas = edge_counts([(f"area {number}", box) for number, box in enumerate(arguments.area, start=1)],
+                        capacity, strap_pairs, terminals, clock_nets)
 
     # Report
 
+    basis = f"cells as placed in {arguments.placed}" if arguments.placed else "cells in their planned regions"
     lines = [f"Channel plan of {settings.text('design_name')}, arrangement {settings.text('arrangement')}, "
-             f"on {floorplan['die'][2]:.2f} x {floorplan['die'][3]:.2f} um", ""]
+             f"on {floorplan['die'][2]:.2f} x {floorplan['die'][3]:.2f} um, {basis}", ""]
     lines.append("Horizontal channels: tracks along the channel (met1 after the rails, met3 after halos and trunks)")
     lines.append(f"  {'channel':<12}{'height um':>10}{'met1':>8}{'met3':>8}{'usable':>8}")
     for yband, label in (("s", "south edge"), ("B", "channel B"), ("A", "channel A"), ("n", "north edge")):
@@ -569,73 +856,100 @@ def main():
         low, high = tiles.x[xband]
         lines.append(f"  {label:<12}{high - low:>10.2f}{tracks['met2']:>8.0f}{tracks['met4']:>8.0f}{tracks['usable']:>8.0f}")
     lines.append("")
-    lines.append("Groups: synthesized cells, area with scan, region and its density")
-    lines.append(f"  {'group':<16}{'cells':>7}{'area um2':>11}{'region':>20}{'region um2':>12}{'density':>9}")
-    region_area = defaultdict(float)
-    for group, _, region in groups:
-        if region_of[group] is not None:
-            region_area[region] = sum((right - left) * (top - bottom) for left, bottom, right, top in region_of[group])
-    region_load = defaultdict(float)
-    for group, _, region in groups:
-        region_load[region] += area[group] + scan_area[group]
-    for group, _, region in groups:
-        total = area[group] + scan_area[group]
-        if region_of[group] is None:
-            lines.append(f"  {group:<16}{count[group]:>7}{total:>11,.0f}{'beside pins':>20}")
-        else:
-            lines.append(f"  {group:<16}{count[group]:>7}{total:>11,.0f}{region:>20}{region_area[region]:>12,.0f}"
-                         f"{region_load[region] / region_area[region] * 100:>8.0f}%")
-    lines.append(f"  {'all':<16}{sum(count.values()):>7}{sum(area.values()) + sum(scan_area.values()):>11,.0f}")
-    lines.append("")
-    lines.append("Buses between units: nets from a driver in the first to loads in the second (16 or more)")
-    for (source, target), value in sorted(buses.items(), key=lambda item: (-item[1], item[0])):
-        if value >= 16:
-            lines.append(f"  {source:<12}> {target:<12}{value:>6}")
-    lines.append("")
+    if units:
+        groups, region_of = units["groups"], units["region_of"]
+        area, scan_area, count = units["area"], units["scan_area"], units["count"]
+        region_area, region_load = units["region_area"], units["region_load"]
+        lines.append("Groups: synthesized cells, area with scan, region and its density")
+        lines.append(f"  {'group':<16}{'cells':>7}{'area um2':>11}{'region':>20}{'region um2':>12}{'density':>9}")
+        for group, _, region in groups:
+            total = area[group] + scan_area[group]
+            if region_of[group] is None:
+                lines.append(f"  {group:<16}{count[group]:>7}{total:>11,.0f}{'beside pins':>20}")
+            else:
+                lines.append(f"  {group:<16}{count[group]:>7}{total:>11,.0f}{region:>20}{region_area[region]:>12,.0f}"
+                             f"{region_load[region] / region_area[region] * 100:>8.0f}%")
+        lines.append(f"  {'all':<16}{sum(count.values()):>7}{sum(area.values()) + sum(scan_area.values()):>11,.0f}")
+        lines.append("")
+        lines.append("Buses between units: nets from a driver in the first to loads in the second (16 or more)")
+        for (source, target), value in sorted(units["buses"].items(), key=lambda item: (-item[1], item[0])):
+            if value >= 16:
+                lines.append(f"  {source:<12}> {target:<12}{value:>6}")
+        lines.append("")
     lines.append("Cuts: nets with pins on both sides against the usable tracks across the cut")
     lines.append(f"  {'cut':<14}{'at um':>9}{'nets':>7}{'tracks':>8}{'share':>8}   largest contributors")
-    for result in results:
-        top = ", ".join(f"{key} {value}" for key, value in result["pairs"][:6])
+    for result in cuts:
+        top = "" if arguments.placed else ", ".join(f"{key} {value}" for key, value in result["pairs"][:6])
         lines.append(f"  {result['cut']:<14}{result['at']:>9.1f}{result['nets']:>7}{result['tracks']['usable']:>8}"
                      f"{result['share'] * 100:>7.0f}%   {top}")
-    report = "\n".join(lines) + "\n"
-    print(report, end="")
+    lines.append("")
+    lines.append("Region edges: nets with pins inside and outside the region against the usable tracks across its "
+                 "edge (horizontal layers across the west and east sides, vertical across the south and north)")
+    clock_column = f"{'clock':>7}" if arguments.placed else ""
+    lines.append(f"  {'region':<22}{'west':>8}{'south':>8}{'east':>8}{'north':>8}{'nets':>7}{clock_column}"
+                 f"{'horizontal':>11}{'vertical':>9}{'tracks':>8}{'share':>8}   largest contributors")
+    for result in edges + areas:
+        left, bottom, right, top = result["box"]
+        clocks = f"{result['clock_nets']:>7}" if arguments.placed else ""
+        contributors = "" if arguments.placed else ", ".join(f"{key} {value}" for key, value in result["pairs"][:4])
+        lines.append(f"  {result['region']:<22}{left:>8.1f}{bottom:>8.1f}{right:>8.1f}{top:>8.1f}{result['nets']:>7}"
+                     f"{clocks}{result['tracks']['horizontal']:>11}{result['tracks']['vertical']:>9}"
+                     f"{result['tracks']['usable']:>8}{result['share'] * 100:>7.0f}%   {contributors}")
+    figures = {"arrangement": settings.text("arrangement"), "die": floorplan["die"],
+               "utilization": floorplan["utilization"],
+               "slots": {slot: [place["row"], place["column"], place["orient"]]
+                         for slot, place in floorplan["slots"].items()},
+               "regions": ({region: round(units["region_load"][region] / units["region_area"][region], 4)
+                            for region in units["region_area"]} if units else {}),
+               "cuts": cuts, "edges": edges, "areas": areas}
+    cut_bar = settings.number("channel_plan_cut_share")
+    region_bar = settings.number("channel_plan_region_density")
+    reasons = misses(figures, cut_bar, region_bar)
+    lines.append("")
+    lines.append(f"Bars ({cut_bar * 100:.0f}% of a cut or region edge, {region_bar * 100:.0f}% region density): "
+                 + ("met" if not reasons else "missed by " + "; ".join(reasons)))
+    print("\n".join(lines))
 
     if arguments.groups:
         # Units that share a region share one fence.
         fence_of = {}
         first_of_region = {}
-        for group, _, region in groups:
-            if region_of[group] is not None and group not in unfenced:
+        for group, _, region in units["groups"]:
+            if units["region_of"][group] is not None and group not in units["unfenced"]:
                 fence_of[group] = first_of_region.setdefault(region, group)
         with open(arguments.groups, "w") as handle:
             handle.write("# unit regions of the channel plan, written by scripts/channel_plan.py\n")
             handle.write("set unit_regions {\n")
             for region, fence in first_of_region.items():
-                boxes = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}" for box in region_of[fence])
-                handle.write(f"    {fence:<12}{{{boxes}}}\n")
+                rectangles = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}"
+                                      for box in units["region_of"][fence])
+                handle.write(f"    {fence:<12}{{{rectangles}}}\n")
             handle.write("}\n")
             handle.write("set unit_members {\n")
-            for name in sorted(group_of):
-                if group_of[name] in fence_of:
-                    handle.write(f"    {{{name}}} {fence_of[group_of[name]]}\n")
+            for name in sorted(units["group_of"]):
+                if units["group_of"][name] in fence_of:
+                    handle.write(f"    {{{name}}} {fence_of[units['group_of'][name]]}\n")
             handle.write("}\n")
     if arguments.json:
-        densities = {region: round(region_load[region] / region_area[region], 4) for region in region_area}
-        Path(arguments.json).write_text(json.dumps({"arrangement": settings.text("arrangement"),
-                                                    "die": floorplan["die"],
-                                                    "utilization": floorplan["utilization"],
-                                                    "slots": {slot: [place["row"], place["column"], place["orient"]]
-                                                              for slot, place in floorplan["slots"].items()},
-                                                    "regions": densities,
-                                                    "cuts": results,
-                                                    "groups": {group: {"cells": count[group],
-                                                                       "area_um2": round(area[group] + scan_area[group], 1)}
-                                                               for group, _, _ in groups}}, indent=1) + "\n")
+        if units:
+            figures["groups"] = {group: {"cells": units["count"][group],
+                                         "area_um2": round(units["area"][group] + units["scan_area"][group], 1)}
+                                 for group, _, _ in units["groups"]}
+        Path(arguments.json).write_text(json.dumps(figures, indent=1) + "\n")
+    if arguments.check and reasons:
+        for reason in reasons:
+            print(f"FAIL: {reason}")
+        print(f"channel plan check: {len(reasons)} over the bars")
+        return 1
+    if arguments.check:
+        print("channel plan check: passed")
+    return 0
 
 
 if __name__ == "__main__":
     try:
-        main()
-    except ReadError as error:
-        fail(str(error))
+        sys.exit(main())
+    except (ReadError, OSError) as error:
+        # 1 is kept for a plan over its bars, so an input that cannot be read ends with 2.
+        print(f"error: {error}", file=sys.stderr)
+        sys.exit(2)
