@@ -23,9 +23,10 @@ LAYOUT_UTILIZATION ?=
 # Placement density and unit fences; empty takes the settings' values.
 PLACE_DENSITY      ?=
 PLACE_FENCES       ?=
-FLOW_OPTIONS       := $(FLOORPLAN) | $(LAYOUT_UTILIZATION) | $(PLACE_DENSITY) | $(PLACE_FENCES)
+PLACE_SEED         ?=
+FLOW_OPTIONS       := $(FLOORPLAN) | $(LAYOUT_UTILIZATION) | $(PLACE_DENSITY) | $(PLACE_FENCES) | $(PLACE_SEED)
 
-export FLOW_DIR SYNTH_NETLIST CONSTRAINTS_DIR FLOORPLAN LAYOUT_UTILIZATION PLACE_DENSITY PLACE_FENCES
+export FLOW_DIR SYNTH_NETLIST CONSTRAINTS_DIR FLOORPLAN LAYOUT_UTILIZATION PLACE_DENSITY PLACE_FENCES PLACE_SEED
 
 STAMPS      := $(FLOW_DIR)/stamps
 SRAM_VIEW   := $(FLOW_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -35,6 +36,7 @@ FLOW_PYTHON := flow/readers.py flow/floorplan.py flow/pins.py scripts/channel_pl
 CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
 
 .PHONY: synth floorplan channel-candidates place ci-flow check-place check-floorplan check-floorplan-bad check-floorplan-open-bad \
+        check-floorplan-edges-bad channel-plan-bad \
         timing-place picture picture-routed clean FORCE
 
 # ---- Content stamps ----------------------------------------------------------
@@ -86,11 +88,15 @@ $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/pins.tcl $(FLOW
 CANDIDATES_DIR := $(FLOW_DIR)/candidates
 ARRANGEMENTS    = $(shell tclsh <<< 'set env(FLOORPLAN) east; source flow/settings.tcl; puts $$arrangements')
 
+# CANDIDATES_UTILIZATION counts them on another outline.
+CANDIDATES_UTILIZATION ?=
+CANDIDATES_OUTLINE = $(if $(CANDIDATES_UTILIZATION),--utilization $(CANDIDATES_UTILIZATION),--target)
+
 channel-candidates: $(SYNTH_NETLIST) $(FLOW_PYTHON) flow/settings.tcl
 	@test -n "$(ARRANGEMENTS)" || { echo "channel-candidates: the settings list no arrangements"; exit 1; }
 	@for arrangement in $(ARRANGEMENTS); do \
 	    out=$(CANDIDATES_DIR)/$$arrangement; mkdir -p $$out; \
-	    $(PYTHON) flow/floorplan.py --arrangement $$arrangement --target --netlist $(SYNTH_NETLIST) \
+	    $(PYTHON) flow/floorplan.py --arrangement $$arrangement $(CANDIDATES_OUTLINE) --netlist $(SYNTH_NETLIST) \
 	        --area $(SYNTH_AREA) --out $$out > /dev/null || exit 1; \
 	    $(PYTHON) flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $$out/floorplan.json \
 	        --out $$out/pins.tcl > /dev/null || exit 1; \
@@ -148,8 +154,8 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 
 # ---- Checks ------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-trunks-bad check-views-bad readback-bad \
-        readback-compare-bad $(SRAM_LEF_COPY)
+ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-floorplan-edges-bad check-trunks-bad \
+        check-views-bad readback-bad readback-compare-bad channel-plan-bad $(SRAM_LEF_COPY)
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)
 	@mkdir -p $(FLOW_DIR)/logs
@@ -187,6 +193,63 @@ check-floorplan-open-bad: $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/scan_chains
 	    echo "check-floorplan-open-bad: the check ended with $$status on another outline, not 1"; exit 1; \
 	fi; \
 	echo "check-floorplan-open-bad: failed on another outline, as it must"
+
+# The check must also fail when the bank pins leave their edge or their order.
+# The placed design's bank pins are mirrored onto the opposite edge, which is
+# off the plan's edge whatever edge they were built on, and every moved pin
+# must be reported. A second copy reverses them along their own edge.
+EDGE_CASES := $(FLOW_DIR)/cases
+
+check-floorplan-edges-bad: $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/scan_chains.json
+	@mkdir -p $(FLOW_DIR)/logs $(EDGE_CASES)
+	@moved=$$($(PYTHON) scripts/move_pins.py --def $(FLOW_DIR)/4_place_global.def --pins 'bank_*' \
+	    --move opposite --out $(EDGE_CASES)/bank_pins_opposite.def); \
+	echo "check-floorplan-edges-bad: $$moved"; \
+	count=$$(echo "$$moved" | awk '{print $$2}'); \
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def $(EDGE_CASES)/bank_pins_opposite.def \
+	    --chains $(FLOW_DIR)/scan_chains.json > $(FLOW_DIR)/logs/check_floorplan_edges_bad.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: $$count of the $$count pins of .* are not on the .* edge" \
+	        $(FLOW_DIR)/logs/check_floorplan_edges_bad.log; then \
+	    cat $(FLOW_DIR)/logs/check_floorplan_edges_bad.log; \
+	    echo "check-floorplan-edges-bad: the check ended with $$status and no edge failure of all" \
+	        "$$count moved bank pins, not 1 with one"; exit 1; \
+	fi; \
+	grep "^FAIL: $$count of the" $(FLOW_DIR)/logs/check_floorplan_edges_bad.log
+	@moved=$$($(PYTHON) scripts/move_pins.py --def $(FLOW_DIR)/4_place_global.def --pins 'bank_*' \
+	    --move reverse --out $(EDGE_CASES)/bank_pins_reversed.def); \
+	echo "check-floorplan-edges-bad: $$moved"; \
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def $(EDGE_CASES)/bank_pins_reversed.def \
+	    --chains $(FLOW_DIR)/scan_chains.json > $(FLOW_DIR)/logs/check_floorplan_order_bad.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: the .* edge holds" $(FLOW_DIR)/logs/check_floorplan_order_bad.log; then \
+	    cat $(FLOW_DIR)/logs/check_floorplan_order_bad.log; \
+	    echo "check-floorplan-edges-bad: the check ended with $$status and no bank order failure on" \
+	        "the reversed bank pins, not 1 with one"; exit 1; \
+	fi; \
+	grep "^FAIL: the .* edge holds" $(FLOW_DIR)/logs/check_floorplan_order_bad.log; \
+	echo "check-floorplan-edges-bad: failed on moved and reversed bank pins, as it must"
+
+# The channel plan must reject the centre arrangement on the target outline,
+# where the router found the edge of column 2 with its gaps 407 tracks short
+# (run O45); exit 1 is that failure, and any other status means it did not run.
+PLAN_CASE := $(FLOW_DIR)/cases/channel_plan_centre
+
+channel-plan-bad: $(SYNTH_NETLIST) $(FLOW_PYTHON) flow/settings.tcl
+	@mkdir -p $(PLAN_CASE)
+	@$(PYTHON) flow/floorplan.py --arrangement centre --target --netlist $(SYNTH_NETLIST) \
+	    --area $(SYNTH_AREA) --out $(PLAN_CASE) > /dev/null
+	@$(PYTHON) flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $(PLAN_CASE)/floorplan.json \
+	    --out $(PLAN_CASE)/pins.tcl > /dev/null
+	@status=0; \
+	$(PYTHON) scripts/channel_plan.py --check --netlist $(SYNTH_NETLIST) --floorplan $(PLAN_CASE)/floorplan.json \
+	    --pins $(PLAN_CASE)/pins.tcl > $(PLAN_CASE)/channel_plan.txt || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: edge of column 2 + gaps" $(PLAN_CASE)/channel_plan.txt; then \
+	    tail -n 20 $(PLAN_CASE)/channel_plan.txt; \
+	    echo "channel-plan-bad: the plan ended with $$status on the centre arrangement at 45%, not 1"; exit 1; \
+	fi; \
+	grep "^FAIL" $(PLAN_CASE)/channel_plan.txt; \
+	echo "channel-plan-bad: failed on the centre arrangement at 45%, as it must"
 
 # ---- Picture -----------------------------------------------------------------
 

@@ -263,12 +263,12 @@ the cell area. The outline frozen with the RTL is 2,242.04 x 1,400.80 um
 
 On the target outline the macros cover 72% of the core and block met1 to
 met4, so that 151.2 um of height is left for the four horizontal channels
-and 192.7 um of width for the four vertical gaps. The logic court in the
-middle of the array (section 8.2) takes the cut counts of section 8.4 under
-the plan's bars, but global routing still overflows on this outline (section
-8.5). The layout is therefore built at 36%, the highest utilization that
-routed clean after the repair on global routes, which gives 2,318.40 x
-1,449.76 um (3.361 mm2). The 45% target stays open, and the floorplan check
+and 192.7 um of width for the four vertical gaps. With the pins on the edges
+that the requirements fix (section 8.3), no arrangement of the macros
+routes there (section 8.5). The layout is built with the queue band of
+section 8.2 at 28%, the highest utilization that routed clean after the
+repair on global routes with two placement seeds, which gives 2,422.82 x
+1,515.04 um (3.671 mm2). The 45% target stays open, and the floorplan check
 and the outline goal report it as a miss.
 
 The channels and gaps take their first widths from the channel plan, and the
@@ -276,190 +276,213 @@ floorplan script scales them to the outline on the SRAM edge grid. The table
 gives the widths on both outlines.
 
 ==============  ==========  =============  =============
-Channel         First um    45% outline    36% outline
+Channel         First um    45% outline    28% outline
 ==============  ==========  =============  =============
-south edge      28          26.56          33.46
-channel B       46          45.06          59.56
-channel A       56          52.77          72.66
-north edge      28          26.79          34.46
-west gap        20          20.24          28.06
-gap 1/2         76          75.90          106.26
-gap 2/3         76          76.36          106.72
-east gap        20          20.24          28.06
+south edge      24          19.66          33.46
+channel B       60          52.49          93.36
+channel A       68          59.02          101.66
+north edge      24          20.00          36.94
+west gap        16          12.42          24.38
+gap 1/2         60          46.92          91.08
+gap 2/3         30          23.92          45.54
+east gap        140         109.48         212.52
 ==============  ==========  =============  =============
 
-The outer gaps carry only the port-0 control of the west column and the
-port-1 address of the east column, so the inner gaps beside the court take
-the width. The edge channels carry the write bus of three macros each, and
-at the mouths of the inner gaps they also take the pin rows' fan-out, which
-overflowed in global routing at 21 um.
+The east gap is the queue band, which holds the 16 bank queues beside their
+pins. Gap 1/2 holds the sequencers and the control logic, and gap 2/3 only
+the port-0 control of the east column and the aligner's east end. Channels
+A and B carry the crossbar lanes and the east column's read data across the
+east column to the band, so they take the height, and the edge channels
+carry only the write bus of three macros each.
 
 8.2 Macro array
 ---------------
 
-The macros form a 3 x 3 array whose middle slot is the logic court. The
-table gives the slots and orientations.
+The macros form a 3 x 3 array whose middle slot is the logic court, and the
+east gap is widened into the queue band. The table gives the slots and
+orientations.
 
 =======  ============================  ==========  ===========  ===========
 Row      Orientation                   West        Middle       East
 =======  ============================  ==========  ===========  ===========
 North    MX, port 1 faces channel A    P0          W2           W0
-Middle   R0, port 1 faces channel A    L0          logic court  L1
+Middle   R0 (west), MX (east)          L0          logic court  L1
 South    R0, port 1 faces channel B    P1          W3           W1
 =======  ============================  ==========  ===========  ===========
 
-Channel A runs between the north and middle rows and channel B between the
-middle and south rows, and both open into the court, so every read port
-faces the court or a channel that leads into it, and the read buses of the
-middle column reach the court without crossing a macro column. In R0 the
-macro has port 1's read data on its north edge, port 1's address on its east
-edge, port 0's data on its south edge and port 0's control on its west
-edge. The west column's read address therefore faces gap 1/2, and the east
-column's faces the east gap. Mirroring the east column turns its read
-address towards the court, but the write bus then reaches port 0 across the
-east column, which puts the column-3 cut over the bar (section 8.4). The
-readback chains keep their order of release 1.1: channel A's chain runs
-P0, L0, W2, L1, W0 and channel B's P1, W3, W1.
+In R0 the macro has port 1's read data on its north edge, port 1's address
+on its east edge, port 0's data on its south edge and port 0's control on
+its west edge. L0's read port faces channel A. L1 is turned MX, so that its
+read port faces channel B and channel A over the east column carries only
+W0's read data beside the lanes (run BC30). Every read port faces the court
+or a channel that opens into it. The east column's read address faces the
+band, and its port-0 control faces gap 2/3. The readback chains keep their
+order: channel A's chain runs P0, L0, W2, L1, W0 and channel B's P1, W3, W1.
 
-Each macro keeps a placement halo. The pins on its long edges are on met4, so
-met3 is blocked in the halo bands along those edges, which keeps the clock
-trunks from running beside the read pins, where the router narrowed them. No
-other routing blockage is drawn outside a macro.
+The expander and the aligner fill the court, with the aligner's east end in
+gap 2/3. The crossbar's per-bank selection joins the queues, so the lanes
+(8 targets, weights, the time stamp and the grants) cross the east column in
+channels A and B, and the queue space and idle signals return. Each macro
+keeps a placement halo. The pins on its long edges are on met4, so met3 is
+blocked in the halo bands along those edges, which keeps the clock trunks
+from running beside the read pins, where the router narrowed them. No other
+routing blockage is drawn outside a macro.
 
 8.3 Pins
 --------
 
-The pins are placed in rows over the inner gaps, where the court reaches the
-north and south edges, as the table shows. Each row is centered on its gap
-at a pitch of 0.92 um on met2.
+The requirements fix the edge of every port group and the order of the bank
+ports along the east edge, as the table gives. The floorplan check takes the
+edges and the bank order from this table, and a port that no row names fails
+the check.
 
-============================  ======  =========  ======================================
-Group                         Edge    Over       Order
-============================  ======  =========  ======================================
-APB (``apb_*``), scan,        north   gap 1/2    APB inputs, ``pclk``, ``presetn``,
-clocks and resets                                APB outputs, scan inputs, ``clk``,
-                                                 ``rst_n``, scan outputs
-bank ports 0 to 5             north   gap 2/3    bank order from the west, 16 pins each
-bank ports 6 to 11            south   gap 2/3    bank order from the west
-spike link, bank ports 12     south   gap 1/2    spike link, then banks in order
-to 15
-============================  ======  =========  ======================================
+=================  ===============================  ======  ====================================
+Group              Ports                            Edge    Order
+=================  ===============================  ======  ====================================
+spike link         ``spk_*``                        west    not fixed
+bank ports         ``bank_valid``, ``bank_index``,  east    bank 0 to bank 15 from the north,
+                   ``bank_weight``, ``bank_ts``,            the 16 pins of each bank together
+                   ``bank_ready``                           with no other pin between them
+APB                ``apb_*``                        north   not fixed
+scan               ``scan_*``                       north   not fixed
+clocks and resets  ``clk``, ``rst_n``, ``pclk``,    north   not fixed
+                   ``presetn``
+=================  ===============================  ======  ====================================
 
-An empty pin place separates two groups in a row. The APB row of 111 pins is
-102 um wide, so on the 36% outline it lies within gap 1/2, with ``pclk`` and
-``clk`` over the gap. The bank ports were split over four rows because one
-row of eight banks over gap 2/3 (135 places, 124 um) overflowed the edge
-channel beside it.
+The spike link is centered on L0's slot of the west edge, on met3. The bank
+ports are spread over the full height of the east edge on met3, bank 0
+northmost, so that each queue sits in the band beside its own pins. The APB
+row (APB inputs, ``pclk``, ``presetn``, APB outputs, scan inputs, ``clk``,
+``rst_n``, scan outputs) is centered on gap 1/2 at a pitch of 0.92 um on
+met2, and an empty pin place separates two groups in a row. Release 1.2's
+rows on the north and south edges stay buildable as ``FLOORPLAN=centre``, and
+the floorplan check fails them.
 
 8.4 Channel plan
 ----------------
 
 The channel plan counts, before anything is placed, the tracks that each
-channel and gap carries and the nets that must cross each cut between the
-regions of the floorplan. ``scripts/channel_plan.py`` computes it from the
-synthesized netlist, the floorplan and the pin places of any arrangement in
-the flow settings, the flow writes it to ``build/flow/reports/channel_plan.txt``,
-and ``make channel-candidates`` writes it for every arrangement on the target
-outline together with the table of candidates.
+channel and gap carries and the nets that must cross each cut and each
+region edge of the floorplan. ``scripts/channel_plan.py`` computes it from
+the synthesized netlist, the floorplan and the pin places of any arrangement
+in the flow settings, the flow writes it to
+``build/flow/reports/channel_plan.txt``, and ``make channel-candidates``
+writes it for every arrangement on the target outline, or on another outline
+with ``CANDIDATES_UTILIZATION``, together with the table of candidates.
 
 A channel carries met1 and met3 along it. The rails take two of the eight
 met1 tracks of each 2.72 um row, and met3 loses the 4 um halo band beside
 each macro edge and three tracks for each double-width clock trunk. A gap
 carries met2 and met4, and met4 loses each supply strap pair (1.6 + 2.0 +
-1.6 um and a track each side) and three tracks for the trunk in gap 2/3.
-Global routing keeps back 30% of met1 and met2 and 10% of met3 and met4, so
-the usable tracks are those that remain. The tables give them on the target
-and layout outlines of the centre arrangement.
+1.6 um and a track each side) and three tracks for a trunk. Global routing
+keeps back 30% of met1 and met2 and 10% of met3 and met4, so the usable
+tracks are those that remain. The tables give them on the target and layout
+outlines of the chosen arrangement.
 
-==============  =========  ======  ======  ==========  ==========
-Channel         Height um  met1    met3    Usable 45%  Usable 36%
-==============  =========  ======  ======  ==========  ==========
-south edge      26.56      59      33      71          91
-channel B       45.06      99      52      116         158
-channel A       52.77      116     63      138         195
-north edge      26.79      59      34      72          94
-==============  =========  ======  ======  ==========  ==========
+==============  ==========  ==========
+Channel         Usable 45%  Usable 28%
+==============  ==========  ==========
+south edge      51          91
+channel B       137         254
+channel A       156         278
+north edge      52          101
+==============  ==========  ==========
 
-==============  =========  ======  ======  ==========  ==========
-Gap             Width um   met2    met4    Usable 45%  Usable 36%
-==============  =========  ======  ======  ==========  ==========
-west gap        20.24      44      14      44          63
-gap 1/2         75.90      165     75      183         259
-gap 2/3         76.36      166     72      181         257
-east gap        20.24      44      14      44          63
-==============  =========  ======  ======  ==========  ==========
-
-The heights, widths and track columns are those of the 45% outline.
+==============  ==========  ==========
+Gap             Usable 45%  Usable 28%
+==============  ==========  ==========
+west gap        31          54
+gap 1/2         108         218
+gap 2/3         53          107
+east gap        264         508
+==============  ==========  ==========
 
 Each unit is found in the netlist by its instance names, and every gate
 joins the unit of the register that it feeds, nearest first. A gate that
 mostly reads one table wrapper's registers, such as a readback stage, stays
-with that wrapper. The table wrappers' pin registers are left free beside
-their macro pins. Each other unit is planned in a region by data flow, and
-the cut counts place its cells in that region.
+with that wrapper. The table wrappers' pin registers stand beside their
+macro pins. Each other unit is planned in a region by data flow, and the
+counts place its cells in that region.
 
 A cut is a line across the array through the middle of a macro column or
-row, where only the channels or gaps (and the court) carry wires. A net must
-cross it when it has pins on both sides. Four arrangements were counted on
-the target outline: the array of release 1.1 with the court at the east end
-of the middle row (east), the court in the middle (centre), the same with
-the east column mirrored so that its read address faces the court
-(mirrored), and the court in the middle with the four weight banks beside it
-and the pointer and list banks in the corners (weights). The table gives
-the nets against the usable tracks across each cut, and the densest planned
-region.
+row, where only the channels or gaps (and the court) carry wires, and a net
+must cross it when it has pins on both sides. A region edge is the boundary
+of a whole macro column with the gaps beside it, of the court, of a row with
+its channels, of an edge channel or of an outer gap. A net must cross it
+when it has pins inside and outside the region, as the router counts, and
+only the tracks that cross the boundary between macros count, none on the
+die edge. The region edges were added after run O45, whose router counted
+1,446 nets across the edge of the middle column with its gaps against 1,039
+tracks while every cut stayed under the bar (``runs/r16_router_cuts.rst``).
+On that outline the plan reads the same edge at 777 nets against 793 tracks
+(98%) and fails it, and on the 36% outline, which routed, at 744 against
+1,074 (69%). The track counts are within 3% of the router's. The plan finds
+64 to 86% of the router's nets, since it cannot see the repair buffers, the
+scan chains and the clock tree, so it is a necessary check and not a
+sufficient one.
 
-==============  ==============  ==============  ==============  ==============
-Cut             east            centre          mirrored        weights
-==============  ==============  ==============  ==============  ==============
-column 1        256/396 (65%)   233/396 (59%)   233/396 (59%)   338/396 (85%)
-column 2        557/396 (141%)  948/1591 (60%)  948/1591 (60%)  992/1591 (62%)
-column 3        430/1591 (27%)  247/396 (62%)   367/396 (93%)   209/396 (53%)
-south row       94/452 (21%)    270/452 (60%)   270/452 (60%)   340/452 (75%)
-middle row      809/2070 (39%)  740/2070 (36%)  740/2070 (36%)  729/2070 (35%)
-north row       447/452 (99%)   288/452 (64%)   288/452 (64%)   305/452 (68%)
-densest region  95%             73%             73%             73%
-==============  ==============  ==============  ==============  ==============
+An arrangement is taken only when no cut or region edge carries more than
+85% of its usable tracks and no planned region is denser than 74%, the
+densest region that routed on the 30% layout of release 1.1. Six
+arrangements keep the pins on the specified edges: the array of release 1.1
+with the court at the east end of the middle row and its units fenced
+(east) or free at a density of 0.60 with wider edge channels (east_free),
+the court in the middle with the queues in the court and gap 2/3 (edges),
+the court in the middle with the queues in the east band (centre_band), the
+same with the east column mirrored (mirrored_band), and the same with only
+weight banks in the east column and L1 north of the court (weights_band).
+The table gives the worst share of each on the target outline, on release
+1.2's 36% outline and on the 28% outline, with the cut or edge that sets it.
 
-An arrangement is taken only when no cut carries more than 85% of its usable
-tracks and no region is denser than 74%, the densest region that routed on
-the 30% layout of release 1.1. The centre arrangement alone meets both. In
-the east arrangement the middle-column cut is short by 161 tracks, since
-the pointer, list and L1 traffic must cross a macro column to reach the
-court. Mirroring the east column puts the write bus to its port 0 across the
-column-3 cut (93%), and the weights arrangement carries the readback chains
-and the pointer and list buses across the column-1 cut (85%). No cut of the
-centre arrangement is over, so no RTL change was made for the channel plan.
+==============  ===========================  ===========================  ==========================
+Arrangement     45% outline                  36% outline                  28% outline
+==============  ===========================  ===========================  ==========================
+east            column 3 + gaps, 163%        column 3 + gaps, 119%        column 3 + gaps, 86%
+east_free       column 3 + gaps, 163%        column 3 + gaps, 119%        column 3 + gaps, 86%
+edges           column 2 + gaps, 130%        column 2 + gaps, 95%         column 2 + gaps, 70%
+centre_band     column 2 + gaps, 135%        column 3, 99%                column 3, 73%
+mirrored_band   column 3, 164%               column 3, 121%               column 3, 90%
+weights_band    column 3, 138%               column 3, 102%               column 3, 76%
+==============  ===========================  ===========================  ==========================
 
-The table gives the planned regions of the centre arrangement in the band
-notation of the flow settings: rows s S B M A N n from south to north and
-columns w c1 g12 c2 g23 c3 e from west to east, a share of the width after
-@, a share of the height after /, and | joining rectangles. The densities
-are the scan-inserted area over the region's area on both outlines.
+No arrangement with the specified edges is under the bars on the target or
+on the 36% outline. On the 28% outline the edges, centre_band and
+weights_band arrangements are under them. Since the counts rank candidates
+whose shares lie within a few points of each other but do not predict
+routing, the three were judged by global routing on small outlines
+(section 8.5). The edges arrangement overflowed by 16,051 tracks at 28%, in
+channels A and B and the east gap, where its 256 bank nets leave the court
+across the east column, and the router named the east half of the middle
+row (1,011 nets against 645 tracks), a rectangle that the plan does not
+count. The centre_band arrangement routed at 28% with two seeds and is the
+arrangement built. The weights_band arrangement carries the readback chains
+across column 3 as well and was not routed. No RTL change was needed: the
+crossbar's per-bank selection already joins the queues in the band, so only
+the lanes cross the east column, and splitting it further would not take
+any net off that crossing.
 
-=========  =================================================  ===========  =====  =====
-Unit       Region                                             Area um2     45%    36%
-=========  =================================================  ===========  =====  =====
-spike      S:g12/0.8-1                                        1,249        20%    14%
-pointer    S:g12/0.3-0.8                                      6,150        39%    28%
-list       B:g12 | M:g12/0-0.25                               4,726        42%    27%
-expander   B..A:c2@0-0.27                                     68,960       73%    68%
-align      B..A:c2@0.27-0.61                                  86,551       72%    68%
-queues     B..A:c2@0.61-1 | B..A:g23 | A:c3@0-0.65 |          177,744      71%    58%
-           B:c3@0-0.65 | N:g23/0-0.5 | S:g23/0.5-1
-ctrl, apb  M:g12/0.25-1 | A:g12                                19,363       70%    47%
-=========  =================================================  ===========  =====  =====
+The table gives the planned regions of the centre_band arrangement in the
+band notation of the flow settings: rows s S B M A N n from south to north
+and columns w c1 g12 c2 g23 c3 e from west to east, a share of the width
+after @, a share of the height after /, and | joining rectangles. The
+densities are the scan-inserted area over the region's area on the 28%
+outline.
 
-The regions are not fenced. With every unit fenced into its region, global
-placement packed the court and gaps to the regions' densities, and global
-routing overflowed by 54,892 tracks on the target outline and 25,667 on a
-35% outline, while the same units placed free at a density of 0.60
-overflowed by 30,993 and 9,859 (section 8.5). Fencing the queues alone
-overflowed too (16,504 at 35%). The regions remain the plan that the cut
-counts rest on.
+=========  ==================================  ===========  =======
+Unit       Region                              Area um2     Density
+=========  ==================================  ===========  =======
+spike      M:w                                 1,249        12%
+pointer    S:g12/0.5-1 | B:g12                 6,150        22%
+list       M:g12/0-0.4                         4,726        31%
+expander   B..A:c2@0-0.45                      68,960       37%
+align      B..A:c2@0.45-1 | B..A:g23           86,551       34%
+queues     s..n:e                              177,744      55%
+ctrl, apb  M:g12/0.4-1 | A:g12 | N:g12/0-0.5   19,363       38%
+=========  ==================================  ===========  =======
 
-The main buses between units follow. A net is counted once for each unit
-that it reaches.
+The regions are not fenced, and the units are placed free at a density of
+0.60. The main buses between units follow. A net is counted once for each
+unit that it reaches.
 
 ==========================================  ======
 Bus                                         Nets
@@ -477,20 +500,11 @@ list sequencer to aligner (weight base)     51
 control to each table wrapper (write bus)   40 to 50
 ==========================================  ======
 
-The gate grouping is an estimate: a gate between two units goes with the
-one that it feeds, and cells beside the macro pins are counted at the pin
-that they reach. The cut counts do not see local congestion: global routing
-of the centre arrangement overflowed first where placement put queue logic
-into the narrow edge channels and channel segments beside the court, not at
-a cut.
+8.5 Floorplan attempts
+----------------------
 
-8.5 Floorplan attempts on the target outline
---------------------------------------------
-
-Five attempts were made on the 45% outline. The fifth rearranged the
-macros round the centre court and was run with its units fenced (H45) and
-free (O45). The table gives the overflow of global routing, in tracks summed
-over gcells.
+Six attempts were made on the 45% outline. The table gives the overflow of
+the first global route, in tracks summed over gcells.
 
 =====  ============================================================  ==========
 Run    Change                                                        Overflow
@@ -500,40 +514,53 @@ F2     channels kept clear of logic, a mirrored list row             77,034
 F3     a placement density of 0.80 that draws logic into the court   42,431
 V45    channel plan: units fenced by data flow, readback chains,     19,864
        APB row over the column 2/3 gap
-H45    centre arrangement, every unit fenced into its region         54,892
-O45    centre arrangement as built, units free at a density of 0.60  39,142
+O45    centre court, pins on the north and south edges, units free   39,142
+BD45   queue band with the specified pin edges (centre_band)         84,792
 =====  ============================================================  ==========
 
-The cut counts of the centre arrangement stay under the bars on the target
-outline, but the router counts a cut that the plan does not: the edge of
-the middle column, from the west side of gap 1/2 to the east side of gap
-2/3 over the full height. In run O45, 1,446 nets must cross it against
-1,039 tracks, 407 short, because every net between the court and the six
-macros of the outer columns and their pin registers crosses it in the
-channels, where the plan's cuts through the macros' middles count only
-those with pins beyond the middle. The court and the
-channel segments beside it hold 0.39 mm2 of cells within about 0.55 mm2,
-and the local wiring of the queues and the aligner fills the gcells where
-they meet the read ports and the pin rows. The outline search therefore
-placed the centre arrangement's units free at 0.60 on smaller outlines and
-judged each after the repair on global routes. The table gives the overflow
-of the first global route and what the repair left.
+In run BD45 the queue band holds the queues at 116% of its area, and 49,529
+tracks of overflow were left after the congestion rounds. The router named
+the middle row with its channels west of the band:
 
-=====  ===========  ==========  ==============================================
-Run    Utilization  Overflow    After the repair on global routes
-=====  ===========  ==========  ==============================================
-O34    33.96%       752         clean
-O35    35.03%       3,752       226 gcell edges with more wires than tracks
-O36    35.93%       3,503       clean
-O37    37.08%       5,966       overflow left, routing stopped
-O40    40.01%       14,493      overflow left, routing stopped
-O45    45.10%       39,142      overflow left, routing stopped
-=====  ===========  ==========  ==============================================
+::
 
-The layout is built at 36%, the highest utilization that routed clean. The
-35% outline kept 226 gcell edges over after the repair while 34% and 36%
-ended clean, so the 36% outline has little margin and rests on one placement
-seed.
+    [WARNING GRT-1285] 1192 nets must cross the edge of the area from (0.0, 427.8)
+    to (1614.6, 966.0) um, but at these settings the router counts 711 tracks
+    across it, so the route can't finish.
+
+The outline search then placed each arrangement with the specified edges on
+smaller outlines and judged it after the repair on global routes, where the
+stage fails on overflow that the repair leaves. A run that routed clean was
+repeated with a second placement seed. The table gives the runs of the
+arrangements as built (``runs/r17_pin_edges.rst`` has the others).
+
+======  ===========  ===========  ====  ==========  =================================
+Run     Arrangement  Utilization  Seed  Overflow    After the repair
+======  ===========  ===========  ====  ==========  =================================
+EA31    east         31%          1     43,108      4,071 left
+EA30    east         30%          1     44,054      clean
+EA30S2  east         30%          2     52,160      12,322 left
+EA29    east         29%          1     41,836      clean, setup short by 0.91 ns
+EA29S2  east         29%          2     48,572      6,722 left
+EF30    east_free    30%          1     39,167      7,983 left
+EF28    east_free    28%          1     26,953      3,950 left
+ED30    edges        30%          1     55,374      25,849 left
+ED28    edges        28%          1     39,977      16,051 left
+BD30    centre_band  30%          1     42,166      9,270 left
+BD29    centre_band  29%          1     38,722      clean
+BD29S2  centre_band  29%          2     32,718      3,506 left
+BD28    centre_band  28%          1     28,908      clean
+BD28S2  centre_band  28%          2     29,960      clean
+======  ===========  ===========  ====  ==========  =================================
+
+The centre_band arrangement routes at 28% with both seeds and at 29% with
+the first only, so the layout is built at 28%. Release 1.1's array (east)
+routed at 30% with its first seed, as in release 1.1, but not with the
+second at 30% or 29%, so release 1.1's 30% rested on one seed. The router
+names the edge of the queue band in the centre_band runs that fail (758
+nets against 658 tracks in BD29S2), where the lanes and the queue signals
+cross the east column in the channels, which limits this arrangement.
+
 
 9. Power and clock structure
 ============================

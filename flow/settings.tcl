@@ -74,8 +74,20 @@ set frozen_outline         {2242.04 1400.80}
 #             candidate of the channel plan)
 #   weights   the court in the middle with the four weight banks beside it
 #             and the pointer and list banks in the corners (a candidate)
-set arrangements           {centre east edges mirrored weights}
-set arrangement            [setting_from_env FLOORPLAN centre]
+#   east_free the east array with its units free at a density of 0.60 and
+#             the edge channels of the centre arrangement (a candidate)
+#   centre_band
+#             the centre court with the bank queues in a band along the east
+#             edge beside their pins (a candidate)
+#   mirrored_band
+#             centre_band with the east column mirrored, so that its read
+#             address faces the court and its port-0 control the band
+#             (a candidate)
+#   weights_band
+#             centre_band with only weight banks in the east column and the
+#             second list bank north of the court (a candidate)
+set arrangements           {centre east edges mirrored weights east_free centre_band mirrored_band weights_band}
+set arrangement            [setting_from_env FLOORPLAN centre_band]
 if {$arrangement ni $arrangements} {
     error "arrangement '$arrangement' is not one of: $arrangements"
 }
@@ -119,12 +131,117 @@ set sram_pin_groups {
 # bank row on a side edge that names two channels spreads over them.
 
 switch -- $arrangement {
+    east_free {
+        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.30]
+        set channel_first      {28 48 61 28}
+        set gap_first          {22 60 50 60}
+        set macro_slots {
+            P0  {north  west    MX}
+            W2  {north  middle  MX}
+            W0  {north  east    MX}
+            L0  {middle west    R0}
+            L1  {middle middle  R0}
+            P1  {south  west    R0}
+            W3  {south  middle  R0}
+            W1  {south  east    R0}
+        }
+        set place_groups [concat $sram_pin_groups {
+            spike     {u_spike_in\..*}        ~M:w
+            pointer   {u_pointer\..*}         ~M:g12/0.5-1
+            list      {u_list_seq\..*}        ~M:g12/0-0.5
+            expander  {u_expander\..*}        ~M:c3@0-0.3|M:g23
+            align     {u_weight_align\..*}    ~M:c3@0.3-0.42|A:c3/0-0.75|B:c3/0.25-1
+            queues    {g_bank\[\d+\]\..*}     ~M:c3@0.42-1|B..A:e@0.2-1|N:e@0.2-1/0-0.35|S:e@0.2-1/0.65-1
+            ctrl      {u_ctrl\..*}            ~N:g23
+            apb       {u_apb\..*}             ~N:g23
+            resets    {u_\w+_reset\..*}       ~N:g23
+        }]
+        set trunk_bands        {A B g23}
+        set pin_rows {
+            {apb    north  {gap 2/3}}
+            {spike  west   L0}
+            {bank   east   {channel B..channel A}  0-15}
+        }
+    }
+    centre_band - mirrored_band - weights_band {
+        # 28% is the highest utilization that routed clean after the repair
+        # on global routes with two placement seeds (runs F28 and F28S2; 29%
+        # routed with the first seed only, F29 and F29S2).
+        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.28]
+        # The east gap is the queue band. Gap 2/3 keeps only the port-0
+        # control of the east column (centre_band) or its read address
+        # (mirrored_band), and gap 1/2 the sequencers and control.
+        # Channels A and B carry the crossbar lanes and the east column's
+        # read data across the east column to the band, and the edge channels
+        # only the write bus, so A and B take the height.
+        set channel_first      {24 60 68 24}
+        set gap_first          {16 60 30 140}
+        if {$arrangement eq "weights_band"} {
+            set macro_slots {
+                P0  {north  west    MX}
+                L1  {north  middle  MX}
+                W2  {north  east    MX}
+                L0  {middle west    R0}
+                W0  {middle east    R0}
+                P1  {south  west    R0}
+                W3  {south  middle  R0}
+                W1  {south  east    R0}
+            }
+        } elseif {$arrangement eq "centre_band"} {
+            # L1 is turned MX, so that its read port faces channel B and
+            # channel A over the east column carries only W0's (run C30).
+            set macro_slots {
+                P0  {north  west    MX}
+                W2  {north  middle  MX}
+                W0  {north  east    MX}
+                L0  {middle west    R0}
+                L1  {middle east    MX}
+                P1  {south  west    R0}
+                W3  {south  middle  R0}
+                W1  {south  east    R0}
+            }
+        } else {
+            set macro_slots {
+                P0  {north  west    MX}
+                W2  {north  middle  MX}
+                W0  {north  east    R180}
+                L0  {middle west    R0}
+                L1  {middle east    MY}
+                P1  {south  west    R0}
+                W3  {south  middle  R0}
+                W1  {south  east    MY}
+            }
+        }
+        # The spike register sits beside its pins on the west edge, the
+        # sequencers between the pointer and list banks' address pins, the
+        # expander and aligner in the court, and each bank queue in the band
+        # beside its pins, with the ends of channels A and B next to it.
+        set place_groups [concat $sram_pin_groups {
+            spike     {u_spike_in\..*}        ~M:w
+            pointer   {u_pointer\..*}         ~S:g12/0.5-1|B:g12
+            list      {u_list_seq\..*}        ~M:g12/0-0.4
+            expander  {u_expander\..*}        ~B..A:c2@0-0.45
+            align     {u_weight_align\..*}    ~B..A:c2@0.45-1|B..A:g23
+            queues    {g_bank\[\d+\]\..*}     ~s..n:e
+            ctrl      {u_ctrl\..*}            ~M:g12/0.4-1|A:g12|N:g12/0-0.5
+            apb       {u_apb\..*}             ~M:g12/0.4-1|A:g12|N:g12/0-0.5
+            resets    {u_\w+_reset\..*}       ~M:g12/0.4-1|A:g12|N:g12/0-0.5
+        }]
+        set trunk_bands        {A B M g12 e}
+        # Each bank's pins are beside its queue, bank 0 northmost, spread
+        # over the full height of the band.
+        set pin_rows {
+            {apb    north  {gap 1/2}}
+            {spike  west   L0}
+            {bank   east   {south edge..north edge}  0-15}
+        }
+    }
     east {
         # The middle-column cut needs more tracks than the 45% outline has
         # (channel plan), so this arrangement is built at the highest
         # utilization that routed with the channel plan's regions (run W30;
         # 31% and more overflowed).
-        set layout_utilization 0.30
+        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.30]
         # south edge, channel B, channel A, north edge (um); the edge channels
         # carry the write bus of three macros each
         set channel_first      {21 48 61 21}
@@ -324,7 +441,7 @@ set place_density          [setting_from_env PLACE_DENSITY [expr {$arrangement e
 # 0 places the units without their regions' fences
 set place_fences           [setting_from_env PLACE_FENCES 1]
 set place_timing_driven    1
-set place_seed             1
+set place_seed             [setting_from_env PLACE_SEED 1]
 set mouth_blockages        1
 set mouth_blockage_depth   30.0
 # master  left  right (sites)

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -14,6 +15,8 @@ from readers import Lef, ReadError, Settings  # noqa: E402
 
 ORIENT_NAMES = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 PASS_CELLS = r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|dlybuf)"
+EDGES = ("north", "east", "south", "west")
+BANK_WIDTHS = {"bank_valid": 1, "bank_index": 6, "bank_weight": 4, "bank_ts": 4, "bank_ready": 1}
 
 
 # ---- DEF reader --------------------------------------------------------------
@@ -176,6 +179,128 @@ class Def:
         if connections is not None:
             connections[name] = members
         layers.setdefault(name, set()).update(used)
+
+
+# ---- Pin table of the plan ---------------------------------------------------
+
+class PinPlan:
+    """Port groups, their edges and the bank order from the plan's pin table."""
+
+    TITLE = re.compile(r"^\d+(\.\d+)*\.?\s+Pins\s*$")
+    BORDER = re.compile(r"^=+( +=+)*\s*$")
+    BANK_ORDER = re.compile(r"\bbank (\d+) to bank (\d+) from the (north|east|south|west)\b")
+
+    def __init__(self, path):
+        self.path = Path(path)
+        self.groups = []       # dict(name, patterns, edge, order)
+        self.bank_order = None  # (group, first, last, from)
+        self.problems = []
+        try:
+            lines = self.path.read_text().splitlines()
+        except OSError as error:
+            self.problems.append(f"{path}: cannot read the plan ({error.strerror})")
+            return
+        section = self._section(lines)
+        if section is not None:
+            rows = self._table(lines, *section)
+            if rows is not None:
+                self._groups(rows)
+
+    def problem(self, text):
+        self.problems.append(f"{self.path}: {text}")
+
+    @staticmethod
+    def _is_title(lines, index):
+        if index + 1 >= len(lines) or not lines[index].strip():
+            return False
+        underline = lines[index + 1].rstrip()
+        return bool(re.fullmatch(r"([-=~^\"'`#*+])\1+", underline)) and len(underline) >= len(lines[index].rstrip())
+
+    def _section(self, lines):
+        starts = [index for index, line in enumerate(lines) if self.TITLE.match(line) and self._is_title(lines, index)]
+        if len(starts) != 1:
+            self.problem(f"{len(starts)} numbered sections titled 'Pins', not 1")
+            return None
+        start = starts[0] + 2
+        end = next((index for index in range(start, len(lines)) if self._is_title(lines, index)), len(lines))
+        return start, end
+
+    def _table(self, lines, start, end):
+        borders = [index for index in range(start, end) if self.BORDER.match(lines[index])]
+        for first in range(0, len(borders) - 2, 3):
+            top, middle, bottom = borders[first:first + 3]
+            spans = [match.span() for match in re.finditer(r"=+", lines[top])]
+            if any([match.span() for match in re.finditer(r"=+", lines[index])] != spans for index in (middle, bottom)):
+                self.problem(f"the table at line {top + 1} has borders of different columns")
+                return None
+            header = [" ".join(self._cells(lines[index], spans)[column] for index in range(top + 1, middle)).split()
+                      for column in range(len(spans))]
+            names = [" ".join(words).lower() for words in header]
+            if "group" not in names or "edge" not in names:
+                continue
+            missing = [name for name in ("ports", "order") if name not in names]
+            if missing:
+                self.problem(f"the pin table at line {top + 1} has no column {', '.join(missing)}")
+                return None
+            rows = []
+            for index in range(middle + 1, bottom):
+                line = lines[index]
+                if not line.strip():
+                    continue
+                gaps = [line[spans[column][1]:spans[column + 1][0]] for column in range(len(spans) - 1)]
+                if any(gap.strip() for gap in gaps):
+                    self.problem(f"the pin table crosses a column edge at line {index + 1}")
+                    return None
+                cells = self._cells(line, spans)
+                if cells[0].strip():
+                    rows.append({name: cell.strip() for name, cell in zip(names, cells)})
+                elif not rows:
+                    self.problem(f"the pin table opens with a continuation line at line {index + 1}")
+                    return None
+                else:
+                    for name, cell in zip(names, cells):
+                        if cell.strip():
+                            rows[-1][name] = f"{rows[-1][name]} {cell.strip()}".strip()
+            if not rows:
+                self.problem(f"the pin table at line {top + 1} has no rows")
+                return None
+            return rows
+        self.problem("the section 'Pins' holds no table with columns Group, Ports, Edge and Order")
+        return None
+
+    @staticmethod
+    def _cells(line, spans):
+        cells = [line[low:high] for low, high in spans[:-1]]
+        return cells + [line[spans[-1][0]:]]
+
+    def _groups(self, rows):
+        for row in rows:
+            name = row["group"]
+            patterns = re.findall(r"``([^`]+)``", row["ports"])
+            edge = row["edge"].lower()
+            if not patterns:
+                self.problem(f"pin group '{name}' names no port")
+                continue
+            if edge not in EDGES:
+                self.problem(f"pin group '{name}' names no edge ('{row['edge']}')")
+                edge = None
+            group = {"name": name, "patterns": patterns, "edge": edge, "order": row["order"]}
+            self.groups.append(group)
+            match = self.BANK_ORDER.search(row["order"])
+            if match:
+                if self.bank_order is not None:
+                    self.problem(f"pin groups '{self.bank_order[0]['name']}' and '{name}' both give a bank order")
+                    continue
+                self.bank_order = (group, int(match.group(1)), int(match.group(2)), match.group(3))
+        if self.groups and self.bank_order is None:
+            self.problem("no pin group gives a bank order ('bank A to bank B from the EDGE')")
+
+    def group_of(self, name):
+        base = re.sub(r"\[\d+\]$", "", name)
+        found = [group for group in self.groups
+                 if any(fnmatch.fnmatchcase(base, pattern) or fnmatch.fnmatchcase(name, pattern)
+                        for pattern in group["patterns"])]
+        return found
 
 
 # ---- Checker -----------------------------------------------------------------
@@ -357,7 +482,7 @@ class Checker:
 
     # Pins
 
-    def pins(self):
+    def pins(self, plan):
         die = self.design.die
         sides = {}
         for name, pin in self.design.pins.items():
@@ -376,135 +501,124 @@ class Checker:
             if pin["layers"] != {wanted}:
                 self.fail(f"pin {name} on the {side} edge is on {sorted(pin['layers'])}, not {wanted}")
 
-        # Pin rows of the arrangement
-        rows = []
-        for row in self.settings.items("pin_rows"):
-            words = list(self.settings.tcl.splitlist(row))
-            if len(words) < 3:
-                self.fail(f"pin row '{row}' needs an interface, an edge and an anchor")
-                continue
-            rows.append(words)
-        widths = {"bank_valid": 1, "bank_ready": 1, "bank_index": 6, "bank_weight": 4, "bank_ts": 4}
-        bank_row = {}
-        interface_row = {}
-        for words in rows:
-            if words[0] == "bank":
-                match = re.fullmatch(r"(\d+)-(\d+)", words[3] if len(words) > 3 else "")
-                if not match:
-                    self.fail(f"bank row {words} has no bank range")
-                    continue
-                first, last = int(match.group(1)), int(match.group(2))
-                step = 1 if last >= first else -1
-                for bank in range(first, last + step, step):
-                    bank_row[bank] = words
-            else:
-                interface_row[words[0]] = words
-
-        def bank_of(name):
-            match = re.match(r"^(bank_\w+)\[(\d+)\]$", name)
-            if not match or match.group(1) not in widths:
-                return None
-            return int(match.group(2)) // widths[match.group(1)]
-
-        def row_of(name):
-            if name.startswith("spk_"):
-                return interface_row.get("spike")
-            if name.startswith("bank_"):
-                return bank_row.get(bank_of(name))
-            if re.match(r"^(apb_|scan_)|^(clk|rst_n|pclk|presetn)$", name):
-                return interface_row.get("apb")
-            return None
-
+        # Edges of the plan's pin table
+        for text in plan.problems:
+            self.fail(text)
+        ungrouped = []
+        misplaced = {}
+        sizes = {}
         for name, side in sides.items():
-            if name.startswith("bank_") and bank_of(name) is None:
-                self.fail(f"bank pin {name} is no bit of a bank bus")
+            groups = plan.group_of(name)
+            if not groups:
+                ungrouped.append(name)
                 continue
-            row = row_of(name)
-            if row is None:
-                self.fail(f"pin {name} belongs to no pin row")
-            elif side != row[1]:
-                self.fail(f"pin {name} is on the {side} edge, not the {row[1]}")
+            sizes[groups[0]["name"]] = sizes.get(groups[0]["name"], 0) + 1
+            edges = {group["edge"] for group in groups}
+            if len(edges) > 1:
+                self.fail(f"pin {name} is in pin groups {[group['name'] for group in groups]} of different edges")
+                continue
+            edge = edges.pop()
+            if edge is not None and side != edge:
+                misplaced.setdefault(groups[0]["name"], []).append((name, side, edge))
+        if plan.groups and ungrouped:
+            self.fail(f"{len(ungrouped)} pins are in no group of the plan's pin table, such as "
+                      f"{', '.join(sorted(ungrouped)[:4])}")
+        for group, pins in misplaced.items():
+            counts = {}
+            for _, side, _ in pins:
+                counts[side] = counts.get(side, 0) + 1
+            found = ", ".join(f"{count} on the {side}" for side, count in sorted(counts.items()))
+            self.fail(f"{len(pins)} of the {sizes[group]} pins of the {group} are not on the {pins[0][2]} edge "
+                      f"({found}), such as {min(pins)[0]}")
 
-        # gap spans between the macro columns
-        columns = getattr(self, "columns", [])
-        spans = {}
-        if len(columns) == 3:
-            spans = {"west gap": (self.um(die[0]), columns[0][0]), "gap 1/2": (columns[0][1], columns[1][0]),
-                     "gap 2/3": (columns[1][1], columns[2][0]), "east gap": (columns[2][1], self.um(die[2]))}
-
-        def along(name, side):
-            pin = self.design.pins[name]
-            return self.um(pin["x"] if side in ("north", "south") else pin["y"])
-
-        # spike link beside its anchor
-        spike = interface_row.get("spike")
-        if spike is not None:
-            anchor, side = spike[2], spike[1]
-            boxes = getattr(self, "boxes", {})
-            if anchor in boxes:
-                box = boxes[anchor]
-                low, high = (box[0], box[2]) if side in ("north", "south") else (box[1], box[3])
-            else:
-                low, high = spans.get(anchor, (None, None))
-            if low is not None:
-                for name in sides:
-                    if name.startswith("spk_") and not low <= along(name, side) <= high:
-                        self.fail(f"spike pin {name} at {along(name, side):.2f} um is not beside {anchor} "
-                                  f"({low:.2f} to {high:.2f})")
-
-        # each bank row holds its banks together, in the order of its range
-        # from the west on the north and south edges and from the north on the
-        # side edges
+        # Bank order along its edge
         bank_pins = 0
-        for words in rows:
-            if words[0] != "bank":
-                continue
-            side = words[1]
-            first, last = (int(value) for value in words[3].split("-"))
-            wanted = sorted(bank for bank, row in bank_row.items() if row is words)
-            if last < first:
-                wanted.reverse()
-            members = []
-            for name, pin_side in sides.items():
-                bank = bank_of(name) if name.startswith("bank_") else None
-                if bank in wanted and pin_side == side:
-                    position = along(name, side)
-                    members.append((position if side in ("north", "south") else -position, bank))
-            members.sort()
-            bank_pins += len(members)
-            runs = []
-            for _, bank in members:
-                if not runs or runs[-1][0] != bank:
-                    runs.append([bank, 0])
-                runs[-1][1] += 1
-            found = [run[0] for run in runs]
-            if found != wanted or any(run[1] != 16 for run in runs):
-                self.fail(f"the {side} bank row holds banks {found[:20]} with {[run[1] for run in runs][:20]} pins, "
-                          f"not banks {wanted[0]} to {wanted[-1]} in order, 16 pins each")
+        if plan.bank_order is not None:
+            bank_pins = self.bank_order(sides, plan)
 
-        # clocks over the APB row's gap, resets beside them
+        # clocks over an inner gap, resets beside them
         for name in ("clk", "rst_n", "pclk", "presetn"):
             if name not in self.design.pins:
                 self.fail(f"pin {name} is missing")
-        apb = interface_row.get("apb")
-        if apb is not None and spans:
-            if apb[2] not in spans or apb[2] in ("west gap", "east gap") or apb[1] not in ("north", "south"):
-                self.fail(f"the APB row is anchored on '{apb[2]}' of the {apb[1]} edge, not over an inner gap")
-            else:
-                left, right = spans[apb[2]]
-                for clock in ("pclk", "clk"):
-                    if clock in self.design.pins:
-                        x = self.um(self.design.pins[clock]["x"])
-                        if not left <= x <= right:
-                            self.fail(f"pin {clock} at x {x:.2f} um is not over its gap ({left:.2f} to {right:.2f})")
-            near = 4 * self.settings.number("pin_pitch_north")
-            for reset, clock in (("rst_n", "clk"), ("presetn", "pclk")):
-                if reset in self.design.pins and clock in self.design.pins:
-                    distance = abs(self.design.pins[reset]["x"] - self.design.pins[clock]["x"]) / self.scale
-                    if distance > near:
-                        self.fail(f"pin {reset} is {distance:.2f} um from {clock}, over {near:.2f}")
-        self.note(f"{len(sides)} signal pins, {bank_pins} bank pins in {sum(1 for words in rows if words[0] == 'bank')} "
-                  f"rows, arrangement {self.settings.text('arrangement')}")
+        columns = getattr(self, "columns", [])
+        if len(columns) == 3:
+            gaps = {"gap 1/2": (columns[0][1], columns[1][0]), "gap 2/3": (columns[1][1], columns[2][0])}
+            for clock in ("pclk", "clk"):
+                if sides.get(clock) in ("north", "south"):
+                    x = self.um(self.design.pins[clock]["x"])
+                    if not any(left <= x <= right for left, right in gaps.values()):
+                        self.fail(f"pin {clock} at x {x:.2f} um is over neither inner gap "
+                                  f"({gaps['gap 1/2'][0]:.2f} to {gaps['gap 1/2'][1]:.2f}, "
+                                  f"{gaps['gap 2/3'][0]:.2f} to {gaps['gap 2/3'][1]:.2f})")
+        near = 4 * self.settings.number("pin_pitch_north")
+        for reset, clock in (("rst_n", "clk"), ("presetn", "pclk")):
+            if reset in self.design.pins and clock in self.design.pins:
+                distance = abs(self.design.pins[reset]["x"] - self.design.pins[clock]["x"]) / self.scale
+                if distance > near:
+                    self.fail(f"pin {reset} is {distance:.2f} um from {clock}, over {near:.2f}")
+        self.note(f"{len(sides)} signal pins, {bank_pins} bank pins on their edge, edges from {plan.path}, "
+                  f"arrangement {self.settings.text('arrangement')}")
+
+    def bank_order(self, sides, plan):
+        group, first, last, start = plan.bank_order
+        edge = group["edge"]
+        if edge is None:
+            return 0
+        if {edge, start} <= {"north", "south"} or {edge, start} <= {"east", "west"}:
+            self.fail(f"the plan orders the banks from the {start}, which does not run along the {edge} edge")
+            return 0
+
+        def bank_of(name):
+            match = re.match(r"^(bank_\w+)\[(\d+)\]$", name)
+            if not match or match.group(1) not in BANK_WIDTHS:
+                return None
+            return int(match.group(2)) // BANK_WIDTHS[match.group(1)]
+
+        # every pin on the edge, from the plan's starting end
+        members = {name for name in sides if any(candidate is group for candidate in plan.group_of(name))}
+        along = {"north": lambda pin: -pin["y"], "south": lambda pin: pin["y"],
+                 "east": lambda pin: -pin["x"], "west": lambda pin: pin["x"]}[start]
+        for name in sorted(members):
+            if bank_of(name) is None:
+                self.fail(f"pin {name} of the {group['name']} is no bit of a bank bus")
+        sequence = []
+        for name, side in sides.items():
+            if side == edge:
+                bank = bank_of(name) if name in members else None
+                sequence.append((along(self.design.pins[name]), -1 if bank is None else bank, name))
+        sequence.sort()
+        banked = [index for index, item in enumerate(sequence) if item[1] >= 0]
+        if not banked:
+            self.fail(f"the {edge} edge holds no bank pins, not banks {first} to {last} from the {start}")
+            return 0
+        sequence = sequence[banked[0]:banked[-1] + 1]
+
+        runs = []
+        for _, bank, _ in sequence:
+            if not runs or runs[-1][0] != bank:
+                runs.append([bank, 0])
+            runs[-1][1] += 1
+        strangers = [name for _, bank, name in sequence if bank < 0]
+        if strangers:
+            self.fail(f"bank pins on the {edge} edge have other pins between them: {', '.join(strangers[:4])}")
+        found = [run[0] for run in runs if run[0] >= 0]
+        split = sorted({bank for bank in found if found.count(bank) > 1})
+        if split:
+            self.fail(f"the pins of banks {split[:8]} are not together on the {edge} edge")
+        step = 1 if last >= first else -1
+        wanted = list(range(first, last + step, step))
+        if not split and found != wanted:
+            self.fail(f"the {edge} edge holds banks {found[:20]} from the {start}, not {first} to {last}")
+        size = sum(BANK_WIDTHS.values())
+        counts = {}
+        for bank, count in runs:
+            if bank >= 0:
+                counts[bank] = counts.get(bank, 0) + count
+        short = {bank: count for bank, count in counts.items() if count != size}
+        if short:
+            self.fail(f"banks on the {edge} edge do not hold {size} pins each: "
+                      f"{', '.join(f'bank {bank} {count}' for bank, count in sorted(short.items())[:8])}")
+        return len(sequence) - len(strangers)
 
     # Scan chains
 
@@ -654,6 +768,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.json of the placement")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--plan", default="doc/plan.rst", help="plan whose pin table gives the pin edges")
     parser.add_argument("--layout-utilization", type=float,
                         help="utilization that the layout is built at, in place of the settings' value")
     parser.add_argument("--pending", default="signoff/pending",
@@ -669,7 +784,7 @@ def main():
             checker.layout_utilization = arguments.layout_utilization
         checker.outline()
         checker.macros()
-        checker.pins()
+        checker.pins(PinPlan(arguments.plan))
         checker.chains(arguments.chains)
         checker.layers()
     except ReadError as error:
