@@ -144,8 +144,11 @@ def main():
         if edge not in edges:
             raise ReadError(f"pin row '{row}': no edge {edge}")
         if interface == "apb":
-            names = groups["apb_in"] + [single["pclk"], single["presetn"]] + groups["apb_out"]
-            names += groups["scan_in"] + [single["clk"], single["rst_n"]] + groups["scan_out"]
+            # The clocks stand in the middle of the row, since the row is
+            # wider than the gap under it on the smaller outlines and the
+            # trunks start down the gap.
+            names = groups["apb_in"] + [single["pclk"], single["presetn"], single["clk"], single["rst_n"]]
+            names += groups["apb_out"] + groups["scan_in"] + groups["scan_out"]
         elif interface == "spike":
             names = list(groups["spike"])
         elif interface == "bank":

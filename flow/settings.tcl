@@ -164,10 +164,11 @@ switch -- $arrangement {
         }
     }
     centre_band - mirrored_band - weights_band {
-        # 28% is the highest utilization that routed clean after the repair
-        # on global routes with two placement seeds (runs F28 and F28S2; 29%
-        # routed with the first seed only, F29 and F29S2).
-        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.28]
+        # With the queues fenced into the band, global routing is clean up
+        # to 32% with two placement seeds (runs BE32 and BE32S2; 33%
+        # overflowed), but detailed routing left 5,180 violations at 32%
+        # (run R33) and 2,122 at 31% (run X31), and none at 30% (run X30).
+        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.30]
         # The east gap is the queue band. Gap 2/3 keeps only the port-0
         # control of the east column (centre_band) or its read address
         # (mirrored_band), and gap 1/2 the sequencers and control.
@@ -215,14 +216,17 @@ switch -- $arrangement {
         # The spike register sits beside its pins on the west edge, the
         # sequencers between the pointer and list banks' address pins, the
         # expander and aligner in the court, and each bank queue in the band
-        # beside its pins, with the ends of channels A and B next to it.
+        # beside its pins. The queues, with the crossbar selection that feeds
+        # them, are fenced into the band clear of the east column's address
+        # pins: left free, the crossbar straddled the band's edge and 742
+        # nets crossed it against 693 tracks (run BD29S2).
         set place_groups [concat $sram_pin_groups {
             spike     {u_spike_in\..*}        ~M:w
             pointer   {u_pointer\..*}         ~S:g12/0.5-1|B:g12
             list      {u_list_seq\..*}        ~M:g12/0-0.4
             expander  {u_expander\..*}        ~B..A:c2@0-0.45
             align     {u_weight_align\..*}    ~B..A:c2@0.45-1|B..A:g23
-            queues    {g_bank\[\d+\]\..*}     ~s..n:e
+            queues    {g_bank\[\d+\]\..*}     s..n:e@0.1-1
             ctrl      {u_ctrl\..*}            ~M:g12/0.4-1|A:g12|N:g12/0-0.5
             apb       {u_apb\..*}             ~M:g12/0.4-1|A:g12|N:g12/0-0.5
             resets    {u_\w+_reset\..*}       ~M:g12/0.4-1|A:g12|N:g12/0-0.5
@@ -558,8 +562,10 @@ set trunk_pin_reach        2.5
 # On the 30% layout the rounds take the narrowed trunks from 26 nets to two
 # by the fourth round; the data wires beside a trunk that stays at the same
 # segments are taken off in the ninth, and the last trunk is routed at the
-# rule's width in the twelfth (run K17). Six rounds left 18.4 um narrowed.
-set trunk_repair_rounds    12
+# rule's width in the twelfth (run K17). Six rounds left 18.4 um narrowed,
+# and on the 30% layout with the queue band twelve left one net of 0.4 um
+# (run R34).
+set trunk_repair_rounds    16
 # Margin (um) round a narrowed segment within which its net is routed again
 set trunk_repair_window    10.0
 # Worst slack (ns) that the trunk reroutes may cost in any scene
