@@ -177,19 +177,13 @@ register beside the pins.
 ======  ===============================================  ========  ==============================================  ================================================
 Ref     Failing case                                     Severity  Fix                                             Cover
 ======  ===============================================  ========  ==============================================  ================================================
-DR-25   The requirements put the spike link on the       high      The plan lets the spike link and bank ports     Table of candidates
-        west edge and the bank ports on the east edge              move where a cut cannot carry their nets. The   (``make channel-candidates``); floorplan check
-        in bank order; the rows put them on the north              centre array with the requirements' edges       of the pin rows in CI; bank order runs in the
-        and south edges, and the south edge read                   (candidate ``edges``) puts 503 nets across the  layout's record
-        banks 12 to 15 before 6 to 11.                             column-3 cut against 396 tracks (127%), so the
-                                                                   edges stay moved. Each bank row is in bank
-                                                                   order from the west, but rows that keep bank
-                                                                   order along the whole south edge overflowed in
-                                                                   global routing (runs F36, F36R, G34 and G35),
-                                                                   so the south edge holds banks 12 to 15 west of
-                                                                   banks 6 to 11. The deviation stays and the
-                                                                   integration notes give the pins by edge. APB
-                                                                   and scan stay north.
+DR-25   The requirements put the spike link on the       high      Closed in release 1.3. The pins are on the      Floorplan check, which takes the edges and the
+        west edge and the bank ports on the east edge              specified edges (plan section 8.3): the spike   bank order from the plan's pin table and fails
+        in bank order; the rows put them on the north              link west, the bank ports east in bank order,   release 1.2's rows (``runs/r17_pin_edges.rst``);
+        and south edges, and the south edge read                   APB and scan north, with the queues in a band   CI moves and reverses the placed bank pins and
+        banks 12 to 15 before 6 to 11.                             beside the bank pins. Release 1.2 kept them     the check must fail
+                                                                   moved, since the centre array with the
+                                                                   specified edges overflowed.
 DR-26   ``clk`` and ``pclk`` are met2 pins of default    high      None needed. The pin shape and the wire within  Trunk listing on the routed layout
         width in the APB row, so the root of the trunk             2.5 um of it are pin access, which the trunk
         starts narrow.                                             listing exempts, as on release 1.1's layout.
@@ -238,3 +232,56 @@ DR-36   Plan section 3 said that every port-1 output     medium    None in the l
         repair added for slew, load or timing: 84 one,             sections 3 and 10.2 and the integration notes
         16 two, 2 three and 2 four (runs R27, R28).                now say so.
 ======  ===============================================  ========  ==============================================  ================================================
+
+6. Review of the queue band
+===========================
+
+The queue band arrangement of release 1.3, its pin table, the candidate
+table, the clock trunk, the power grid and the read-capture distances were
+reviewed by a reader who had only the requirements and the plan, and who
+recomputed every usable-track figure (within half a track), the region
+densities, the three-track trunk deduction, the bank pin pitch (5.92 um on
+met3, 94.7 um a bank), the stall loop (about 2.9 mm, 7.4 ns of 12.1 ns at the
+slow corner with repeaters), the half-cycle read from L1 and the bank output
+budget. The cases below were found.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+DR-37   ``clk`` and ``pclk`` stand on met2 in the APB    medium    None needed. As in DR-26, the pin and the wire  Trunk listing on the routed layout (R31, R32)
+        row, so each root net starts as a single-width             within 2.5 um of it are pin access, which the
+        met2 stub.                                                 listing exempts.
+DR-38   Turning L1 MX puts its port-0 data and mask      medium    The plan now says that channel A over the east  Global routing with two seeds (BD28, BD28S2);
+        (36 nets) and the chain A readback into                    column carries W0's read data and L1's port-0   sign-off setup slack of the chain paths
+        channel A, so channel A does not carry "only               pins. The router judged the turn: 2,684 tracks
+        W0's read data", and chain A (P0, L0, W2, L1,              left at 30% with it, 5,649 without (BC30 and
+        W0) bends round L1.                                        BA30). The chain order is unchanged (DR-30).
+DR-39   No on-grid met3 trunk crosses a met4 strap       medium    None in the plan. The trunk repair stage        Trunk listing; the trunk repair took 39 narrowed
+        pair at double spacing, since the rails' via               redraws or reroutes each narrowed segment.      nets (69.1 um) to none in 10 rounds of 12 (R31)
+        stacks leave windows of 0.44 um between
+        tracks, and the band's trunk is the longest.
+DR-40   The edge channels and gap 2/3 get no trunk       low       None. The arrangement names the bands that      Channel plan report; global routing
+        deduction, though clocked pin registers sit                carry a trunk; the others differ by a few
+        there.                                                     tracks, within the spread of the router runs.
+DR-41   The APB row of 111 pins and 7 gaps is 107.6 um   medium    The clocks and resets now stand in the middle   Floorplan check on the layout outline, which
+        wide, wider than gap 1/2 (91.08 um at 28%), so             of the row, over the gap's centre. On the 30%   failed on run R34's ``clk`` at x = 789.13 um,
+        its east end lies over W2.                                 outline the old order put ``clk`` 0.23 um over  past the gap's edge at 788.90 um
+                                                                   W2.
+DR-42   The pin table gives no bit ranges per bank and   low       Plan section 8.3 now gives the bits of bank k   Floorplan check; its negative test in CI
+        says that the requirements fix the edge of                 and marks the clock and reset edge as the
+        the clocks and resets, which they do not.                  plan's choice.
+DR-43   L1's list address runs from the sequencer in     low       None in the floorplan. Both paths are timed at  Sign-off setup slack at the slow corner (+0.679
+        gap 1/2 to L1's address pins in the band,                  sign-off with extracted wires.                  ns, R31)
+        about 2.9 mm; W0 and W1's weight addresses go
+        round to the band, about 1 mm. Section 10.2 did
+        not list them.
+DR-44   With met5 the SoC's layer, current enters the    medium    The IR figure is given for both feeds on the    Sign-off IR group (0.05%, R31); edge-fed IR run
+        straps at their ends, and the plan gave no                 28% layout.                                     I3 (0.29%, 5.21 mV)
+        figure for that feed.
+DR-45   The SRAM's late derate of 1.325 leaves out the   low       None. The SRAM factor takes the place of the    Sign-off timing with the constraints' derates
+        5% OCV that every other late factor carries.               OCV for the macro, since the typical-only
+                                                                   model's 25% covers it; section 10.1 says so.
+DR-46   Sections 3, 12 and 13 gave release 1.2's         low       The plan's figures are those of the 28% layout  This review table; the release record
+        figures (outline, read buffers, views).                    (R31, R32).
+======  ===============================================  ========  ==============================================  ================================================
+

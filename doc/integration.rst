@@ -14,13 +14,14 @@ The synaptic connectivity decoder is delivered as one hardened block,
 automotive grade change. Its behaviour is given in the Olomao-SCD interface
 specification and its implementation in the Olomao-SCD implementation plan.
 
-The outline is 2,318.40 x 1,449.76 um (3.361 mm2), at 36% utilization, with
-the macros round a central logic court (Olomao-SCD implementation plan,
-section 8.2). The 2,242.04 x 1,400.80 um outline of the 45% target did not
-route and stays open (plan section 8.1), so a chip floorplan should reserve
-the larger outline. In run R28 the block contains eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 40,620 placed cells
-(450,314 um2) with both clock trees, among them 7,923 scan flip-flops.
+The outline is 2,422.82 x 1,515.04 um (3.671 mm2), at 28% utilization, with
+the macros round a central logic court and the bank queues in a band along
+the east edge (Olomao-SCD implementation plan, section 8.2). The
+2,242.04 x 1,400.80 um outline of the 45% target did not route and stays
+open (plan section 8.1), so a chip floorplan should reserve the larger
+outline. In run R31 the block contains eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 39,480 placed cells
+(462,461 um2) with both clock trees, among them 7,923 scan flip-flops.
 
 ``make handoff`` writes the views below into ``build/views`` from the
 finished layout and reads each one back. The corners are ``ss_100C_1v60``
@@ -53,16 +54,14 @@ included, and every output with a 10 fF load. For ``rst_n`` and ``presetn``
 to the registers that it reaches, and the chip level needs no budget for
 them. ``scan_en`` and ``scan_mode`` are held by case analysis and carry no
 budget (section 4). The tables below list the pins by edge, as the abstract
-of run R28 gives them.
+of run R31 gives them.
 
-The signal pins lie in four rows on the north and south edges, over the two
-gaps beside the logic court, and not on the edges that the Olomao-SCD
-interface specification names for the spike link (west) and the bank ports
-(east): with the court in the middle of the macro array the bank ports'
-nets cannot cross the east macro column (design review DR-25). Each row is
-in bank order from the west, but the south edge holds banks 12 to 15, after
-the spike link, west of banks 6 to 11, since the rows that kept bank order
-along the whole south edge overflowed in global routing.
+The pins are on the edges that the Olomao-SCD interface specification
+names. The spike link is on the west edge, beside the middle macro row. The
+16 bank ports are on the east edge over its full height, bank 0 northmost,
+each bank's 16 pins together, beside the band that holds their queues. APB,
+scan, both clocks and both resets are in one row on the north edge over the
+gap west of the court.
 
 .. include:: pins.rst
 
@@ -145,8 +144,8 @@ Mode ``shift`` times both clocks at 50.0 ns with the uncertainty, crossings
 and grade change of mode ``func``. ``scan_in`` and ``scan_out`` get 20.0 ns
 outside the block (40% of the period), the functional ports keep their
 budgets, and ``rst_n`` and ``presetn`` reach their registers directly
-within one period, without a hold check. Run R28 closes the mode with
-+21.97 ns of setup and +0.105 ns of hold slack.
+within one period, without a hold check. Run R31 closes the mode with
++21.58 ns of setup and +0.094 ns of hold slack.
 
 5. Supply
 =========
@@ -156,18 +155,18 @@ which run west to east across the whole outline (section 2). The chip grid
 connects to the block through them alone, on met5. The pins also hold the ends of
 the met1 rails at the east and west edges, which need no connection. The
 static IR drop limit of 3% per rail (54 mV at 1.80 V) runs from the chip's
-supply to every cell and is shared with the level above. In run R28 the
+supply to every cell and is shared with the level above. In run R31 the
 drop inside the block, from its met5 pins to its cells, is 0.05% (0.83 mV),
 so the chip level may take the rest, about 53 mV (2.95%), for its own grid.
 
 This figure is an estimate. It takes each SRAM at 5 mW, as the limits of
 the block give, and feeds the grid at every point of the met5 pins, so it
 assumes that each strap is held at the supply along its whole length. A
-strap is 1.6 um of met5 across 2,318.4 um, so a chip that reaches the
+strap is 1.6 um of met5 across 2,422.8 um, so a chip that reaches the
 straps only at the block's east and west edges sees more drop inside the
-block, whose logic court lies in the middle, 0.9 to 1.4 mm from both edges.
-Fed at both ends of every strap alone, the block drops 0.28% (5.07 mV)
-under the same power (run I2), which leaves the chip level 2.72% (49 mV).
+block, whose logic court lies in the middle, 0.8 to 1.4 mm from both edges.
+Fed at both ends of every strap alone, the block drops 0.29% (5.21 mV)
+under the same power (run I3), which leaves the chip level 2.71% (49 mV).
 
 6. Clock domain crossings
 =========================
@@ -250,17 +249,16 @@ block instance again, and must set its own derates on the ``scd`` cell to
 
 Each data input of a model is timed at the transition that the budgets'
 driver, a ``sky130_fd_sc_hd__buf_2``, gives into that pin's own load at the
-model's corner (0.027 to 0.102 ns rising and 0.031 to 0.073 ns falling at
-ss, 0.015 to 0.061 and 0.017 to 0.039 ns at tt, 0.011 to 0.044 and 0.012 to
-0.027 ns at ff in run R28), and the clock pins at an ideal edge. The setup
+model's corner (0.028 to 0.103 ns at ss, 0.016 to 0.063 ns at tt and 0.011
+to 0.046 ns at ff in run R31), and the clock pins at an ideal edge. The setup
 and hold checks keep those values whatever the transition, so a slower
 driver needs its own margin. Under the same budgets a model reads at most
-0.0005 ns more slack than flat timing of the block (run R28).
+0.0005 ns more slack than flat timing of the block (run R31).
 
 The models leave out the exceptions given with ``-to``, which are the
 crossings of section 6, so they can be tighter than the block. Every model
 gives 25 C and 1.80 V in its header and the area of the cells and macros
-alone (2,726,622 um2 in run R28), so a model is chosen by its file name and
+alone (2,738,769 um2 in run R31), so a model is chosen by its file name and
 the outline is taken from the abstract.
 
 ``scd.v`` has no supply pins and no taps or fill, but keeps the antenna
@@ -288,7 +286,7 @@ less than twice its spacing. The lengths by layer, the count of trunk and
 leaf nets and the nearest shape to a segment at the rule's width follow,
 and the last line reads ``clock trunks: every segment on met3 or met4 at
 twice the default width and twice the spacing`` or ``clock trunks: N
-faults``. On run R28's layout every segment of the 126 trunk nets passes,
+faults``. On run R31's layout every segment of the 157 trunk nets passes,
 and the nearest shape stands 0.600 um from a trunk.
 
 ``make handoff`` reads every view back, the netlists, the constraints, the

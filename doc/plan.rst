@@ -67,9 +67,9 @@ after the falling edge on a typical-only model. Every port-1 output is captured
 by a register with no logic between the two in the netlist. The register is
 left free beside the macro's pins, and the layout's design repair puts
 buffers on the read-data nets that are long or over a limit, so that on
-the routed layout 104 of the 256 read-data nets pass one to four buffers
-(Olomao-SCD design review, DR-36); the half-cycle read budget (section 10.2)
-holds with them at sign-off.
+the routed layout 170 of the 256 read-data nets pass one to three buffers
+(Olomao-SCD design review, DR-36, run R31); the half-cycle read budget
+(section 10.2) holds with them at sign-off.
 The registers that drive the port-0 address, data and mask pins have no reset,
 so that a core reset can drop a write but never move it to another word. The
 wrapper holds both chip selects inactive while ``scan_mode`` is high, so that
@@ -265,10 +265,10 @@ On the target outline the macros cover 72% of the core and block met1 to
 met4, so that 151.2 um of height is left for the four horizontal channels
 and 192.7 um of width for the four vertical gaps. With the pins on the edges
 that the requirements fix (section 8.3), no arrangement of the macros
-routes there (section 8.5). The layout is built with the queue band of
-section 8.2 at 28%, the highest utilization that routed clean after the
-repair on global routes with two placement seeds, which gives 2,422.82 x
-1,515.04 um (3.671 mm2). The 45% target stays open, and the floorplan check
+routes there (section 8.5). With the queue band of section 8.2, global
+routing is clean up to 32% with two placement seeds, but detailed routing
+closes only at 30% and below, so the layout is built at 30%, which gives
+2,392.00 x 1,496.00 um (3.578 mm2). The 45% target stays open, and the floorplan check
 and the outline goal report it as a miss.
 
 The channels and gaps take their first widths from the channel plan, and the
@@ -276,16 +276,16 @@ floorplan script scales them to the outline on the SRAM edge grid. The table
 gives the widths on both outlines.
 
 ==============  ==========  =============  =============
-Channel         First um    45% outline    28% outline
+Channel         First um    45% outline    30% outline
 ==============  ==========  =============  =============
 south edge      24          19.66          33.46
-channel B       60          52.49          93.36
-channel A       68          59.02          101.66
-north edge      24          20.00          36.94
-west gap        16          12.42          24.38
-gap 1/2         60          46.92          91.08
-gap 2/3         30          23.92          45.54
-east gap        140         109.48         212.52
+channel B       60          52.49          86.46
+channel A       68          59.02          94.06
+north edge      24          20.00          32.40
+west gap        16          12.42          22.08
+gap 1/2         60          46.92          83.72
+gap 2/3         30          23.92          41.86
+east gap        140         109.48         195.04
 ==============  ==========  =============  =============
 
 The east gap is the queue band, which holds the 16 bank queues beside their
@@ -313,16 +313,22 @@ South    R0, port 1 faces channel B    P1          W3           W1
 In R0 the macro has port 1's read data on its north edge, port 1's address
 on its east edge, port 0's data on its south edge and port 0's control on
 its west edge. L0's read port faces channel A. L1 is turned MX, so that its
-read port faces channel B and channel A over the east column carries only
-W0's read data beside the lanes (run BC30). Every read port faces the court
+read port faces channel B and channel A over the east column carries W0's
+read data and L1's port-0 pins beside the lanes, not two read buses (run
+BC30). Every read port faces the court
 or a channel that opens into it. The east column's read address faces the
 band, and its port-0 control faces gap 2/3. The readback chains keep their
 order: channel A's chain runs P0, L0, W2, L1, W0 and channel B's P1, W3, W1.
 
 The expander and the aligner fill the court, with the aligner's east end in
-gap 2/3. The crossbar's per-bank selection joins the queues, so the lanes
-(8 targets, weights, the time stamp and the grants) cross the east column in
-channels A and B, and the queue space and idle signals return. Each macro
+gap 2/3. The queues, with the crossbar's per-bank selection that feeds them,
+are fenced into the band during global placement, over all but the 10% of
+its width beside the east column, where the column's read-address pins and
+their registers sit. The lanes (8 targets, weights, the time stamp and the
+grants) therefore cross the east column in channels A and B, and the queue
+space and idle signals return. Left free, the placer spread the crossbar's
+gates across the band's edge, and 742 nets crossed that edge against 693
+tracks (run BD29S2); fenced, 257 nets crossed it (run BE30). Each macro
 keeps a placement halo. The pins on its long edges are on met4, so met3 is
 blocked in the halo bands along those edges, which keeps the clock trunks
 from running beside the read pins, where the router narrowed them. No other
@@ -349,12 +355,19 @@ clocks and resets  ``clk``, ``rst_n``, ``pclk``,    north   not fixed
                    ``presetn``
 =================  ===============================  ======  ====================================
 
+Bank k has the pins ``bank_valid[k]``, ``bank_index[6k+5:6k]``,
+``bank_weight[4k+3:4k]``, ``bank_ts[4k+3:4k]`` and ``bank_ready[k]``. The
+requirements put APB and scan on the north edge; the clocks and resets go
+there too by the plan's choice, beside the APB and scan pins that they time.
+
 The spike link is centered on L0's slot of the west edge, on met3. The bank
 ports are spread over the full height of the east edge on met3, bank 0
 northmost, so that each queue sits in the band beside its own pins. The APB
-row (APB inputs, ``pclk``, ``presetn``, APB outputs, scan inputs, ``clk``,
-``rst_n``, scan outputs) is centered on gap 1/2 at a pitch of 0.92 um on
-met2, and an empty pin place separates two groups in a row. Release 1.2's
+row (APB inputs, ``pclk``, ``presetn``, ``clk``, ``rst_n``, APB outputs, scan
+inputs, scan outputs) is centered on gap 1/2 at a pitch of 0.92 um on met2,
+and an empty pin place separates two groups in a row. The row is 107.6 um
+wide, wider than the gap on the 30% outline (83.72 um), so the clocks stand
+in its middle, over the gap's centre, where their trunks start. Release 1.2's
 rows on the north and south edges stay buildable as ``FLOORPLAN=centre``, and
 the floorplan check fails them.
 
@@ -380,21 +393,21 @@ tracks are those that remain. The tables give them on the target and layout
 outlines of the chosen arrangement.
 
 ==============  ==========  ==========
-Channel         Usable 45%  Usable 28%
+Channel         Usable 45%  Usable 30%
 ==============  ==========  ==========
 south edge      51          91
-channel B       137         254
-channel A       156         278
-north edge      52          101
+channel B       137         235
+channel A       156         256
+north edge      52          88
 ==============  ==========  ==========
 
 ==============  ==========  ==========
-Gap             Usable 45%  Usable 28%
+Gap             Usable 45%  Usable 30%
 ==============  ==========  ==========
-west gap        31          54
-gap 1/2         108         218
-gap 2/3         53          107
-east gap        264         508
+west gap        31          48
+gap 1/2         108         200
+gap 2/3         53          98
+east gap        264         464
 ==============  ==========  ==========
 
 Each unit is found in the netlist by its instance names, and every gate
@@ -432,56 +445,62 @@ the court in the middle with the queues in the east band (centre_band), the
 same with the east column mirrored (mirrored_band), and the same with only
 weight banks in the east column and L1 north of the court (weights_band).
 The table gives the worst share of each on the target outline, on release
-1.2's 36% outline and on the 28% outline, with the cut or edge that sets it.
+1.2's 36% outline, on the 32% outline and on the 30% outline that is built,
+with the cut or edge that sets it.
 
-==============  ===========================  ===========================  ==========================
-Arrangement     45% outline                  36% outline                  28% outline
-==============  ===========================  ===========================  ==========================
-east            column 3 + gaps, 163%        column 3 + gaps, 119%        column 3 + gaps, 86%
-east_free       column 3 + gaps, 163%        column 3 + gaps, 119%        column 3 + gaps, 86%
-edges           column 2 + gaps, 130%        column 2 + gaps, 95%         column 2 + gaps, 70%
-centre_band     column 2 + gaps, 135%        column 3, 99%                column 3, 73%
-mirrored_band   column 3, 164%               column 3, 121%               column 3, 90%
-weights_band    column 3, 138%               column 3, 102%               column 3, 76%
-==============  ===========================  ===========================  ==========================
+==============  =====================  =====================  =====================  =====================
+Arrangement     45% outline            36% outline            32% outline            30% outline
+==============  =====================  =====================  =====================  =====================
+east            column 3 + gaps, 163%  column 3 + gaps, 119%  column 3 + gaps, 103%  column 3 + gaps, 94%
+east_free       column 3 + gaps, 163%  column 3 + gaps, 119%  column 3 + gaps, 103%  column 3 + gaps, 94%
+edges           column 2 + gaps, 130%  column 2 + gaps, 95%   column 2 + gaps, 83%   column 2 + gaps, 76%
+centre_band     column 2 + gaps, 135%  column 3, 99%          column 3, 86%          column 3, 79%
+mirrored_band   column 3, 164%         column 3, 121%         column 3, 106%         column 3, 97%
+weights_band    column 3, 138%         column 3, 102%         column 3, 89%          column 3, 82%
+==============  =====================  =====================  =====================  =====================
 
 No arrangement with the specified edges is under the bars on the target or
-on the 36% outline. On the 28% outline the edges, centre_band and
-weights_band arrangements are under them. Since the counts rank candidates
-whose shares lie within a few points of each other but do not predict
-routing, the three were judged by global routing on small outlines
-(section 8.5). The edges arrangement overflowed by 16,051 tracks at 28%, in
-channels A and B and the east gap, where its 256 bank nets leave the court
-across the east column, and the router named the east half of the middle
-row (1,011 nets against 645 tracks), a rectangle that the plan does not
-count. The centre_band arrangement routed at 28% with two seeds and is the
-arrangement built. The weights_band arrangement carries the readback chains
-across column 3 as well and was not routed. No RTL change was needed: the
-crossbar's per-bank selection already joins the queues in the band, so only
-the lanes cross the east column, and splitting it further would not take
-any net off that crossing.
+on the 36% outline. On the 32% outline only the edges arrangement is under
+them, and centre_band misses three bars by one point each (column 3 and the
+edge of column 2 + gaps at 86%, the band at 75% density). On the 30% outline
+edges, centre_band and weights_band are under them. Since the counts rank
+candidates whose shares lie within a few points of each other but do not
+predict routing, the candidates were judged by global routing on small
+outlines (section 8.5). The edges arrangement overflowed by 16,051 tracks
+even at 28%, in channels A and B and the east gap, where its 256 bank nets
+leave the court across the east column, and the router named the east half
+of the middle row (1,011 nets against 645 tracks), a rectangle that the
+plan does not count. The centre_band arrangement with its queues fenced
+routed globally at 32% with two seeds and in detail at 30%, and is the
+arrangement built. On its placed
+cells the band's edge carries 257 nets, where the plan, which puts every
+crossbar gate with the queues, counts 390. The weights_band arrangement
+carries the readback chains across column 3 as well and was not routed. No
+RTL change was needed: the crossbar's per-bank selection already joins the
+queues in the band, so only the lanes cross the east column, and splitting
+it further would not take any net off that crossing.
 
 The table gives the planned regions of the centre_band arrangement in the
 band notation of the flow settings: rows s S B M A N n from south to north
 and columns w c1 g12 c2 g23 c3 e from west to east, a share of the width
 after @, a share of the height after /, and | joining rectangles. The
-densities are the scan-inserted area over the region's area on the 28%
+densities are the scan-inserted area over the region's area on the 30%
 outline.
 
 =========  ==================================  ===========  =======
 Unit       Region                              Area um2     Density
 =========  ==================================  ===========  =======
-spike      M:w                                 1,249        12%
-pointer    S:g12/0.5-1 | B:g12                 6,150        22%
-list       M:g12/0-0.4                         4,726        31%
-expander   B..A:c2@0-0.45                      68,960       37%
-align      B..A:c2@0.45-1 | B..A:g23           86,551       34%
-queues     s..n:e                              177,744      55%
-ctrl, apb  M:g12/0.4-1 | A:g12 | N:g12/0-0.5   19,363       38%
+spike      M:w                                 1,249        14%
+pointer    S:g12/0.5-1 | B:g12                 6,150        25%
+list       M:g12/0-0.4                         4,726        34%
+expander   B..A:c2@0-0.45                      68,960       38%
+align      B..A:c2@0.45-1 | B..A:g23           86,551       35%
+queues     s..n:e@0.1-1 (fenced)               177,744      68%
+ctrl, apb  M:g12/0.4-1 | A:g12 | N:g12/0-0.5   19,363       42%
 =========  ==================================  ===========  =======
 
-The regions are not fenced, and the units are placed free at a density of
-0.60. The main buses between units follow. A net is counted once for each
+Only the queues are fenced, and the other units are placed free at a
+density of 0.60. The main buses between units follow. A net is counted once for each
 unit that it reaches.
 
 ==========================================  ======
@@ -515,12 +534,16 @@ F3     a placement density of 0.80 that draws logic into the court   42,431
 V45    channel plan: units fenced by data flow, readback chains,     19,864
        APB row over the column 2/3 gap
 O45    centre court, pins on the north and south edges, units free   39,142
-BD45   queue band with the specified pin edges (centre_band)         84,792
+BE45   queue band with the specified pin edges, queues fenced        not placed
+BD45   as BE45 with the queues free                                  84,792
 =====  ============================================================  ==========
 
-In run BD45 the queue band holds the queues at 116% of its area, and 49,529
-tracks of overflow were left after the congestion rounds. The router named
-the middle row with its channels west of the band:
+The sixth attempt is the arrangement as built. In run BE45 the queues need
+177,744 um2 of rows in a fence that has 135,733 um2 on this outline (131%),
+so global placement stopped (GPL-0301). With the queues free (run BD45) the
+band holds them at 116% of its area, and 49,529 tracks of overflow were left
+after the congestion rounds. The router named the middle row with its
+channels west of the band:
 
 ::
 
@@ -551,15 +574,38 @@ BD29    centre_band  29%          1     38,722      clean
 BD29S2  centre_band  29%          2     32,718      3,506 left
 BD28    centre_band  28%          1     28,908      clean
 BD28S2  centre_band  28%          2     29,960      clean
+BE33    centre_band  33%          1     47,879      overflow left (GRT-0232)
+        (fenced)
+BE32    as BE33      32%          1     39,775      clean
+BE32S2  as BE33      32%          2     41,256      clean, SRAM clocks 0.39 to
+                                                    0.41 ns late
+BE31    as BE33      31%          1     44,493      clean
+BE31S2  as BE33      31%          2     48,661      clean, setup short by 2.46 ns
+BE30    as BE33      30%          1     42,656      clean
+BE30S2  as BE33      30%          2     49,884      clean, setup short by 1.68 ns
 ======  ===========  ===========  ====  ==========  =================================
 
-The centre_band arrangement routes at 28% with both seeds and at 29% with
-the first only, so the layout is built at 28%. Release 1.1's array (east)
-routed at 30% with its first seed, as in release 1.1, but not with the
-second at 30% or 29%, so release 1.1's 30% rested on one seed. The router
-names the edge of the queue band in the centre_band runs that fail (758
-nets against 658 tracks in BD29S2), where the lanes and the queue signals
-cross the east column in the channels, which limits this arrangement.
+With its queues free, the centre_band arrangement routed at 28% with both
+seeds and at 29% with the first only. The router named the edge of the
+queue band in the runs that failed (758 nets against 658 tracks in BD29S2),
+and on BD29S2's placement 742 nets crossed it, most of them between gates
+of the crossbar that the placer had spread across the edge. Fencing the
+queues, with the crossbar gates that feed them, into the band took that
+count to 257 (BE30) and let the arrangement route clean at 32% with both
+seeds, while 33% overflowed. Global routing there resolved its last
+overflow by routing upper layers off their tracks, and detailed routing of
+the 32% layout left 5,180 violations in the band beside L1, where the lanes
+from channels A and B fan out to the queues of the middle banks (run R33);
+at 31% it left 2,122 (run X31), and at 30% none (run X30). The layout is
+therefore built at 30%, the size of release 1.1's outline. The second seed
+left timing that the repair on global routes did not close at 30% and 31%
+(a path from the lane registers, which the placer had drawn into the band,
+through the collision check to the aligner, with the band's clock 1.2 ns
+later than the court's) and SRAM clocks late of their capture registers at
+32%, so only the first seed's placement was ready for detailed routing.
+Release 1.1's array (east) routed at 30% with its first seed, as in release
+1.1, but not with the second at 30% or 29%, so release 1.1's 30% rested on
+one seed.
 
 
 9. Power and clock structure
@@ -572,9 +618,9 @@ pins, since met5 is otherwise the SoC's. Static IR drop is at most 3% per rail
 with each SRAM at 5 mW.
 
 The ``clk`` pin stands in the APB row over gap 1/2 at the north edge. The
-tree's trunk runs from it on met4 in the inner gaps and on met3 along
-channels A and B and across the court, at double width and double spacing,
-through the last buffer level. Only leaf nets use met1 and
+tree's trunk runs from it on met4 in gap 1/2 and the queue band and on met3
+along channels A and B, across the court and across the east column to the
+band, at double width and double spacing, through the last buffer level. Only leaf nets use met1 and
 met2. The router narrows a trunk to the default width where it cannot keep
 the double spacing, mostly beside the supply via stacks under the met4
 straps, so a stage after the routed repair redraws such segments at the
@@ -590,8 +636,10 @@ that the rounds left over the slew limit less half the routed repair's
 margin are repaired and routed, and the trunks are checked again in another
 round. On the 30% layout twelve rounds routed every trunk at the rule's
 width, the last two needing the ninth to twelfth rounds (run K17,
-``runs/r13_trunk_rounds.rst``). On the 36% layout the stage ends after
-five rounds of twelve (run R28, ``runs/r15_centre_court.rst``). A
+``runs/r13_trunk_rounds.rst``). On release 1.2's 36% layout the stage
+ended after five rounds of twelve (run R28), and on the 28% layout with the
+queue band it takes 39 narrowed nets (69.1 um) to none in ten rounds (run
+R31, ``runs/r17_pin_edges.rst``). A
 first-nets route of the trunks, with the router's timing off, left as many
 narrowed segments as the default route (run K20), so the trunks get their
 corridors from this stage and the halo bands of section 8.2.
@@ -620,7 +668,8 @@ SRAM arcs, early             0.90         0.90         0.90
 The slow-corner cell derate is the 5% OCV times the 6% end-of-life derate, and
 the fast-corner clock-path derate is the 5% OCV times the 6% early end-of-life
 derate. The SRAMs have only a typical model, so their arcs take 25% at the slow
-corner, times the end-of-life derate. Maximum transition is 0.8 ns on data nets
+corner, times the end-of-life derate, in place of the 5% OCV, which the wider
+factor covers. Maximum transition is 0.8 ns on data nets
 and 0.4 ns on clock nets.
 
 10.2 Paths
@@ -637,9 +686,14 @@ SRAM read                            6.25 ns half cycle; clock to ``dout`` up to
 spike inputs                         5.6 ns outside, about 6.5 ns inside to the first register
 bank outputs                         5.0 ns outside, about 7 ns from queue register to pin
 APB                                  16 ns in and 18 ns out of 40 ns; outputs from registers
-collision check and stall            one cycle, including the clock gates' enable setup
+collision check and stall            one cycle, including the clock gates' enable setup; the
+                                     queue space crosses the east column from the band, about
+                                     2.9 mm round the loop
 descriptor to weight address         about 1.8 mm from P0 or P1 to the court, one cycle
-weight address to W0 to W3           within one column of the court
+list address to L1                   about 2.9 mm from the sequencer in gap 1/2 to L1's address
+                                     pins in the band, one cycle
+weight address to W0 to W3           within one column of the court for W2 and W3, about 1 mm
+                                     round to the band for W0 and W1
 ===================================  ==========================================================
 
 11. Verification and sign-off
@@ -671,16 +725,17 @@ Figure                               Freeze (2917394)            Layout (a1e0e1c
 Synthesized standard-cell area       339,793 um2 (33,647 cells)  340,215 um2 (33,686 cells)
 Scan-inserted standard-cell area     389,296 um2                 389,799 um2
 Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um      the same (3,140,650 um2)
-Layout outline (section 8.1)         ..                          2,318.40 x 1,449.76 um
-                                                                 (3,361,124 um2) at 36%
+Layout outline (section 8.1)         ..                          2,422.82 x 1,515.04 um
+                                                                 (3,670,669 um2) at 28%
 ===================================  ==========================  ==========================
 
 After the freeze every RTL change needs a reason from a report, a review or
 a failing test. One change followed: the table readback over two chains
 (section 6, commit a1e0e1c), for the cut counts of the channel plan
 (section 8.4). It passed the bench, coverage, mutants and equivalence, as
-``runs/r09_channel_plan.rst`` records. The centre arrangement needed no
-change, since none of its cuts is over the channel plan's bar.
+``runs/r09_channel_plan.rst`` records. The centre arrangement and the queue
+band needed no change: the crossbar's per-bank selection already joins the
+queues, so only the lanes cross the east column (section 8.4).
 
 13. Hand-off views
 ==================
@@ -694,7 +749,7 @@ when the layout's content, its script or the constraints change, and reads
 every view back (section 13.4). The GDS and the supply netlist are copies of
 the flow's final ones, the trunk listing is that of the project's trunk
 check, and the other views are written by the place-and-route tool from the
-finished database. The sizes are those of the 36% layout in run R28.
+finished database. The sizes are those of the 28% layout in run R31.
 
 ================================  ====================================================  =============
 View                              Contents                                              Size
@@ -706,13 +761,13 @@ View                              Contents                                      
 ``scd_<corner>.lib``              timing model of one corner, cell ``scd``, mode        0.7 to 0.8 MB
                                   ``func``, with the grade change in its delays and
                                   checks
-``scd_<corner>.spef``             routed parasitics of one corner                       87 to 93 MB
-``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.16 MB each
-``scd.v``                         netlist without supply pins, tap and fill cells,      6.0 MB
+``scd_<corner>.spef``             routed parasitics of one corner                       84 to 89 MB
+``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.17 MB each
+``scd.v``                         netlist without supply pins, tap and fill cells,      6.1 MB
                                   with the antenna diodes
-``scd_power.v``                   netlist with supply pins and every cell               19 MB
-``scd.gds``                       layout with the cells and macros merged in            83 MB
-``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.4 MB
+``scd_power.v``                   netlist with supply pins and every cell               23 MB
+``scd.gds``                       layout with the cells and macros merged in            85 MB
+``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.6 MB
                                   width and length
 ================================  ====================================================  =============
 
@@ -744,11 +799,9 @@ driver, ``sky130_fd_sc_hd__buf_2``, gives into that port's own load at the
 corner, by edge, read from a second scene of the full constraints on the
 same parasitics; the clock ports stay ideal. The model writer fills each
 input check with one value whatever the transition, so the checks hold at
-those transitions: 0.027 to 0.102 ns rising and 0.031 to 0.073 ns falling
-at ss, 0.015 to 0.061 and 0.017 to 0.039 ns at tt, and 0.011 to 0.044 and
-0.012 to 0.027 ns at ff in run R28, the slowest at ``spk_valid``, whose
-input runs furthest inside the block. On the 30% layout they reached
-0.309 ns at ss (run M1).
+those transitions: 0.028 to 0.103 ns at ss, 0.016 to 0.063 ns at tt and
+0.011 to 0.046 ns at ff in run R31. On the 30% layout they reached 0.309 ns
+at ss (run M1).
 
 The model writer sets the design's derating factors aside while it writes
 the model. Each delay of the corner is therefore written to SDF, scaled by
@@ -772,7 +825,7 @@ the slow corner (run R27), while the port paths move by less than 1 ps; a
 table with the late cell derate raised from 1.113 to 1.2 moved the input
 setup slack by -0.580 ns, which the session rejected.
 
-The table gives some arcs of the models of run R28, read by the timer's
+The table gives some arcs of the models of run R31, read by the timer's
 delay calculation at 0.1 ns transition on the clock and data pins and a
 10 fF load, the later edge of each (ns), and the clock tree paths of the
 models.
@@ -780,23 +833,23 @@ models.
 =================================  ========  ========  ========
 Arc                                ss        tt        ff
 =================================  ========  ========  ========
-``clk`` to ``bank_valid[0]``       4.43      2.24      1.46
-``clk`` to ``spk_ready``           5.67      2.84      1.82
-``clk`` to ``scan_out[0]``         6.94      3.50      2.26
-``pclk`` to ``apb_prdata[0]``      1.78      0.88      0.58
-setup of ``spk_valid``             1.85      0.78      0.47
-setup of ``bank_ready[0]``         2.59      1.00      0.64
-setup of ``apb_psel``              3.74      1.64      0.97
-``clk`` tree, earliest to latest   1.94 to   1.05 to   0.66 to
-                                   3.25      1.70      1.15
+``clk`` to ``bank_valid[0]``       5.20      2.64      1.73
+``clk`` to ``spk_ready``           4.91      2.52      1.66
+``clk`` to ``scan_out[0]``         6.41      3.30      2.17
+``pclk`` to ``apb_prdata[0]``      2.51      1.26      0.83
+setup of ``spk_valid``             1.23      0.45      0.28
+setup of ``bank_ready[0]``         1.57      0.58      0.37
+setup of ``apb_psel``              3.11      1.51      0.95
+``clk`` tree, earliest to latest   2.54 to   1.39 to   0.86 to
+                                   3.86      2.02      1.35
 =================================  ========  ========  ========
 
 The models leave out the path exceptions given with ``-to``, which here are
 the crossings inside the block, so they can be tighter than the block. The
 inputs ``apb_paddr[1:0]`` reach no cell and have no arc. Every model gives
-the nominal 25 C and 1.80 V in its header and an area of 2,726,622 um2,
+the nominal 25 C and 1.80 V in its header and an area of 2,738,769 um2,
 that of the cells and macros without fill and tap cells, rather than the
-3,361,124 um2 of the outline. A driver at the chip level slower than the
+3,670,669 um2 of the outline. A driver at the chip level slower than the
 budgets' driver needs its own margin at the inputs, since the checks do not
 follow the transition.
 
@@ -837,21 +890,21 @@ integration notes, section 8). The read-back fails where a model reads more
 than 0.005 ns over flat timing under the same budgets at any port with a
 budget, and ``make readback-compare-bad`` gives it a made-up model 0.010 ns
 over at one input, which it must reject. The table gives the ranges over
-the port groups in run R28, in ns, model minus flat.
+the port groups in run R31, in ns, model minus flat.
 
 ============================  ==========================  ==========================
 Corner and check              Same budgets                Sign-off constraints
 ============================  ==========================  ==========================
-ss, setup                     -0.140 to +0.000            -0.359 to +0.227
-ss, hold                      -0.000 to +0.000            -0.563 to +0.406
-tt, setup                     -0.084 to +0.000            -0.192 to +0.107
-tt, hold                      -0.000 to +0.000            -0.277 to +0.212
-ff, setup                     -0.062 to +0.000            -0.119 to +0.055
-ff, hold                      -0.000 to +0.000            -0.230 to +0.139
+ss, setup                     -0.139 to +0.000            -0.332 to +0.127
+ss, hold                      -0.000 to +0.000            -0.832 to +0.375
+tt, setup                     -0.083 to +0.000            -0.185 to +0.101
+tt, hold                      -0.000 to +0.000            -0.267 to +0.204
+ff, setup                     -0.061 to +0.000            -0.118 to +0.042
+ff, hold                      -0.000 to +0.000            -0.206 to +0.139
 ============================  ==========================  ==========================
 
 Under the same budgets the model is within 0.14 ns of flat timing and reads
-at most 0.0005 ns more slack (hold of ``bank_ready[0]`` at ss). The models
+at most 0.0005 ns more slack (hold of ``bank_ready[8]`` at ff). The models
 of runs R21 to R25 were written at an ideal input transition and read up to
 0.112 ns more setup slack at the data inputs at the slow corner (Run M1:
 timing models at the port driver's transition, section 3). The larger differences against the sign-off
@@ -860,7 +913,7 @@ that refers to a register clock pin gets the common clock path credit
 between that pin and the output's register, which no model can give, and
 the sign-off constraints drive the clock ports with a
 ``sky130_fd_sc_hd__buf_2`` as well. Together they move the flat port slacks
-by up to 0.56 ns at the slow corner. ``rst_n`` and ``presetn`` are bounded
+by up to 0.83 ns at the slow corner. ``rst_n`` and ``presetn`` are bounded
 by a maximum delay that ignores the clock latency, which the model turns
-into a check against the clock, so they read 0.22 to 0.88 ns better in the
+into a check against the clock, so they read up to 0.94 ns better in the
 model and are left out of the table.

@@ -14,135 +14,178 @@ commit it ran from. Timing is the slow corner in mode ``func`` with every
 grade-change derate and uncertainty applied. Hold, overflow and DRC are given
 once the stage that measures them has been reached.
 
-=====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
-Run    Commit     Stage reached   WNS ns    TNS ns      Hold    Overflow  DRC    Cell area     Record
-=====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
-S1     fbd548b    synthesis       ..        ..          ..      ..        ..     319,775 um2   ``r01_sizing.rst``
-P1     (tree)     placement       -1.46     -112.09     ..      ..        ..     379,463 um2   ``r02_first_placement.rst``
-P2     fbd548b    placement       -0.13     -0.28       ..      ..        ..     393,699 um2   ``r02_first_placement.rst``
-C1     fbd548b    clock tree      +0.40     0.00        +0.12   ..        ..     ..            ``r03_global_route.rst``
-G1     fbd548b    global route    ..        ..          ..      87,328    ..     ..            ``r03_global_route.rst``
-G4     fbd548b    GDS (20%)       +0.32     0.00        +0.08   0         0      ..            ``r03_global_route.rst``
-P3     2917394    placement       +0.10     0.00        ..      ..        ..     416,239 um2   ``r04_rtl_fixes.rst``
-F2     2917394    global route    +0.47     ..          ..      77,034    ..     ..            ``r05_floorplan_court.rst``
-F3     2917394    global route    +0.36     ..          ..      42,431    ..     ..            ``r05_floorplan_court.rst``
-U1     2917394    global route    +0.19     0.00        +0.00   14,501    ..     410,306 um2   ``r06_layout_outline.rst``
-U2     2917394    global route    -0.17     -0.17       -0.02   16,197    ..     412,981 um2   ``r06_layout_outline.rst``
-U3     2917394    detail route    +1.11     0.00        +0.12   2,596     0      411,868 um2   ``r06_layout_outline.rst``
-U4     2917394    global route    -0.75     -1.64       -0.00   11,410    ..     413,361 um2   ``r06_layout_outline.rst``
-R1     2f7903e    sign-off        +1.09     0.00        +0.11   2,596     0      456,140 um2   ``r07_first_signoff.rst``
-T1     (tree)     detail route    +1.11     0.00        +0.12   2,596     0      ..            ``r07_first_signoff.rst``
-R2     995d678    detail route    +0.90     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
-R3     (tree)     detail route    +1.14     0.00        +0.11   ..        0      ..            ``r07_first_signoff.rst``
-R4     (tree)     detail route    +0.73     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
-R5     (tree)     detail route    +0.76     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
-R6     (tree)     detail route    +0.93     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
-R7     (tree)     routed repair   +0.72     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
-R8     36f96c9    sign-off        +0.46     0.00        +0.11   ..        0      459,403 um2   ``r07_first_signoff.rst``
-R9     bb67681    routed repair   +0.31     0.00        +0.11   ..        0      ..            ``r07_first_signoff.rst``
-R10    (tree)     routed repair   -0.58     -4.95       +0.11   ..        0      ..            ``r07_first_signoff.rst``
-R11    (tree)     routed repair   -0.10     -0.18       +0.11   ..        0      ..            ``r07_first_signoff.rst``
-R12    (tree)     routed repair   -0.02     -0.03       +0.11   ..        0      ..            ``r07_first_signoff.rst``
-R13    b40b0c2    sign-off        +0.18     0.00        +0.11   ..        0      458,819 um2   ``r07_first_signoff.rst``
-X1     b40b0c2    routed repair   +0.17     0.00        +0.10   ..        0      ..            ``r08_extraction.rst``
-X2     b40b0c2    routed repair   +0.01     0.00        +0.11   ..        0      ..            ``r08_extraction.rst``
-X3     (tree)     routed repair   +0.25     0.00        +0.11   ..        0      ..            ``r08_extraction.rst``
-A45    c315ea3    global route    ..        ..          ..      86,309    ..     419,412 um2   ``r09_channel_plan.rst``
-S35    c315ea3    global route    ..        ..          ..      43,882    ..     418,843 um2   ``r09_channel_plan.rst``
-S30    c315ea3    global route    ..        ..          ..      36,912    ..     418,111 um2   ``r09_channel_plan.rst``
-V45    (tree)     global route    ..        ..          ..      19,864    ..     411,964 um2   ``r09_channel_plan.rst``
-V33    (tree)     global route    -1.03     ..          ..      4,069     ..     413,574 um2   ``r09_channel_plan.rst``
-W32    (tree)     global route    ..        ..          ..      9,217     ..     414,650 um2   ``r09_channel_plan.rst``
-W31    (tree)     global route    ..        ..          ..      6,378     ..     413,977 um2   ``r09_channel_plan.rst``
-W30    (tree)     detail route    +0.33     0.00        +0.09   0         0      415,371 um2   ``r09_channel_plan.rst``
-W29    (tree)     global route    -1.37     -149.43     +0.11   0         ..     414,419 um2   ``r09_channel_plan.rst``
-V30    (tree)     global route    -1.44     -1720.00    +0.12   0         ..     413,929 um2   ``r09_channel_plan.rst``
-C27    (tree)     global route    +0.33     0.00        +0.12   0         ..     415,053 um2   ``r09_channel_plan.rst``
-Q30    (tree)     global route    ..        ..          ..      25,591    ..     414,128 um2   ``r09_channel_plan.rst``
-R30    (tree)     global route    -1.98     -3650.16    +0.12   0         ..     414,040 um2   ``r09_channel_plan.rst``
-M30    (tree)     detail route    ..        ..          ..      0         2,209  415,504 um2   ``r09_channel_plan.rst``
-M28    (tree)     detail route    ..        ..          ..      0         4,845  415,385 um2   ``r09_channel_plan.rst``
-R14    (tree)     routed repair   +0.04     0.00        +0.09   0         6      415,371 um2   ``r10_routed_repair.rst``
-R15    (tree)     global route    -0.69     -2.66       +0.11   0         ..     415,371 um2   ``r10_routed_repair.rst``
-N27    (tree)     detail route    ..        ..          ..      0         1,113  ..            ``r10_routed_repair.rst``
-B25    (tree)     global route    ..        ..          ..      16,532    ..     414,473 um2   ``r10_routed_repair.rst``
-R16    ca61cbc    routed repair   ..        ..          ..      0         20     415,371 um2   ``r10_routed_repair.rst``
-R17    b12b377    routed repair   ..        ..          ..      0         ..     415,371 um2   ``r10_routed_repair.rst``
-ONE    (tree)     sign-off        -0.39     ..          +0.09   0         0      458,330 um2   ``r10_routed_repair.rst``
-R18    547240c    trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r10_routed_repair.rst``
-R18X   547240c    sign-off        +0.17     0.00        +0.09   0         0      458,644 um2   ``r10_routed_repair.rst``
-K1     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
-K2     (tree)     trunk repair    ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
-K3     (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
-K4     (tree)     trunk repair    ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
-E1     0d5cf1b    routed repair   +0.01     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
-R19    e80a07c    sign-off        +0.27     0.00        +0.09   0         0      458,646 um2   ``r11_trunks_and_record.rst``
-K5     (tree)     trunk repair    -0.05     ..          +0.09   0         0      ..            ``r11_trunks_and_record.rst``
-K1S    (tree)     sign-off        ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
-R20    a682fdf    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r11_trunks_and_record.rst``
-K6     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
-E2     f911735    GDS             +0.03     0.00        +0.09   0         0      ..            ``r12_handoff_views.rst``
-R21    b5c7bfa    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
-R22    b5c7bfa    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
-I1     (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r12_handoff_views.rst``
-R23    ffce674    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
-R24    ffce674    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
-K7     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K8     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K9     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K10    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K11    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K12    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K13    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K14    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K15    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K16    (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K17    (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K18    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-K19    (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
-R25    e3762bb    sign-off        +0.28     0.00        +0.09   0         0      458,654 um2   ``r13_trunk_rounds.rst``
-R26    5f60e22    release         +0.28     0.00        +0.09   0         0      458,654 um2   ``r13_trunk_rounds.rst``
-L1     (tree)     trunk spacing   ..        ..          ..      ..        ..     ..            ``r13_trunk_rounds.rst``
-L2     e27b633    trunk listing   ..        ..          ..      ..        ..     ..            ``r13_trunk_rounds.rst``
-M1     f6c07ea    hand-off views  ..        ..          ..      ..        ..     ..            ``r14_model_slew.rst``
-H45    (tree)     global route    ..        ..          ..      54,892    ..     ..            ``r15_centre_court.rst``
-H40    (tree)     global route    ..        ..          ..      40,354    ..     ..            ``r15_centre_court.rst``
-H35    (tree)     global route    ..        ..          ..      25,667    ..     ..            ``r15_centre_court.rst``
-J45    (tree)     global route    ..        ..          ..      30,993    ..     ..            ``r15_centre_court.rst``
-J40    (tree)     global route    ..        ..          ..      21,312    ..     ..            ``r15_centre_court.rst``
-J35    (tree)     global route    ..        ..          ..      9,859     ..     ..            ``r15_centre_court.rst``
-D45    (tree)     global route    ..        ..          ..      26,802    ..     ..            ``r15_centre_court.rst``
-D40    (tree)     global route    ..        ..          ..      21,062    ..     ..            ``r15_centre_court.rst``
-D35    (tree)     global route    ..        ..          ..      2,778     ..     ..            ``r15_centre_court.rst``
-Z35    (tree)     global route    ..        ..          ..      16,504    ..     ..            ``r15_centre_court.rst``
-Z36    (tree)     global route    ..        ..          ..      4,507     ..     ..            ``r15_centre_court.rst``
-Z37    (tree)     global route    ..        ..          ..      23,785    ..     ..            ``r15_centre_court.rst``
-O34    (tree)     global route    ..        ..          ..      752       ..     ..            ``r15_centre_court.rst``
-O35    (tree)     global route    ..        ..          ..      3,752     ..     ..            ``r15_centre_court.rst``
-O36    (tree)     global route    ..        ..          ..      3,503     ..     ..            ``r15_centre_court.rst``
-O37    (tree)     global route    ..        ..          ..      5,966     ..     ..            ``r15_centre_court.rst``
-O40    (tree)     global route    ..        ..          ..      14,493    ..     ..            ``r15_centre_court.rst``
-O45    (tree)     global route    ..        ..          ..      39,142    ..     ..            ``r15_centre_court.rst``
-Y30    (tree)     global route    ..        ..          ..      0         ..     ..            ``r15_centre_court.rst``
-E36    3e29337    GDS             +0.55     0.00        +0.11   3,503     0      ..            ``r15_centre_court.rst``
-F36    (tree)     global route    ..        ..          ..      4,456     ..     ..            ``r15_centre_court.rst``
-F36R   (tree)     global route    ..        ..          ..      5,334     ..     ..            ``r15_centre_court.rst``
-G35    (tree)     global route    ..        ..          ..      3,233     ..     ..            ``r15_centre_court.rst``
-G34    (tree)     global route    ..        ..          ..      6,192     ..     ..            ``r15_centre_court.rst``
-K20    (tree)     detail route    ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
-R27    4b18230    sign-off        +0.74     0.00        +0.11   0         0      450,306 um2   ``r15_centre_court.rst``
-K21    (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
-K22    (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
-K23    (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
-K24    (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
-V1     (tree)     hand-off views  ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
-V2     (tree)     hand-off views  ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
-E3     (tree)     routed repair   +0.40     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
-R28    2b8c563    sign-off        +0.77     0.00        +0.11   0         0      450,314 um2   ``r15_centre_court.rst``
-I2     (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
-R29    4b52fe0    release         +0.77     0.00        +0.11   0         0      450,314 um2   ``r15_centre_court.rst``
-R30    e9039bb    sign-off        +0.77     0.00        +0.11   0         0      450,314 um2   ``r15_centre_court.rst``
-=====  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
+======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
+Run     Commit     Stage reached   WNS ns    TNS ns      Hold    Overflow  DRC    Cell area     Record
+======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
+S1      fbd548b    synthesis       ..        ..          ..      ..        ..     319,775 um2   ``r01_sizing.rst``
+P1      (tree)     placement       -1.46     -112.09     ..      ..        ..     379,463 um2   ``r02_first_placement.rst``
+P2      fbd548b    placement       -0.13     -0.28       ..      ..        ..     393,699 um2   ``r02_first_placement.rst``
+C1      fbd548b    clock tree      +0.40     0.00        +0.12   ..        ..     ..            ``r03_global_route.rst``
+G1      fbd548b    global route    ..        ..          ..      87,328    ..     ..            ``r03_global_route.rst``
+G4      fbd548b    GDS (20%)       +0.32     0.00        +0.08   0         0      ..            ``r03_global_route.rst``
+P3      2917394    placement       +0.10     0.00        ..      ..        ..     416,239 um2   ``r04_rtl_fixes.rst``
+F2      2917394    global route    +0.47     ..          ..      77,034    ..     ..            ``r05_floorplan_court.rst``
+F3      2917394    global route    +0.36     ..          ..      42,431    ..     ..            ``r05_floorplan_court.rst``
+U1      2917394    global route    +0.19     0.00        +0.00   14,501    ..     410,306 um2   ``r06_layout_outline.rst``
+U2      2917394    global route    -0.17     -0.17       -0.02   16,197    ..     412,981 um2   ``r06_layout_outline.rst``
+U3      2917394    detail route    +1.11     0.00        +0.12   2,596     0      411,868 um2   ``r06_layout_outline.rst``
+U4      2917394    global route    -0.75     -1.64       -0.00   11,410    ..     413,361 um2   ``r06_layout_outline.rst``
+R1      2f7903e    sign-off        +1.09     0.00        +0.11   2,596     0      456,140 um2   ``r07_first_signoff.rst``
+T1      (tree)     detail route    +1.11     0.00        +0.12   2,596     0      ..            ``r07_first_signoff.rst``
+R2      995d678    detail route    +0.90     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R3      (tree)     detail route    +1.14     0.00        +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R4      (tree)     detail route    +0.73     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R5      (tree)     detail route    +0.76     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R6      (tree)     detail route    +0.93     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R7      (tree)     routed repair   +0.72     0.00        +0.12   ..        0      ..            ``r07_first_signoff.rst``
+R8      36f96c9    sign-off        +0.46     0.00        +0.11   ..        0      459,403 um2   ``r07_first_signoff.rst``
+R9      bb67681    routed repair   +0.31     0.00        +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R10     (tree)     routed repair   -0.58     -4.95       +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R11     (tree)     routed repair   -0.10     -0.18       +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R12     (tree)     routed repair   -0.02     -0.03       +0.11   ..        0      ..            ``r07_first_signoff.rst``
+R13     b40b0c2    sign-off        +0.18     0.00        +0.11   ..        0      458,819 um2   ``r07_first_signoff.rst``
+X1      b40b0c2    routed repair   +0.17     0.00        +0.10   ..        0      ..            ``r08_extraction.rst``
+X2      b40b0c2    routed repair   +0.01     0.00        +0.11   ..        0      ..            ``r08_extraction.rst``
+X3      (tree)     routed repair   +0.25     0.00        +0.11   ..        0      ..            ``r08_extraction.rst``
+A45     c315ea3    global route    ..        ..          ..      86,309    ..     419,412 um2   ``r09_channel_plan.rst``
+S35     c315ea3    global route    ..        ..          ..      43,882    ..     418,843 um2   ``r09_channel_plan.rst``
+S30     c315ea3    global route    ..        ..          ..      36,912    ..     418,111 um2   ``r09_channel_plan.rst``
+V45     (tree)     global route    ..        ..          ..      19,864    ..     411,964 um2   ``r09_channel_plan.rst``
+V33     (tree)     global route    -1.03     ..          ..      4,069     ..     413,574 um2   ``r09_channel_plan.rst``
+W32     (tree)     global route    ..        ..          ..      9,217     ..     414,650 um2   ``r09_channel_plan.rst``
+W31     (tree)     global route    ..        ..          ..      6,378     ..     413,977 um2   ``r09_channel_plan.rst``
+W30     (tree)     detail route    +0.33     0.00        +0.09   0         0      415,371 um2   ``r09_channel_plan.rst``
+W29     (tree)     global route    -1.37     -149.43     +0.11   0         ..     414,419 um2   ``r09_channel_plan.rst``
+V30     (tree)     global route    -1.44     -1720.00    +0.12   0         ..     413,929 um2   ``r09_channel_plan.rst``
+C27     (tree)     global route    +0.33     0.00        +0.12   0         ..     415,053 um2   ``r09_channel_plan.rst``
+Q30     (tree)     global route    ..        ..          ..      25,591    ..     414,128 um2   ``r09_channel_plan.rst``
+R30     (tree)     global route    -1.98     -3650.16    +0.12   0         ..     414,040 um2   ``r09_channel_plan.rst``
+M30     (tree)     detail route    ..        ..          ..      0         2,209  415,504 um2   ``r09_channel_plan.rst``
+M28     (tree)     detail route    ..        ..          ..      0         4,845  415,385 um2   ``r09_channel_plan.rst``
+R14     (tree)     routed repair   +0.04     0.00        +0.09   0         6      415,371 um2   ``r10_routed_repair.rst``
+R15     (tree)     global route    -0.69     -2.66       +0.11   0         ..     415,371 um2   ``r10_routed_repair.rst``
+N27     (tree)     detail route    ..        ..          ..      0         1,113  ..            ``r10_routed_repair.rst``
+B25     (tree)     global route    ..        ..          ..      16,532    ..     414,473 um2   ``r10_routed_repair.rst``
+R16     ca61cbc    routed repair   ..        ..          ..      0         20     415,371 um2   ``r10_routed_repair.rst``
+R17     b12b377    routed repair   ..        ..          ..      0         ..     415,371 um2   ``r10_routed_repair.rst``
+ONE     (tree)     sign-off        -0.39     ..          +0.09   0         0      458,330 um2   ``r10_routed_repair.rst``
+R18     547240c    trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r10_routed_repair.rst``
+R18X    547240c    sign-off        +0.17     0.00        +0.09   0         0      458,644 um2   ``r10_routed_repair.rst``
+K1      (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+K2      (tree)     trunk repair    ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
+K3      (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+K4      (tree)     trunk repair    ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
+E1      0d5cf1b    routed repair   +0.01     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+R19     e80a07c    sign-off        +0.27     0.00        +0.09   0         0      458,646 um2   ``r11_trunks_and_record.rst``
+K5      (tree)     trunk repair    -0.05     ..          +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+K1S     (tree)     sign-off        ..        ..          ..      0         ..     ..            ``r11_trunks_and_record.rst``
+R20     a682fdf    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r11_trunks_and_record.rst``
+K6      (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r11_trunks_and_record.rst``
+E2      f911735    GDS             +0.03     0.00        +0.09   0         0      ..            ``r12_handoff_views.rst``
+R21     b5c7bfa    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+R22     b5c7bfa    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+I1      (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r12_handoff_views.rst``
+R23     ffce674    sign-off        +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+R24     ffce674    release         +0.29     0.00        +0.09   0         0      458,649 um2   ``r12_handoff_views.rst``
+K7      (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K8      (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K9      (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K10     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K11     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K12     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K13     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K14     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K15     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K16     (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K17     (tree)     trunk repair    +0.01     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K18     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+K19     (tree)     trunk repair    +0.03     0.00        +0.09   0         0      ..            ``r13_trunk_rounds.rst``
+R25     e3762bb    sign-off        +0.28     0.00        +0.09   0         0      458,654 um2   ``r13_trunk_rounds.rst``
+R26     5f60e22    release         +0.28     0.00        +0.09   0         0      458,654 um2   ``r13_trunk_rounds.rst``
+L1      (tree)     trunk spacing   ..        ..          ..      ..        ..     ..            ``r13_trunk_rounds.rst``
+L2      e27b633    trunk listing   ..        ..          ..      ..        ..     ..            ``r13_trunk_rounds.rst``
+M1      f6c07ea    hand-off views  ..        ..          ..      ..        ..     ..            ``r14_model_slew.rst``
+H45     (tree)     global route    ..        ..          ..      54,892    ..     ..            ``r15_centre_court.rst``
+H40     (tree)     global route    ..        ..          ..      40,354    ..     ..            ``r15_centre_court.rst``
+H35     (tree)     global route    ..        ..          ..      25,667    ..     ..            ``r15_centre_court.rst``
+J45     (tree)     global route    ..        ..          ..      30,993    ..     ..            ``r15_centre_court.rst``
+J40     (tree)     global route    ..        ..          ..      21,312    ..     ..            ``r15_centre_court.rst``
+J35     (tree)     global route    ..        ..          ..      9,859     ..     ..            ``r15_centre_court.rst``
+D45     (tree)     global route    ..        ..          ..      26,802    ..     ..            ``r15_centre_court.rst``
+D40     (tree)     global route    ..        ..          ..      21,062    ..     ..            ``r15_centre_court.rst``
+D35     (tree)     global route    ..        ..          ..      2,778     ..     ..            ``r15_centre_court.rst``
+Z35     (tree)     global route    ..        ..          ..      16,504    ..     ..            ``r15_centre_court.rst``
+Z36     (tree)     global route    ..        ..          ..      4,507     ..     ..            ``r15_centre_court.rst``
+Z37     (tree)     global route    ..        ..          ..      23,785    ..     ..            ``r15_centre_court.rst``
+O34     (tree)     global route    ..        ..          ..      752       ..     ..            ``r15_centre_court.rst``
+O35     (tree)     global route    ..        ..          ..      3,752     ..     ..            ``r15_centre_court.rst``
+O36     (tree)     global route    ..        ..          ..      3,503     ..     ..            ``r15_centre_court.rst``
+O37     (tree)     global route    ..        ..          ..      5,966     ..     ..            ``r15_centre_court.rst``
+O40     (tree)     global route    ..        ..          ..      14,493    ..     ..            ``r15_centre_court.rst``
+O45     (tree)     global route    ..        ..          ..      39,142    ..     ..            ``r15_centre_court.rst``
+Y30     (tree)     global route    ..        ..          ..      0         ..     ..            ``r15_centre_court.rst``
+E36     3e29337    GDS             +0.55     0.00        +0.11   3,503     0      ..            ``r15_centre_court.rst``
+F36     (tree)     global route    ..        ..          ..      4,456     ..     ..            ``r15_centre_court.rst``
+F36R    (tree)     global route    ..        ..          ..      5,334     ..     ..            ``r15_centre_court.rst``
+G35     (tree)     global route    ..        ..          ..      3,233     ..     ..            ``r15_centre_court.rst``
+G34     (tree)     global route    ..        ..          ..      6,192     ..     ..            ``r15_centre_court.rst``
+K20     (tree)     detail route    ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
+R27     4b18230    sign-off        +0.74     0.00        +0.11   0         0      450,306 um2   ``r15_centre_court.rst``
+K21     (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
+K22     (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
+K23     (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
+K24     (tree)     trunk repair    +0.57     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
+V1      (tree)     hand-off views  ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
+V2      (tree)     hand-off views  ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
+E3      (tree)     routed repair   +0.40     0.00        +0.11   0         0      ..            ``r15_centre_court.rst``
+R28     2b8c563    sign-off        +0.77     0.00        +0.11   0         0      450,314 um2   ``r15_centre_court.rst``
+I2      (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r15_centre_court.rst``
+R29     4b52fe0    release         +0.77     0.00        +0.11   0         0      450,314 um2   ``r15_centre_court.rst``
+R30     e9039bb    sign-off        +0.77     0.00        +0.11   0         0      450,314 um2   ``r15_centre_court.rst``
+T36     (tree)     global route    ..        ..          ..      3,503     ..     ..            ``r16_router_cuts.rst``
+T37     (tree)     global route    ..        ..          ..      5,966     ..     ..            ``r16_router_cuts.rst``
+T40     (tree)     global route    ..        ..          ..      14,493    ..     ..            ``r16_router_cuts.rst``
+T45     (tree)     global route    ..        ..          ..      39,142    ..     ..            ``r16_router_cuts.rst``
+BA34    (tree)     global route    ..        ..          ..      49,570    ..     ..            ``r17_pin_edges.rst``
+BB34    (tree)     global route    ..        ..          ..      55,796    ..     ..            ``r17_pin_edges.rst``
+BA30    (tree)     global route    ..        ..          ..      32,787    ..     ..            ``r17_pin_edges.rst``
+BA28    (tree)     global route    +0.72     0.00        +0.12   30,163    ..     ..            ``r17_pin_edges.rst``
+BC33    (tree)     global route    ..        ..          ..      50,492    ..     ..            ``r17_pin_edges.rst``
+BC32    (tree)     global route    ..        ..          ..      42,712    ..     ..            ``r17_pin_edges.rst``
+BC31    (tree)     global route    ..        ..          ..      45,133    ..     ..            ``r17_pin_edges.rst``
+BC30    (tree)     global route    ..        ..          ..      31,187    ..     ..            ``r17_pin_edges.rst``
+BC29    (tree)     global route    ..        ..          ..      33,687    ..     ..            ``r17_pin_edges.rst``
+BC28    (tree)     global route    ..        ..          ..      36,584    ..     ..            ``r17_pin_edges.rst``
+BD30    (tree)     global route    ..        ..          ..      42,166    ..     ..            ``r17_pin_edges.rst``
+BD29    (tree)     global route    ..        ..          ..      38,722    ..     ..            ``r17_pin_edges.rst``
+BD29S2  (tree)     global route    ..        ..          ..      32,718    ..     ..            ``r17_pin_edges.rst``
+BD28    (tree)     global route    ..        ..          ..      28,908    ..     ..            ``r17_pin_edges.rst``
+BD28S2  (tree)     global route    ..        ..          ..      29,960    ..     ..            ``r17_pin_edges.rst``
+BD45    (tree)     global route    ..        ..          ..      84,792    ..     ..            ``r17_pin_edges.rst``
+EF32    (tree)     global route    ..        ..          ..      48,541    ..     ..            ``r17_pin_edges.rst``
+EF30    (tree)     global route    ..        ..          ..      39,167    ..     ..            ``r17_pin_edges.rst``
+EF28    (tree)     global route    ..        ..          ..      26,953    ..     ..            ``r17_pin_edges.rst``
+EA31    (tree)     global route    ..        ..          ..      43,108    ..     ..            ``r17_pin_edges.rst``
+EA30    (tree)     global route    ..        ..          ..      44,054    ..     ..            ``r17_pin_edges.rst``
+EA30S2  (tree)     global route    ..        ..          ..      52,160    ..     ..            ``r17_pin_edges.rst``
+EA29    (tree)     global route    -0.91     ..          ..      41,836    ..     ..            ``r17_pin_edges.rst``
+EA29S2  (tree)     global route    ..        ..          ..      48,572    ..     ..            ``r17_pin_edges.rst``
+ED30    (tree)     global route    ..        ..          ..      55,374    ..     ..            ``r17_pin_edges.rst``
+ED29    (tree)     global route    ..        ..          ..      38,494    ..     ..            ``r17_pin_edges.rst``
+ED28    (tree)     global route    ..        ..          ..      39,977    ..     ..            ``r17_pin_edges.rst``
+R31     (tree)     sign-off        +0.68     0.00        +0.09   0         0      462,461 um2   ``r17_pin_edges.rst``
+I3      (tree)     sign-off IR     ..        ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
+R32     1fc0799    sign-off        +0.68     0.00        +0.09   0         0      462,461 um2   ``r17_pin_edges.rst``
+BE33    (tree)     global route    ..        ..          ..      47,879    ..     ..            ``r17_pin_edges.rst``
+BE32    (tree)     global route    -0.19     -0.52       +0.12   39,775    ..     ..            ``r17_pin_edges.rst``
+BE32S2  (tree)     global route    ..        ..          ..      41,256    ..     ..            ``r17_pin_edges.rst``
+BE31    (tree)     global route    +0.90     0.00        +0.12   44,493    ..     ..            ``r17_pin_edges.rst``
+BE31S2  (tree)     global route    -2.46     ..          ..      48,661    ..     ..            ``r17_pin_edges.rst``
+BE30    (tree)     global route    +0.60     0.00        +0.12   42,656    ..     ..            ``r17_pin_edges.rst``
+BE30S2  (tree)     global route    -1.68     -6.51       +0.11   49,884    ..     ..            ``r17_pin_edges.rst``
+BE29    (tree)     global route    ..        ..          ..      38,605    ..     ..            ``r17_pin_edges.rst``
+BE45    (tree)     placement       ..        ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
+======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
 so it cannot be rebuilt. It is kept because it decided the expander change.
@@ -235,3 +278,19 @@ run R28's records, with run R28's build.
 Run R30 is ``make signoff`` of commit e9039bb, which gathers the routed
 stages' detailed routing into one procedure and the wrappers' pin groups
 into one list, from a clean checkout and an empty build folder.
+
+Runs T36 to T45 build runs O36 to O45 again to compare the router's counts
+with the region edges of the channel plan. Runs BA34 to BE45 place the
+arrangements with the pins on the specified edges (plan section 8.5): BA,
+BB, BC, BD and BE are the queue band (``centre_band``) as it was changed
+from series to series, BE with the queues fenced into the band, EF is
+``east_free``, EA release 1.1's fenced array (``east``) and ED ``edges``;
+S2 marks the second placement seed. Their overflow is the congestion total
+of the first global route, and whether the repair on global routes left any
+is given in the record; their WNS is after that repair where the stage got
+there. Run BE45 stopped in global placement. Run R31 is ``make signoff`` of
+the working tree that became commit 1fc0799 (queue band at 28%), with
+sign-off's figures, run I3 the edge-fed IR run on its build, and run R32
+``make signoff SIGNOFF_ARGS=--record`` of commit 1fc0799 from a clean
+checkout and an empty build folder, which wrote run R31's final DEF byte for
+byte.
