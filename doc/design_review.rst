@@ -236,9 +236,9 @@ DR-36   Plan section 3 said that every port-1 output     medium    None in the l
 6. Review of the queue band
 ===========================
 
-The queue band arrangement of release 1.3, its pin table, the candidate
-table, the clock trunk, the power grid and the read-capture distances were
-reviewed by a reader who had only the requirements and the plan, and who
+The queue band arrangement of release 1.3 (with its queues free, on the 28%
+outline of run R31), its pin table, the candidate table, the clock trunk,
+the power grid and the read-capture distances were reviewed by a reader who had only the requirements and the plan, and who
 recomputed every usable-track figure (within half a track), the region
 densities, the three-track trunk deduction, the bank pin pitch (5.92 um on
 met3, 94.7 um a bank), the stall loop (about 2.9 mm, 7.4 ns of 12.1 ns at the
@@ -248,7 +248,7 @@ budget. The cases below were found.
 ======  ===============================================  ========  ==============================================  ================================================
 Ref     Failing case                                     Severity  Fix                                             Cover
 ======  ===============================================  ========  ==============================================  ================================================
-DR-37   ``clk`` and ``pclk`` stand on met2 in the APB    medium    None needed. As in DR-26, the pin and the wire  Trunk listing on the routed layout (R31, R32)
+DR-37   ``clk`` and ``pclk`` stand on met2 in the APB    medium    None needed. As in DR-26, the pin and the wire  Trunk listing on the routed layout (R35)    
         row, so each root net starts as a single-width             within 2.5 um of it are pin access, which the
         met2 stub.                                                 listing exempts.
 DR-38   Turning L1 MX puts its port-0 data and mask      medium    The plan now says that channel A over the east  Global routing with two seeds (BD28, BD28S2);
@@ -256,10 +256,10 @@ DR-38   Turning L1 MX puts its port-0 data and mask      medium    The plan now 
         channel A, so channel A does not carry "only               pins. The router judged the turn: 2,684 tracks
         W0's read data", and chain A (P0, L0, W2, L1,              left at 30% with it, 5,649 without (BC30 and
         W0) bends round L1.                                        BA30). The chain order is unchanged (DR-30).
-DR-39   No on-grid met3 trunk crosses a met4 strap       medium    None in the plan. The trunk repair stage        Trunk listing; the trunk repair took 39 narrowed
-        pair at double spacing, since the rails' via               redraws or reroutes each narrowed segment.      nets (69.1 um) to none in 10 rounds of 12 (R31)
-        stacks leave windows of 0.44 um between
-        tracks, and the band's trunk is the longest.
+DR-39   No on-grid met3 trunk crosses a met4 strap       medium    The trunk repair stage redraws or reroutes      Trunk listing; the trunk repair took 16 narrowed
+        pair at double spacing, since the rails' via               each narrowed segment. Twelve rounds left one   nets (161.2 um) to none in 2 rounds of 16 (R35)
+        stacks leave windows of 0.44 um between                    net of 0.4 um on the first 30% layout (R34),
+        tracks, and the band's trunk is the longest.               so the stage has sixteen.
 DR-40   The edge channels and gap 2/3 get no trunk       low       None. The arrangement names the bands that      Channel plan report; global routing
         deduction, though clocked pin registers sit                carry a trunk; the others differ by a few
         there.                                                     tracks, within the spread of the router runs.
@@ -270,18 +270,18 @@ DR-41   The APB row of 111 pins and 7 gaps is 107.6 um   medium    The clocks an
 DR-42   The pin table gives no bit ranges per bank and   low       Plan section 8.3 now gives the bits of bank k   Floorplan check; its negative test in CI
         says that the requirements fix the edge of                 and marks the clock and reset edge as the
         the clocks and resets, which they do not.                  plan's choice.
-DR-43   L1's list address runs from the sequencer in     low       None in the floorplan. Both paths are timed at  Sign-off setup slack at the slow corner (+0.679
-        gap 1/2 to L1's address pins in the band,                  sign-off with extracted wires.                  ns, R31)
+DR-43   L1's list address runs from the sequencer in     low       None in the floorplan. Both paths are timed at  Sign-off setup slack at the slow corner (+1.004
+        gap 1/2 to L1's address pins in the band,                  sign-off with extracted wires.                  ns, R35)
         about 2.9 mm; W0 and W1's weight addresses go
         round to the band, about 1 mm. Section 10.2 did
         not list them.
-DR-44   With met5 the SoC's layer, current enters the    medium    The IR figure is given for both feeds on the    Sign-off IR group (0.05%, R31); edge-fed IR run
-        straps at their ends, and the plan gave no                 28% layout.                                     I3 (0.29%, 5.21 mV)
+DR-44   With met5 the SoC's layer, current enters the    medium    The IR figure is given for both feeds on the    Sign-off IR group (0.05%, R35); edge-fed IR run
+        straps at their ends, and the plan gave no                 30% layout.                                     I4 (0.27%, 4.90 mV)
         figure for that feed.
 DR-45   The SRAM's late derate of 1.325 leaves out the   low       None. The SRAM factor takes the place of the    Sign-off timing with the constraints' derates
         5% OCV that every other late factor carries.               OCV for the macro, since the typical-only
                                                                    model's 25% covers it; section 10.1 says so.
-DR-46   Sections 3, 12 and 13 gave release 1.2's         low       The plan's figures are those of the 28% layout  This review table; the release record
-        figures (outline, read buffers, views).                    (R31, R32).
+DR-46   Sections 3, 12 and 13 gave release 1.2's         low       The plan's figures are those of the 30% layout  This review table; the release record
+        figures (outline, read buffers, views).                    (R35).
 ======  ===============================================  ========  ==============================================  ================================================
 

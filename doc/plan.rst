@@ -67,8 +67,8 @@ after the falling edge on a typical-only model. Every port-1 output is captured
 by a register with no logic between the two in the netlist. The register is
 left free beside the macro's pins, and the layout's design repair puts
 buffers on the read-data nets that are long or over a limit, so that on
-the routed layout 170 of the 256 read-data nets pass one to three buffers
-(Olomao-SCD design review, DR-36, run R31); the half-cycle read budget
+the routed layout 101 of the 256 read-data nets pass one or two buffers
+(Olomao-SCD design review, DR-36, run R35); the half-cycle read budget
 (section 10.2) holds with them at sign-off.
 The registers that drive the port-0 address, data and mask pins have no reset,
 so that a core reset can drop a write but never move it to another word. The
@@ -637,9 +637,11 @@ margin are repaired and routed, and the trunks are checked again in another
 round. On the 30% layout twelve rounds routed every trunk at the rule's
 width, the last two needing the ninth to twelfth rounds (run K17,
 ``runs/r13_trunk_rounds.rst``). On release 1.2's 36% layout the stage
-ended after five rounds of twelve (run R28), and on the 28% layout with the
-queue band it takes 39 narrowed nets (69.1 um) to none in ten rounds (run
-R31, ``runs/r17_pin_edges.rst``). A
+ended after five rounds of twelve (run R28). On the first 30% layout with
+the queue band twelve rounds left one net with 0.4 um narrowed (run R34),
+so the stage now has sixteen, and on the layout as built it takes 16
+narrowed nets (161.2 um) to none in two rounds (run R35,
+``runs/r17_pin_edges.rst``). A
 first-nets route of the trunks, with the router's timing off, left as many
 narrowed segments as the default route (run K20), so the trunks get their
 corridors from this stage and the halo bands of section 8.2.
@@ -725,8 +727,8 @@ Figure                               Freeze (2917394)            Layout (a1e0e1c
 Synthesized standard-cell area       339,793 um2 (33,647 cells)  340,215 um2 (33,686 cells)
 Scan-inserted standard-cell area     389,296 um2                 389,799 um2
 Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um      the same (3,140,650 um2)
-Layout outline (section 8.1)         ..                          2,422.82 x 1,515.04 um
-                                                                 (3,670,669 um2) at 28%
+Layout outline (section 8.1)         ..                          2,392.00 x 1,496.00 um
+                                                                 (3,578,432 um2) at 30%
 ===================================  ==========================  ==========================
 
 After the freeze every RTL change needs a reason from a report, a review or
@@ -749,7 +751,7 @@ when the layout's content, its script or the constraints change, and reads
 every view back (section 13.4). The GDS and the supply netlist are copies of
 the flow's final ones, the trunk listing is that of the project's trunk
 check, and the other views are written by the place-and-route tool from the
-finished database. The sizes are those of the 28% layout in run R31.
+finished database. The sizes are those of the 30% layout in run R35.
 
 ================================  ====================================================  =============
 View                              Contents                                              Size
@@ -761,13 +763,13 @@ View                              Contents                                      
 ``scd_<corner>.lib``              timing model of one corner, cell ``scd``, mode        0.7 to 0.8 MB
                                   ``func``, with the grade change in its delays and
                                   checks
-``scd_<corner>.spef``             routed parasitics of one corner                       84 to 89 MB
+``scd_<corner>.spef``             routed parasitics of one corner                       86 to 92 MB
 ``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.17 MB each
-``scd.v``                         netlist without supply pins, tap and fill cells,      6.1 MB
+``scd.v``                         netlist without supply pins, tap and fill cells,      6.3 MB
                                   with the antenna diodes
-``scd_power.v``                   netlist with supply pins and every cell               23 MB
-``scd.gds``                       layout with the cells and macros merged in            85 MB
-``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.6 MB
+``scd_power.v``                   netlist with supply pins and every cell               22 MB
+``scd.gds``                       layout with the cells and macros merged in            87 MB
+``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.4 MB
                                   width and length
 ================================  ====================================================  =============
 
@@ -799,9 +801,10 @@ driver, ``sky130_fd_sc_hd__buf_2``, gives into that port's own load at the
 corner, by edge, read from a second scene of the full constraints on the
 same parasitics; the clock ports stay ideal. The model writer fills each
 input check with one value whatever the transition, so the checks hold at
-those transitions: 0.028 to 0.103 ns at ss, 0.016 to 0.063 ns at tt and
-0.011 to 0.046 ns at ff in run R31. On the 30% layout they reached 0.309 ns
-at ss (run M1).
+those transitions: 0.027 to 0.300 ns at ss, 0.016 to 0.168 ns at tt and
+0.011 to 0.114 ns at ff in run R35, the slowest at ``bank_ready[9]``, whose
+input runs from the middle of the east edge into the band. On release 1.1's
+30% layout they reached 0.309 ns at ss (run M1).
 
 The model writer sets the design's derating factors aside while it writes
 the model. Each delay of the corner is therefore written to SDF, scaled by
@@ -825,7 +828,7 @@ the slow corner (run R27), while the port paths move by less than 1 ps; a
 table with the late cell derate raised from 1.113 to 1.2 moved the input
 setup slack by -0.580 ns, which the session rejected.
 
-The table gives some arcs of the models of run R31, read by the timer's
+The table gives some arcs of the models of run R35, read by the timer's
 delay calculation at 0.1 ns transition on the clock and data pins and a
 10 fF load, the later edge of each (ns), and the clock tree paths of the
 models.
@@ -833,23 +836,23 @@ models.
 =================================  ========  ========  ========
 Arc                                ss        tt        ff
 =================================  ========  ========  ========
-``clk`` to ``bank_valid[0]``       5.20      2.64      1.73
-``clk`` to ``spk_ready``           4.91      2.52      1.66
-``clk`` to ``scan_out[0]``         6.41      3.30      2.17
-``pclk`` to ``apb_prdata[0]``      2.51      1.26      0.83
-setup of ``spk_valid``             1.23      0.45      0.28
-setup of ``bank_ready[0]``         1.57      0.58      0.37
-setup of ``apb_psel``              3.11      1.51      0.95
-``clk`` tree, earliest to latest   2.54 to   1.39 to   0.86 to
-                                   3.86      2.02      1.35
+``clk`` to ``bank_valid[0]``       4.87      2.47      1.61
+``clk`` to ``spk_ready``           6.05      3.07      1.99
+``clk`` to ``scan_out[0]``         7.35      3.73      2.43
+``pclk`` to ``apb_prdata[0]``      2.56      1.30      0.85
+setup of ``spk_valid``             1.43      0.56      0.36
+setup of ``bank_ready[0]``         1.37      0.45      0.28
+setup of ``apb_psel``              4.46      1.96      1.17
+``clk`` tree, earliest to latest   2.28 to   1.27 to   0.80 to
+                                   3.81      1.98      1.32
 =================================  ========  ========  ========
 
 The models leave out the path exceptions given with ``-to``, which here are
 the crossings inside the block, so they can be tighter than the block. The
 inputs ``apb_paddr[1:0]`` reach no cell and have no arc. Every model gives
-the nominal 25 C and 1.80 V in its header and an area of 2,738,769 um2,
+the nominal 25 C and 1.80 V in its header and an area of 2,729,834 um2,
 that of the cells and macros without fill and tap cells, rather than the
-3,670,669 um2 of the outline. A driver at the chip level slower than the
+3,578,432 um2 of the outline. A driver at the chip level slower than the
 budgets' driver needs its own margin at the inputs, since the checks do not
 follow the transition.
 
@@ -890,21 +893,21 @@ integration notes, section 8). The read-back fails where a model reads more
 than 0.005 ns over flat timing under the same budgets at any port with a
 budget, and ``make readback-compare-bad`` gives it a made-up model 0.010 ns
 over at one input, which it must reject. The table gives the ranges over
-the port groups in run R31, in ns, model minus flat.
+the port groups in run R35, in ns, model minus flat.
 
 ============================  ==========================  ==========================
 Corner and check              Same budgets                Sign-off constraints
 ============================  ==========================  ==========================
-ss, setup                     -0.139 to +0.000            -0.332 to +0.127
-ss, hold                      -0.000 to +0.000            -0.832 to +0.375
-tt, setup                     -0.083 to +0.000            -0.185 to +0.101
-tt, hold                      -0.000 to +0.000            -0.267 to +0.204
-ff, setup                     -0.061 to +0.000            -0.118 to +0.042
-ff, hold                      -0.000 to +0.000            -0.206 to +0.139
+ss, setup                     -0.139 to -0.000            -0.376 to +0.224
+ss, hold                      -0.091 to +0.001            -0.790 to +0.425
+tt, setup                     -0.083 to +0.000            -0.213 to +0.145
+tt, hold                      -0.023 to +0.001            -0.316 to +0.235
+ff, setup                     -0.061 to +0.000            -0.138 to +0.076
+ff, hold                      -0.013 to +0.001            -0.247 to +0.162
 ============================  ==========================  ==========================
 
 Under the same budgets the model is within 0.14 ns of flat timing and reads
-at most 0.0005 ns more slack (hold of ``bank_ready[8]`` at ff). The models
+at most 0.0011 ns more slack (hold of ``bank_ready[9]`` at ss). The models
 of runs R21 to R25 were written at an ideal input transition and read up to
 0.112 ns more setup slack at the data inputs at the slow corner (Run M1:
 timing models at the port driver's transition, section 3). The larger differences against the sign-off
@@ -913,7 +916,7 @@ that refers to a register clock pin gets the common clock path credit
 between that pin and the output's register, which no model can give, and
 the sign-off constraints drive the clock ports with a
 ``sky130_fd_sc_hd__buf_2`` as well. Together they move the flat port slacks
-by up to 0.83 ns at the slow corner. ``rst_n`` and ``presetn`` are bounded
+by up to 0.79 ns at the slow corner. ``rst_n`` and ``presetn`` are bounded
 by a maximum delay that ignores the clock latency, which the model turns
-into a check against the clock, so they read up to 0.94 ns better in the
+into a check against the clock, so they read up to 1.15 ns better in the
 model and are left out of the table.

@@ -210,7 +210,54 @@ read-data nets, 170 pass buffers from design repair (144 one, 24 two, 2
 three), against 104 on release 1.2's layout, and the read paths hold at
 sign-off.
 
-5. Unchecked and open
+5. The layout at 30%
+====================
+
+Run R34 is ``make signoff`` of the 30% outline with the queues fenced. The
+sign-off command passed every group but the record (release 1.2's figures)
+with the die-area goal open, but two project checks failed:
+
+::
+
+    FAIL: pin clk at x 789.13 um is over neither inner gap (705.18 to 788.90, 1472.00 to 1513.86)
+    narrowed trunk segments after 12 rounds: 1 nets, 0.4 um (from 7 nets, 126.4 um)
+    clock trunks: 3 faults
+
+The APB row is 107.6 um wide and gap 1/2 83.72 um on this outline, and
+``clk`` stood eleven places from the row's east end (design review DR-41).
+The clocks and resets now stand in the middle of the row, over the gap's
+centre. The trunk that stayed narrowed ran 0.597 um from a ``VPWR`` via in
+the court, and the trunk repair gets sixteen rounds. Run P30 built the
+layout again with both changes, and run R35, ``make signoff
+SIGNOFF_ARGS=--record`` of commit 8ed6a77 from a clean checkout and an
+empty build folder, wrote run P30's final DEF byte for byte in 28 minutes.
+Every project check passed, and the sign-off command gave SIGNOFF OPEN with
+the die-area goal open and every other group passed. No class needed an
+ECO: the routed repair ended after five rounds with no data net over its
+limit, and the trunk repair took 16 narrowed nets (161.2 um) to none in its
+second round. The flow's extraction left clock pins up to 0.44 ns, inside
+the band, which sign-off's electrical group read under the 0.4 ns limit.
+
+=========================  ====================  ====================  ====================
+Figure                     R28 (release 1.2)     R32 (28%, free)       R35 (30%, fenced)
+=========================  ====================  ====================  ====================
+outline                    2,318.40 x 1,449.76   2,422.82 x 1,515.04   2,392.00 x 1,496.00
+setup, ss                  +0.768 ns             +0.679 ns             +1.004 ns
+hold, ff / tt / ss         +0.105 / +0.191 /     +0.094 / +0.243 /     +0.113 / +0.206 /
+                           +0.357 ns             +0.358 ns             +0.413 ns
+shift setup, ss            +21.97 ns             +21.58 ns             +22.02 ns
+placed cells               40,620                39,480                41,890
+cell area                  450,314 um2           462,461 um2           453,526 um2
+clock sink slew            137.7 ps              118.6 ps              137.0 ps
+power                      118.3 mW              123.7 mW              117.4 mW
+IR drop, along the straps  0.05%                 0.05%                 0.05% (0.83 mV)
+IR drop, strap ends        0.28% (I2)            0.29% (I3)            0.27% (I4)
+trunk repair               9 nets to none in 5   39 nets to none in    16 nets to none in
+                           rounds                10 rounds             2 rounds
+read-data nets buffered    104 of 256            170 of 256            101 of 256
+=========================  ====================  ====================  ====================
+
+6. Unchecked and open
 =====================
 
 * The 45% outline, and 33% and above.

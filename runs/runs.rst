@@ -185,6 +185,14 @@ BE30    (tree)     global route    +0.60     0.00        +0.12   42,656    ..   
 BE30S2  (tree)     global route    -1.68     -6.51       +0.11   49,884    ..     ..            ``r17_pin_edges.rst``
 BE29    (tree)     global route    ..        ..          ..      38,605    ..     ..            ``r17_pin_edges.rst``
 BE45    (tree)     placement       ..        ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
+R33     (tree)     detail route    ..        ..          ..      0         5,180  ..            ``r17_pin_edges.rst``
+X32W    (tree)     global route    -1.50     ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
+X31     (tree)     detail route    ..        ..          ..      0         2,122  ..            ``r17_pin_edges.rst``
+X30     (tree)     detail route    +0.75     0.00        +0.11   0         0      ..            ``r17_pin_edges.rst``
+R34     (tree)     sign-off        +0.53     0.00        +0.10   0         0      462,556 um2   ``r17_pin_edges.rst``
+P30     (tree)     GDS             +0.84     0.00        +0.12   0         0      ..            ``r17_pin_edges.rst``
+R35     8ed6a77    sign-off        +1.00     0.00        +0.11   0         0      453,526 um2   ``r17_pin_edges.rst``
+I4      8ed6a77    sign-off IR     ..        ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -294,3 +302,14 @@ sign-off's figures, run I3 the edge-fed IR run on its build, and run R32
 ``make signoff SIGNOFF_ARGS=--record`` of commit 1fc0799 from a clean
 checkout and an empty build folder, which wrote run R31's final DEF byte for
 byte.
+Run R33 is ``make signoff`` of the working tree with the queues fenced at
+32%, which stopped in detailed routing with 5,180 router markers; runs X31
+and X30 route the 31% and 30% outlines to detailed routing, and run X32W
+the 32% outline with a wider band to global routing. Run R34 is ``make
+signoff`` of the 30% outline, whose floorplan check and trunk listing
+failed, run P30 the layout again with the clocks in the middle of the APB
+row and sixteen trunk repair rounds, with the flow's figures after the
+trunk repair, and run R35 ``make signoff SIGNOFF_ARGS=--record`` of commit
+8ed6a77 from a clean checkout and an empty build folder, which wrote run
+P30's final DEF byte for byte. Run I4 is sign-off's power and IR groups on
+run R35's build with the met5 straps fed at their ends only.
