@@ -444,6 +444,9 @@ the court in the middle with the queues in the court and gap 2/3 (edges),
 the court in the middle with the queues in the east band (centre_band), the
 same with the east column mirrored (mirrored_band), and the same with only
 weight banks in the east column and L1 north of the court (weights_band).
+A 2 x 4 array was not counted: in R0 four macros side by side need
+2,732 um of the target's 2,242 um width, and in R90 two rows leave 35 um of
+its height for three channels.
 The table gives the worst share of each on the target outline, on release
 1.2's 36% outline, on the 32% outline and on the 30% outline that is built,
 with the cut or edge that sets it.

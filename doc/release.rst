@@ -63,10 +63,11 @@ middle of the APB row, so neither is written again byte for byte.
 2. Figures
 ==========
 
-Every figure of the release comes from commit 8ed6a77. The commit after it
-adds the run records, this document's figures, the README figures, the pin
+Every figure of the release comes from commit 8ed6a77. The commits after it
+add the run records, this document's figures, the README figures, the pin
 table and the routed picture; no source, script or constraint that run R35
-read changed.
+read changed. One run was made from a clean checkout, and one release run
+on its build.
 
 ======  ===========================================  ========================
 Run     Command                                      Verdict
@@ -74,6 +75,9 @@ Run     Command                                      Verdict
 R35     ``make signoff SIGNOFF_ARGS=--record`` on    SIGNOFF OPEN on the
         commit 8ed6a77, from an empty build          die-area goal; every
         folder                                       project check passes
+R36     ``signoff run signoff/scd.toml --release``   SIGNOFF FAIL on the
+        on commit b29cb81 (run R35's records         die-area goal; 28
+        added) and run R35's build                   groups pass
 ======  ===========================================  ========================
 
 The main results of run R35 are below. The README gives the full table of
@@ -108,7 +112,9 @@ Throughput and latency         8.00 updates a cycle, 10 cycles
 The release is not signed off. Every check of the sign-off command passes on
 run R35 except the goal on the die area, and every one of the project's own
 checks passes, the floorplan check reporting the utilization miss as open.
-A release run admits no open item, so a release run fails on the goal. The open
+A release run admits no open item, so run R36 fails on the goal, while its
+other 28 groups pass, the comparison with run R35's recorded figures
+included. The open
 items and the weaknesses known at release are listed below with their
 figures.
 

@@ -237,6 +237,9 @@ ECO: the routed repair ended after five rounds with no data net over its
 limit, and the trunk repair took 16 narrowed nets (161.2 um) to none in its
 second round. The flow's extraction left clock pins up to 0.44 ns, inside
 the band, which sign-off's electrical group read under the 0.4 ns limit.
+Run R36, the release run on commit b29cb81 (run R35's records added) with
+run R35's build, failed on the die-area goal alone and passed its other 28
+groups, the comparison with the recorded figures included.
 
 =========================  ====================  ====================  ====================
 Figure                     R28 (release 1.2)     R32 (28%, free)       R35 (30%, fenced)

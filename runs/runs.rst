@@ -193,6 +193,7 @@ R34     (tree)     sign-off        +0.53     0.00        +0.10   0         0    
 P30     (tree)     GDS             +0.84     0.00        +0.12   0         0      ..            ``r17_pin_edges.rst``
 R35     8ed6a77    sign-off        +1.00     0.00        +0.11   0         0      453,526 um2   ``r17_pin_edges.rst``
 I4      8ed6a77    sign-off IR     ..        ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
+R36     b29cb81    release         +1.00     0.00        +0.11   0         0      453,526 um2   ``r17_pin_edges.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -313,3 +314,6 @@ trunk repair, and run R35 ``make signoff SIGNOFF_ARGS=--record`` of commit
 8ed6a77 from a clean checkout and an empty build folder, which wrote run
 P30's final DEF byte for byte. Run I4 is sign-off's power and IR groups on
 run R35's build with the met5 straps fed at their ends only.
+Run R36 is the sign-off command's release run on commit b29cb81, which adds
+run R35's records, with run R35's build; it failed on the die-area goal
+alone, and its other 28 groups passed, the recorded figures included.

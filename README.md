@@ -22,7 +22,9 @@ Release 1.3 is not signed off. The recorded `make signoff` of commit
 SIGNOFF OPEN: all 27 groups of the sign-off command that apply pass, timing,
 electrical, DRC, LVS, antennas and IR drop included, and the goal on the die
 area stays open because the block is built on a 30% outline (2,392.00 x
-1,496.00 um, 3.578 mm2), not on the 45% one (3.141 mm2). Every one of the project's own
+1,496.00 um, 3.578 mm2), not on the 45% one (3.141 mm2). The sign-off
+command's release run (run R36, see `doc/release.rst`) fails on that open
+goal, as a release admits no open item. Every one of the project's own
 checks on the routed design passes: the floorplan and scan check, which now
 takes the pin edges and the bank order from the plan's pin table and reports
 the utilization miss as open, the clock-trunk listing (every segment of the
@@ -73,7 +75,7 @@ needed no RTL change. The synthesized standard-cell area is 340,215 um2
 | Clock trunks on met3 and met4 at double width and spacing | closed: the trunk repair takes 16 narrowed nets (161.2 um) to none in 2 rounds of 16, and the listing with its spacing check passes (R35) |
 | Extraction | the flow extracts each corner with the kit's rules, as sign-off does (`runs/r08_extraction.rst`) |
 | Scan shift and four-state simulations | pass on the synthesized netlist (CI) and on the routed netlist (R35) |
-| Full sign-off | SIGNOFF OPEN on R35: 27 groups pass, the die-area goal is open; recorded in `runs/signoff.csv` |
+| Full sign-off | SIGNOFF OPEN on R35: 27 groups pass, the die-area goal is open; recorded in `runs/signoff.csv`. The release run R36 fails on that goal |
 | Hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk listing) | closed: built and read back by `make handoff` in R35, one timing session a corner, with the grade change inside the models and each data input at the port driver's transition (plan section 13); under the same budgets the models read at most 0.0011 ns more slack than flat timing |
 
 Open items stand in `signoff/pending` with their figures, and the known
@@ -105,7 +107,7 @@ hold, unless stated.
 | Power | | 117.4 mW on the sustained workload | R35 | 8ed6a77 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | R35 | 8ed6a77 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | R35 | 8ed6a77 |
-| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF OPEN (die-area goal); floorplan utilization open | R35 | 8ed6a77 |
+| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF OPEN (die-area goal); floorplan utilization open; release run SIGNOFF FAIL | R35, R36 | 8ed6a77; R36 on b29cb81 |
 
 ## Layout of the repository
 
