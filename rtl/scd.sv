@@ -99,7 +99,7 @@ module scd
     logic [31:0]           table_write_data;
     logic [3:0]            table_write_mask;
     logic [MACROS-1:0]     table_read_select;
-    logic [8:0]            table_read_addr;
+    logic                  table_mode;
     logic [31:0]           table_read_data;
 
     scd_apb u_apb (
@@ -151,8 +151,8 @@ module scd
         .table_write_addr   (table_write_addr),
         .table_write_data   (table_write_data),
         .table_write_mask   (table_write_mask),
+        .table_mode         (table_mode),
         .table_read_select  (table_read_select),
-        .table_read_addr    (table_read_addr),
         .table_read_data    (table_read_data)
     );
 
@@ -160,31 +160,24 @@ module scd
     // Table memories
     // -----------------------------------------------------------------------
 
-    // The datapath is idle whenever the control reads a table, so its read
-    // requests simply merge with the datapath's.
+    // Each macro serves the datapath and the table access on one port, and
+    // the wrapper selects between them by the table mode.
     logic [MACROS-1:0]       datapath_read;
     logic [MACROS-1:0][8:0]  datapath_addr;
-    logic [MACROS-1:0]       memory_read;
-    logic [MACROS-1:0][8:0]  memory_addr;
     logic [MACROS-1:0][31:0] memory_data;
-
-    assign memory_read = datapath_read | table_read_select;
-
-    for (genvar m = 0; m < MACROS; m++) begin : g_read
-        assign memory_addr[m] = table_read_select[m] ? table_read_addr : datapath_addr[m];
-    end
 
     // -----------------------------------------------------------------------
     // Readback chains
     // -----------------------------------------------------------------------
 
-    // Control reads return through two chains, one for each read-port channel
-    // of the floorplan, so one word crosses each channel. The chain ends are
-    // simply ORed because at most one macro is selected at a time.
-    localparam int CHAIN_A_LENGTH = 5;
-    localparam int CHAIN_B_LENGTH = 3;
-    localparam int CHAIN_A [CHAIN_A_LENGTH] = '{P0, L0, W2, L1, W0};
-    localparam int CHAIN_B [CHAIN_B_LENGTH] = '{P1, W3, W1};
+    // Control reads return through two chains, one along each data channel of
+    // the floorplan, from the east column to the west, so that one word runs
+    // along each channel. The chain ends are simply ORed because at most one
+    // macro is selected at a time.
+    localparam int CHAIN_A_LENGTH = 4;
+    localparam int CHAIN_B_LENGTH = 4;
+    localparam int CHAIN_A [CHAIN_A_LENGTH] = '{W0, W2, L0, P0};
+    localparam int CHAIN_B [CHAIN_B_LENGTH] = '{W1, W3, L1, P1};
 
     logic [MACROS-1:0][31:0] readback_in;
     logic [MACROS-1:0][31:0] readback_out;
@@ -207,8 +200,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[P0]),
-        .read_addr       (memory_addr[P0]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[P0]),
+        .read_addr       (datapath_addr[P0]),
         .read_data       (memory_data[P0]),
         .write           (table_write_select[P0]),
         .write_addr      (table_write_addr),
@@ -223,8 +217,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[P1]),
-        .read_addr       (memory_addr[P1]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[P1]),
+        .read_addr       (datapath_addr[P1]),
         .read_data       (memory_data[P1]),
         .write           (table_write_select[P1]),
         .write_addr      (table_write_addr),
@@ -239,8 +234,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[L0]),
-        .read_addr       (memory_addr[L0]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[L0]),
+        .read_addr       (datapath_addr[L0]),
         .read_data       (memory_data[L0]),
         .write           (table_write_select[L0]),
         .write_addr      (table_write_addr),
@@ -255,8 +251,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[L1]),
-        .read_addr       (memory_addr[L1]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[L1]),
+        .read_addr       (datapath_addr[L1]),
         .read_data       (memory_data[L1]),
         .write           (table_write_select[L1]),
         .write_addr      (table_write_addr),
@@ -271,8 +268,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[W0]),
-        .read_addr       (memory_addr[W0]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[W0]),
+        .read_addr       (datapath_addr[W0]),
         .read_data       (memory_data[W0]),
         .write           (table_write_select[W0]),
         .write_addr      (table_write_addr),
@@ -287,8 +285,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[W1]),
-        .read_addr       (memory_addr[W1]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[W1]),
+        .read_addr       (datapath_addr[W1]),
         .read_data       (memory_data[W1]),
         .write           (table_write_select[W1]),
         .write_addr      (table_write_addr),
@@ -303,8 +302,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[W2]),
-        .read_addr       (memory_addr[W2]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[W2]),
+        .read_addr       (datapath_addr[W2]),
         .read_data       (memory_data[W2]),
         .write           (table_write_select[W2]),
         .write_addr      (table_write_addr),
@@ -319,8 +319,9 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .read            (memory_read[W3]),
-        .read_addr       (memory_addr[W3]),
+        .table_mode      (table_mode),
+        .read            (datapath_read[W3]),
+        .read_addr       (datapath_addr[W3]),
         .read_data       (memory_data[W3]),
         .write           (table_write_select[W3]),
         .write_addr      (table_write_addr),

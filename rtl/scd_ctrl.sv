@@ -31,8 +31,8 @@ module scd_ctrl #(
     output logic [8:0]                   table_write_addr,
     output logic [31:0]                  table_write_data,
     output logic [3:0]                   table_write_mask,
+    output logic                         table_mode,
     output logic [7:0]                   table_read_select,
-    output logic [8:0]                   table_read_addr,
     input  logic [31:0]                  table_read_data
 );
 
@@ -139,7 +139,8 @@ module scd_ctrl #(
     // -----------------------------------------------------------------------
 
     logic       table_start;
-    logic [2:0] table_pending;
+    logic [2:0] write_pending;
+    logic [3:0] read_pending;
 
     assign table_start = table_read_start | table_write_start;
 
@@ -147,11 +148,13 @@ module scd_ctrl #(
         if (!rst_n) begin
             table_write_select <= '0;
             table_read_select  <= '0;
-            table_pending      <= '0;
+            write_pending      <= '0;
+            read_pending       <= '0;
         end else begin
             table_write_select <= table_write_start ? 8'd1 << table_macro : 8'd0;
             table_read_select  <= table_read_start ? 8'd1 << table_macro : 8'd0;
-            table_pending      <= {table_pending[1:0], table_start};
+            write_pending      <= {write_pending[1:0], table_write_start};
+            read_pending       <= {read_pending[2:0], table_read_start};
         end
     end
 
@@ -164,7 +167,7 @@ module scd_ctrl #(
         end
     end
 
-    assign table_read_addr = table_write_addr;
+    assign table_mode = table_open;
 
     // -----------------------------------------------------------------------
     // Control and status
@@ -266,12 +269,13 @@ module scd_ctrl #(
 
     // A table write is acknowledged only after the macro has captured it,
     // so that a core reset after the acknowledge cannot drop the write.
-    assign respond = (start & ~table_start) | table_pending[2];
+    // A table read takes one cycle more, through the wrapper's access register.
+    assign respond = (start & ~table_start) | write_pending[2] | read_pending[3];
 
     // No reset here. A core reset must not change a response that the APB
     // side is still capturing.
     always_ff @(posedge clk) begin
-        if (table_pending[2]) begin
+        if (write_pending[2] | read_pending[3]) begin
             response_data  <= table_read_data;
             response_error <= 1'b0;
         end else if (start) begin

@@ -7,6 +7,8 @@ module scd_sram (
     input  logic        rst_n,
     input  logic        scan_mode,
 
+    input  logic        table_mode,
+
     input  logic        read,
     input  logic [8:0]  read_addr,
     output logic [31:0] read_data,
@@ -21,32 +23,53 @@ module scd_sram (
     output logic [31:0] readback_out
 );
 
-    logic        write_strobe;
-    logic [8:0]  write_addr_pin;
+    logic        port_table;
+    logic        table_strobe;
+    logic        table_write;
+    logic [8:0]  table_addr_pin;
     logic [31:0] write_data_pin;
     logic [3:0]  write_mask_pin;
     logic [31:0] read_port;
-    logic [31:0] write_port_unused;
-    logic        select_port;
+    logic [31:0] unused_port;
+    logic [2:0]  select_delay;
     logic        selected;
 
     // -----------------------------------------------------------------------
-    // Write port registers
+    // Port select
+    // -----------------------------------------------------------------------
+
+    // Port 0 serves the datapath while the block is enabled and the table
+    // access while it is disabled and idle, so the two never meet. The select
+    // is registered, and the address pins see one mux.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_table <= 1'b1;
+        end else begin
+            port_table <= table_mode;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Table access registers
     // -----------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_strobe <= 1'b0;
+            table_strobe <= 1'b0;
+            table_write  <= 1'b0;
         end else begin
-            write_strobe <= write;
+            table_strobe <= write | readback_select;
+            table_write  <= write;
         end
     end
 
     // The address, data and mask registers have no reset. A core reset can
     // then drop a write but cannot move it to another word.
     always_ff @(posedge clk) begin
+        if (write | readback_select) begin
+            table_addr_pin <= write_addr;
+        end
         if (write) begin
-            write_addr_pin <= write_addr;
             write_data_pin <= write_data;
             write_mask_pin <= write_mask;
         end
@@ -66,12 +89,14 @@ module scd_sram (
     // Readback chain
     // -----------------------------------------------------------------------
 
-    // The select is delayed through the macro read and the capture register.
-    // No reset, since both stages hold post-reset selects before a response loads.
+    // The select is delayed through the access register, the macro read and
+    // the capture register. No reset, since every stage holds post-reset
+    // selects before a response loads.
     always_ff @(posedge clk) begin
-        select_port <= readback_select;
-        selected    <= select_port;
+        select_delay <= {select_delay[1:0], readback_select};
     end
+
+    assign selected = select_delay[2];
 
     // The kept word holds one OR stage beside each macro, so that synthesis
     // does not merge the chain into one wide OR at the control block.
@@ -85,19 +110,20 @@ module scd_sram (
     // -----------------------------------------------------------------------
 
     // Both chip selects are held inactive in scan mode to keep shift and
-    // capture away from the table.
+    // capture away from the table. Port 1 is tied off, and only its chip
+    // select is wired in the layout, since its other pins face the core edge.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
-        .csb0   (~write_strobe | scan_mode),
-        .web0   (1'b0),
+        .csb0   ((port_table ? ~table_strobe : ~read) | scan_mode),
+        .web0   (~table_write),
         .wmask0 (write_mask_pin),
-        .addr0  (write_addr_pin),
+        .addr0  (port_table ? table_addr_pin : read_addr),
         .din0   (write_data_pin),
-        .dout0  (write_port_unused),
-        .clk1   (clk),
-        .csb1   (~read | scan_mode),
-        .addr1  (read_addr),
-        .dout1  (read_port)
+        .dout0  (read_port),
+        .clk1   (1'b0),
+        .csb1   (1'b1),
+        .addr1  (9'd0),
+        .dout1  (unused_port)
     );
 
 endmodule
