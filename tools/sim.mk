@@ -1,5 +1,5 @@
 # ===========================================================================
-# sim.mk : four-state reset check and scan shift simulation
+# sim.mk : four-state check, scan shift and mutant simulations
 # ===========================================================================
 
 # From tools.mk: SIM, RTL_FILES. From the Makefile: FLOW_DIR, PYTHON.
@@ -9,6 +9,7 @@ PYTHON   ?= python3
 
 XCHECK_DIR   ?= build/xcheck
 SCAN_SIM_DIR ?= build/scan-sim
+MUTANT_DIR   ?= build/mutants
 SIM_LIMIT_S  ?= 300
 
 CELL_MODELS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -16,13 +17,17 @@ SIM_CELLS    = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
                -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 SRAM_MODEL   = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 TB_INCLUDES  = +incdir+tb
+BENCH_FILES  = tb/scd_tb.sv
 PLACED       = $(FLOW_DIR)/4_place_global.v
 CHAIN_LIST   = $(FLOW_DIR)/scan_chains.json
 
-XCHECK_BAD_PATCH = tests/cases/xcheck_pready_no_reset.patch
-SCAN_BAD_FAULT   = tests/cases/scan_chain_swap.txt
+XCHECK_BAD_PATCH  = tests/cases/xcheck_pready_no_reset.patch
+SCAN_BAD_FAULT    = tests/cases/scan_chain_swap.txt
+PORT_SELECT_PATCH = tests/cases/port_select_inverted.patch
+PORT1_TIE_PATCH   = tests/cases/port1_tie_active.patch
+SCAN_SELECT_PATCH = tests/cases/scan_mode_chip_select.patch
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-sim scan-sim-bad
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-sim scan-sim-bad mutant-port-select mutant-port1-tie mutant-scan-select
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -57,6 +62,27 @@ define expect_fail
 	echo "$@: failed on the broken input, as it must"
 endef
 
+# $(1): log, $(2): line that the failure must print. The bench prints its
+# verdict and exits 0 either way, so only exit 0 with BENCH FAIL and that line
+# is the expected failure.
+define expect_bench_fail
+	@status=$$(cat $(1).status); \
+	if [ "$$status" -ne 0 ] || ! grep -q '^BENCH FAIL' $(1) || ! grep -q '$(2)' $(1); then \
+	    echo "$@: the bench ended with $$status on a broken input, not 0 with BENCH FAIL and '$(2)'"; exit 1; \
+	fi; \
+	echo "$@: $(notdir $(1)) failed on the broken input, as it must"
+endef
+
+# $(1): folder, $(2): patch. The patch is applied to a copy of the RTL, never
+# to rtl/ itself.
+define patched_rtl
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/
+	patch --batch --forward --silent -p1 -d $(1) < $(2)
+endef
+
 # ---------------------------------------------------------------------------
 # Four-state reset check
 # ---------------------------------------------------------------------------
@@ -72,15 +98,35 @@ xcheck-netlist: $(PLACED)
 	$(call sim_run,$(XCHECK_DIR)/netlist/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
 	$(call expect_pass,$(XCHECK_DIR)/netlist/sim.log,XCHECK PASS)
 
-# The patch is applied to a copy of the RTL, never to rtl/ itself.
 xcheck-bad:
-	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
-	rm -rf $(XCHECK_DIR)/bad
-	mkdir -p $(XCHECK_DIR)/bad
-	cp -r rtl $(XCHECK_DIR)/bad/
-	patch --batch --forward --silent -p1 -d $(XCHECK_DIR)/bad < $(XCHECK_BAD_PATCH)
+	$(call patched_rtl,$(XCHECK_DIR)/bad,$(XCHECK_BAD_PATCH))
 	$(call sim_run,$(XCHECK_DIR)/bad/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
 	$(call expect_fail,$(XCHECK_DIR)/bad/sim.log,^UNKNOWN .*apb_pready)
+
+# ---------------------------------------------------------------------------
+# Mutants of the table memory ports
+# ---------------------------------------------------------------------------
+
+mutant-port-select:
+	$(call patched_rtl,$(MUTANT_DIR)/port-select,$(PORT_SELECT_PATCH))
+	$(call sim_run,$(MUTANT_DIR)/port-select/workload.log,--top scd_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/port-select/,$(RTL_FILES)) $(TB_INCLUDES) $(BENCH_FILES) +test=workload)
+	$(call sim_run,$(MUTANT_DIR)/port-select/table_access.log,--top scd_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/port-select/,$(RTL_FILES)) $(TB_INCLUDES) $(BENCH_FILES) +test=table_access)
+	$(call expect_bench_fail,$(MUTANT_DIR)/port-select/workload.log,^ERROR at .*: spike [0-9]* not accepted)
+	$(call expect_bench_fail,$(MUTANT_DIR)/port-select/table_access.log,^ERROR at .*: table word [0-9a-f]* reads)
+
+# Port 1 never samples with its clock held low, so the bench cannot see this
+# one and the four-state check judges the macro pins instead.
+mutant-port1-tie:
+	$(call patched_rtl,$(MUTANT_DIR)/port1-tie,$(PORT1_TIE_PATCH))
+	$(call sim_run,$(MUTANT_DIR)/port1-tie/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/port1-tie/,$(RTL_FILES)) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
+	$(call expect_fail,$(MUTANT_DIR)/port1-tie/sim.log,^MACRO PIN .*: csb1 0)
+
+# Scan mode no longer holds port 0's chip select off. The functional bench
+# never raises scan_mode, so the four-state check reads a table in scan mode.
+mutant-scan-select:
+	$(call patched_rtl,$(MUTANT_DIR)/scan-select,$(SCAN_SELECT_PATCH))
+	$(call sim_run,$(MUTANT_DIR)/scan-select/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/scan-select/,$(RTL_FILES)) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
+	$(call expect_fail,$(MUTANT_DIR)/scan-select/sim.log,^MACRO PIN .*: csb0 0 in scan mode)
 
 # ---------------------------------------------------------------------------
 # Scan shift
