@@ -267,6 +267,18 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/final.def flow/scripts/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 
+# ---- Clock arrival by region -------------------------------------------------
+
+# Stage of the report and the corner roles that it times
+CLOCK_STAGE   ?= 9_finish
+CLOCK_CORNERS ?= slow
+export CLOCK_STAGE CLOCK_CORNERS
+
+.PHONY: clock-regions
+clock-regions:
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR) scripts/clock_regions.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_regions.log
+
 # ---- Housekeeping ------------------------------------------------------------
 
 clean:

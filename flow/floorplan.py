@@ -47,11 +47,13 @@ def bus_names(pins):
     return names
 
 
-def pin_edges(macro):
+def pin_edges(macro, unused=None):
     """Signal pins of a macro by the edge that they touch in R0."""
     edges = {"bottom": [], "top": [], "west": [], "east": []}
     for name, shapes in macro.pins.items():
         if macro.pin_use[name] in ("POWER", "GROUND"):
+            continue
+        if unused and re.match(unused, name):
             continue
         layer, x1, y1, x2, y2 = shapes[0]
         distances = {"bottom": y1, "top": macro.height - y2, "west": x1, "east": macro.width - x2}
@@ -263,7 +265,7 @@ def main():
 
     # Pins facing each channel
 
-    edges = pin_edges(sram)
+    edges = pin_edges(sram, settings.text("sram_port1_pins"))
     facing = {name: [] for name in channel_names + gap_names}
     for slot, place in placements.items():
         row_index = row_names.index(place["row"])

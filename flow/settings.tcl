@@ -86,8 +86,20 @@ set frozen_outline         {2242.04 1400.80}
 #   weights_band
 #             centre_band with only weight banks in the east column and the
 #             second list bank north of the court (a candidate)
-set arrangements           {centre east edges mirrored weights east_free centre_band mirrored_band weights_band}
-set arrangement            [setting_from_env FLOORPLAN centre_band]
+#   court_east
+#             release 1.1's array on port 0 alone, the court at the east end
+#             of the middle row, each macro turned so that its pins face the
+#             court or an inner gap, and its pin-free sides the core edge
+#   court_centre
+#             the same on port 0 alone with the court in the middle and the
+#             queues in a band along the east edge (a candidate)
+#   court_pairs
+#             court_east with the north and middle rows facing each other
+#             across channel A and the west and middle columns across gap
+#             1/2 (a candidate)
+set arrangements           {centre east edges mirrored weights east_free centre_band mirrored_band weights_band
+                            court_east court_centre court_pairs}
+set arrangement            [setting_from_env FLOORPLAN court_centre]
 if {$arrangement ni $arrangements} {
     error "arrangement '$arrangement' is not one of: $arrangements"
 }
@@ -104,6 +116,12 @@ set sram_edge_pitch        6.9
 set sram_edge_window       {0.8 1.5}
 
 # The table wrappers' pin registers, in every arrangement's unit regions
+# Port 1 is tied off. Its clock, address and read data stay unconnected in
+# the layout, and only its chip select is wired to its tie, so that a macro
+# needs routing on its port-0 sides alone.
+set sram_port1_pins        {^(clk1|csb1|addr1\[\d+\]|dout1\[\d+\])$}
+set sram_tied_pins         {^csb1$}
+
 set sram_pin_groups {
     sram_p0   {u_sram_p0\..*}         pins
     sram_p1   {u_sram_p1\..*}         pins
@@ -131,6 +149,106 @@ set sram_pin_groups {
 # bank row on a side edge that names two channels spreads over them.
 
 switch -- $arrangement {
+    court_east - court_centre - court_pairs {
+        # court_centre routes globally at 34% with two placement seeds (runs
+        # CV34 and CV34S2), court_east overflows at 33% (runs CG33, CG33S2).
+        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.34]
+        # With port 1 tied off, every macro needs only its port-0 sides, so
+        # the outer gaps and edge channels keep just the track that reaches
+        # port 1's chip select, and channels A and B and the inner gaps take
+        # the rest.
+        set channel_first      {5 70 70 5}
+        switch -- $arrangement {
+            court_east {
+                set gap_first  {6 90 90 6}
+                # L1's control faces gap 1/2 beside the sequencer, and its
+                # data channel B, so that the two list words meet the
+                # expander at the middle of gap 1/2 from both channels.
+                set macro_slots {
+                    P0  {north  west    MY}
+                    W2  {north  middle  MY}
+                    W0  {north  east    R0}
+                    L0  {middle west    R180}
+                    L1  {middle middle  R0}
+                    P1  {south  west    R180}
+                    W3  {south  middle  R180}
+                    W1  {south  east    MX}
+                }
+            }
+            court_pairs {
+                set gap_first  {6 110 70 6}
+                set macro_slots {
+                    P0  {north  west    MY}
+                    W2  {north  middle  R0}
+                    W0  {north  east    R0}
+                    L0  {middle west    R180}
+                    L1  {middle middle  MX}
+                    P1  {south  west    R180}
+                    W3  {south  middle  MX}
+                    W1  {south  east    MX}
+                }
+            }
+            court_centre {
+                set gap_first  {6 50 40 160}
+                set macro_slots {
+                    P0  {north  west    MY}
+                    W2  {north  middle  MY}
+                    W0  {north  east    R0}
+                    L0  {middle west    R180}
+                    L1  {middle east    R0}
+                    P1  {south  west    R180}
+                    W3  {south  middle  R180}
+                    W1  {south  east    MX}
+                }
+            }
+        }
+        if {$arrangement eq "court_centre"} {
+            # As centre_band: the queues, with the crossbar selection that
+            # feeds them, fenced into the band along the east edge, and the
+            # expander and aligner in the court between the list and weight
+            # banks' data.
+            set place_groups [concat $sram_pin_groups {
+                spike     {u_spike_in\..*}        ~A:c1@0-0.15
+                pointer   {u_pointer\..*}         ~A:g12|M:g12/0.6-1
+                list      {u_list_seq\..*}        ~M:g12/0-0.6|B:g12
+                expander  {u_expander\..*}        ~B..A:c2@0-0.45
+                align     {u_weight_align\..*}    ~B..A:c2@0.45-1|B..A:g23
+                queues    {g_bank\[\d+\]\..*}     s..n:e
+                ctrl      {u_ctrl\..*}            ~N:g12
+                apb       {u_apb\..*}             ~N:g12
+                resets    {u_\w+_reset\..*}       ~N:g12
+            }]
+            set trunk_bands    {A B g12 e}
+            set pin_rows {
+                {apb    north  {gap 1/2}}
+                {spike  west   {channel A..channel A}}
+                {bank   east   {south edge..north edge}  0-15}
+            }
+        } else {
+            # The pointer and the sequencer sit in gap 1/2 beside the
+            # pointer and list banks' control pins, and the expander in gap
+            # 2/3, so that only the list words cross the middle column. The
+            # aligner and the queues fill the court, the aligner beside the
+            # four weight banks' data and the queues beside their pins.
+            set place_groups [concat $sram_pin_groups {
+                spike     {u_spike_in\..*}        ~A:c1@0-0.15
+                pointer   {u_pointer\..*}         A:g12|M:g12/0.6-1
+                list      {u_list_seq\..*}        B:g12|M:g12/0-0.6
+                expander  {u_expander\..*}        M:g23|A:g23|B:g23|N:g23/0-0.3|S:g23/0.7-1
+                align     {u_weight_align\..*}    M:c3@0-0.35|A:c3@0-0.4|B:c3@0-0.4
+                queues    {g_bank\[\d+\]\..*}     M:c3@0.35-1|M:e|A:c3@0.4-1|B:c3@0.4-1
+                ctrl      {u_ctrl\..*}            ~N:g12
+                apb       {u_apb\..*}             ~N:g12
+                resets    {u_\w+_reset\..*}       ~N:g12
+            }]
+            set trunk_bands    {A B g12 g23}
+            set pin_rows {
+                {apb    north  {gap 1/2}}
+                {spike  west   {channel A..channel A}}
+                {bank   east   {channel B..channel A}  0-15}
+            }
+        }
+    }
     east_free {
         set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.30]
         set channel_first      {28 48 61 28}

@@ -131,9 +131,13 @@ class Placement:
             self.components[match.group(1)] = (match.group(2), float(place.group(1)) / scale,
                                                float(place.group(2)) / scale, place.group(3))
         self.ports = {}
+        self.port_direction = {}
         for statement in self._section(text, "PINS", path):
             match = re.match(r"-\s+(\S+)", statement)
             place = placed.search(statement)
+            direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
+            if match and direction:
+                self.port_direction[match.group(1)] = direction.group(1)
             if match and place:
                 self.ports[match.group(1)] = (float(place.group(1)) / scale, float(place.group(2)) / scale)
         self.nets = {}
@@ -155,8 +159,9 @@ class Placement:
 
 
 def placed_terminals(placement, lef, settings, boxes):
-    """Points of every routed net of a placed DEF: cells at their middles,
-    macro pins where their wires leave the halo, block pins where placed."""
+    """Points of every routed net of a placed DEF, its driver first: cells at
+    their middles, macro pins where their wires leave the halo, block pins
+    where placed."""
     halo = settings.numbers("macro_halo")
     supplies = {settings.text("power_net"), settings.text("ground_net")}
     terminals = {}
@@ -166,10 +171,13 @@ def placed_terminals(placement, lef, settings, boxes):
             continue
         points = []
         owners = []
+        driver = None
         for component, pin in connections:
             if component == "PIN":
                 if pin not in placement.ports:
                     raise ReadError(f"block pin {pin} of net {net} is not placed")
+                if driver is None and placement.port_direction.get(pin) == "INPUT":
+                    driver = len(points)
                 points.append(placement.ports[pin])
                 owners.append("port")
                 continue
@@ -179,6 +187,8 @@ def placed_terminals(placement, lef, settings, boxes):
             macro = lef.macros.get(master)
             if macro is None:
                 raise ReadError(f"{master} of {component} is in no LEF")
+            if driver is None and macro.pin_direction.get(pin) == "OUTPUT":
+                driver = len(points)
             if macro.cell_class.startswith("BLOCK"):
                 if not macro.pins.get(pin):
                     raise ReadError(f"macro {master} has no pin {pin}")
@@ -190,6 +200,9 @@ def placed_terminals(placement, lef, settings, boxes):
                 else:
                     points.append((x + macro.width / 2, y + macro.height / 2))
             owners.append(component)
+        if driver:
+            points.insert(0, points.pop(driver))
+            owners.insert(0, owners.pop(driver))
         if len(points) > 1:
             terminals[net] = (points, owners)
             if use == "CLOCK":
@@ -352,8 +365,8 @@ class Capacity:
 
 # ---- Groups ------------------------------------------------------------------
 
-def macro_pin_places(lef, floorplan, design, master):
-    """Place of each macro pin, by instance and pin."""
+def macro_pin_places(lef, floorplan, design, master, unused):
+    """Place of each macro pin that the layout wires, by instance and pin."""
     macro = lef.macros[master]
     places = {}
     slot_of = {}
@@ -369,7 +382,7 @@ def macro_pin_places(lef, floorplan, design, master):
     for name, slot in slot_of.items():
         place = floorplan["slots"][slot]
         for pin, shapes in macro.pins.items():
-            if shapes:
+            if shapes and not re.match(unused, pin):
                 x, y = pin_offset(macro, pin, place["orient"])
                 places[(name, pin)] = (place["x"] + x, place["y"] + y)
     return places, slot_of
@@ -458,6 +471,114 @@ def region_middle(boxes):
     return (x, y)
 
 
+# ---- Repair estimate ---------------------------------------------------------
+
+# Design repair puts a buffer on every 600 um of a net's tree, each load
+# counting as 15 um of wire, and each buffered stretch is a net. This finds
+# 99% of the nets that repair added in runs R35, CE45, CE45S2, CP45 and CC45,
+# and adds 20 to 40% to column 2 + gaps of the centre arrangement (16 to 35%
+# in runs T36 to T45).
+REPAIR_SPACING = 600.0
+REPAIR_PIN = 15.0
+REPAIR_GRID = 40.0
+
+
+def spanning_tree(points):
+    """Parent and wire length of each point of a rectilinear spanning tree
+    rooted at the first point."""
+    count = len(points)
+    parent = [0] * count
+    length = [0.0] * count
+    best = [math.inf] * count
+    best[0] = 0.0
+    left = set(range(count))
+    order = []
+    while left:
+        node = min(left, key=best.__getitem__)
+        left.discard(node)
+        order.append(node)
+        length[node] = best[node]
+        x, y = points[node]
+        for other in left:
+            distance = abs(points[other][0] - x) + abs(points[other][1] - y)
+            if distance < best[other]:
+                best[other] = distance
+                parent[other] = node
+    return parent, length, order
+
+
+def along(start, end, distance):
+    """The point at a distance along the rectilinear path from start to end,
+    horizontal first."""
+    dx = end[0] - start[0]
+    if distance <= abs(dx):
+        return (start[0] + math.copysign(distance, dx), start[1])
+    return (end[0], start[1] + math.copysign(distance - abs(dx), end[1] - start[1]))
+
+
+def repaired_terminals(terminals, boxes, halo):
+    """Terminals of every net split where design repair would buffer it."""
+    repaired = {}
+    for net, (points, owners) in terminals.items():
+        # Points that share a place, and on a large net points that share a
+        # grid square, join one tree node, so the tree stays small.
+        grid = REPAIR_GRID if len(points) > 64 else 0.0
+        keys = [(round(x / grid), round(y / grid)) if grid else (x, y) for x, y in points]
+        node_of = {}
+        nodes = []
+        load = []
+        for key, point in zip(keys, points):
+            if key not in node_of:
+                node_of[key] = len(nodes)
+                nodes.append(point)
+                load.append(0.0)
+            node = node_of[key]
+            load[node] += REPAIR_PIN + abs(point[0] - nodes[node][0]) + abs(point[1] - nodes[node][1])
+        load[0] -= REPAIR_PIN
+        parent, length, order = spanning_tree(nodes)
+        if sum(length) + sum(load) < REPAIR_SPACING:
+            repaired[net] = (points, owners)
+            continue
+
+        # Buffers from the loads upwards, on an edge or where branches meet
+        below = load[:]
+        edge_buffers = [[] for _ in nodes]
+        node_buffer = [False] * len(nodes)
+        for node in reversed(order[1:]):
+            if below[node] >= REPAIR_SPACING:
+                node_buffer[node] = True
+                below[node] = 0.0
+            distance = REPAIR_SPACING - below[node]
+            while distance <= length[node]:
+                edge_buffers[node].append(length[node] - distance)
+                distance += REPAIR_SPACING
+            below[parent[node]] += (below[node] + length[node]) % REPAIR_SPACING
+
+        # Stretches from the driver downwards
+        stretches = [([nodes[0]], [owners[0]])]
+        stretch_of = [0] * len(nodes)
+        for node in order[1:]:
+            current = stretch_of[parent[node]]
+            places = [clear_of_macros(along(nodes[parent[node]], nodes[node], distance), boxes, halo)
+                      for distance in sorted(edge_buffers[node])]
+            if node_buffer[node]:
+                places.append(nodes[node])
+            for place in places:
+                stretches[current][0].append(place)
+                stretches[current][1].append(owners[0])
+                stretches.append(([place], [owners[0]]))
+                current = len(stretches) - 1
+            stretch_of[node] = current
+        for key, point, owner in zip(keys[1:], points[1:], owners[1:]):
+            stretch = stretches[stretch_of[node_of[key]]]
+            stretch[0].append(point)
+            stretch[1].append(owner)
+        for number, (stretch_points, stretch_owners) in enumerate(stretches):
+            if len(stretch_points) > 1:
+                repaired[f"{net}#{number}"] = (stretch_points, stretch_owners)
+    return repaired
+
+
 # ---- Crossings ---------------------------------------------------------------
 
 def crossing(terminals, inside):
@@ -480,8 +601,9 @@ def share_of(nets, tracks):
     return math.inf if nets else 0.0
 
 
-def cut_counts(tiles, capacity, strap_pairs, terminals):
-    """Nets across the line through the middle of each macro column and row."""
+def cut_counts(tiles, capacity, strap_pairs, terminals, repaired):
+    """Nets across the line through the middle of each macro column and row,
+    as synthesized and after the repair estimate."""
     results = []
     for band in ("c1", "c2", "c3", "S", "M", "N"):
         axis = "x" if band in tiles.x else "y"
@@ -504,9 +626,12 @@ def cut_counts(tiles, capacity, strap_pairs, terminals):
         position = (low + high) / 2
         coordinate = 0 if axis == "x" else 1
         nets, pairs = crossing(terminals, lambda point: point[coordinate] < position)
+        with_repair, _ = crossing(repaired, lambda point: point[coordinate] < position)
         results.append({"cut": name, "axis": axis, "at": round(position, 2), "free": free,
                         "tracks": {key: round(value) for key, value in tracks.items()},
-                        "nets": nets, "share": share_of(nets, tracks["usable"]), "pairs": pairs})
+                        "nets": nets, "share": share_of(nets, tracks["usable"]),
+                        "repaired": with_repair, "repaired_share": share_of(with_repair, tracks["usable"]),
+                        "pairs": pairs})
     return results
 
 
@@ -536,19 +661,22 @@ def edge_regions(tiles, die):
     return regions
 
 
-def edge_counts(regions, capacity, strap_pairs, terminals, clock_nets=frozenset()):
+def edge_counts(regions, capacity, strap_pairs, terminals, repaired, clock_nets=frozenset()):
     """Nets with pins inside and outside each region against the usable
-    tracks across its edge."""
+    tracks across its edge, as synthesized and after the repair estimate."""
     results = []
     for name, box in regions:
         left, bottom, right, top = box
         inside = lambda point: left <= point[0] <= right and bottom <= point[1] <= top  # noqa: E731
         nets, pairs = crossing(terminals, inside)
+        with_repair, _ = crossing(repaired, inside)
         clocks, _ = crossing({net: terminals[net] for net in clock_nets}, inside)
         tracks = capacity.across(box, strap_pairs)
         results.append({"region": name, "box": [round(value, 2) for value in box], "nets": nets, "clock_nets": clocks,
                         "tracks": {key: round(value) for key, value in tracks.items()},
-                        "share": share_of(nets, tracks["usable"]), "pairs": pairs[:12]})
+                        "share": share_of(nets, tracks["usable"]),
+                        "repaired": with_repair, "repaired_share": share_of(with_repair, tracks["usable"]),
+                        "pairs": pairs[:12]})
     return results
 
 
@@ -619,6 +747,14 @@ def summarize(paths, settings):
                                                               if item["region"] == edge), None))
                                                for _, data in candidates))
     lines.append("")
+    worst = {}
+    for name, data in candidates:
+        results = data["cuts"] + data.get("edges", [])
+        if any("repaired_share" not in result for result in results):
+            raise ReadError(f"arrangement {name} has no repair estimate; count it again")
+        worst[name] = [max(results, key=lambda result: result[key]) for key in ("share", "repaired_share")]
+    for label, index, key in (("worst share", 0, "share"), ("worst with repair", 1, "repaired_share")):
+        lines.append(f"  {label:<22}" + "".join(f"{worst[name][index][key] * 100:>21.0f}%" for name, _ in candidates))
     row = f"  {'densest region':<22}"
     for name, data in candidates:
         density = max(data["regions"].values()) if data["regions"] else 0.0
@@ -629,7 +765,11 @@ def summarize(paths, settings):
     lines.append("")
     for name, data in candidates:
         reasons = misses(data, cut_bar, region_bar)
-        lines.append(f"  {name}: " + ("meets both bars" if not reasons else "misses: " + "; ".join(reasons)))
+        plain, repaired = worst[name]
+        lines.append(f"  {name}: worst {plain.get('cut') or plain.get('region')} at {plain['share'] * 100:.0f}%, "
+                     f"with repair {repaired.get('cut') or repaired.get('region')} at "
+                     f"{repaired['repaired_share'] * 100:.0f}%; "
+                     + ("meets both bars" if not reasons else "misses: " + "; ".join(reasons)))
     print("\n".join(lines))
 
 
@@ -652,7 +792,10 @@ def plan_units(arguments, settings, lef, floorplan, tiles, boxes):
     missing = [port for port in design.ports if port not in port_places]
     if missing:
         raise ReadError(f"{len(missing)} ports have no place, such as {missing[0]}")
-    macro_places, slot_of = macro_pin_places(lef, floorplan, design, master)
+    # The layout takes port 1's pins off their nets and ties each chip select
+    # beside its pin, so none of them crosses a cut or region edge.
+    port1 = settings.text("sram_port1_pins")
+    macro_places, slot_of = macro_pin_places(lef, floorplan, design, master, port1)
     # Wires leave a macro pin on the far side of the halo, so a region whose
     # edge runs along the macro holds the pins that face into it.
     macro_places = {key: clear_of_macros(place, boxes, halo) for key, place in macro_places.items()}
@@ -744,6 +887,8 @@ def plan_units(arguments, settings, lef, floorplan, tiles, boxes):
             if name == "port":
                 points.append(port_places[pin])
                 owners.append("port:" + re.sub(r"\[\d+\]$", "", pin).split("_")[0])
+            elif name in slot_of and re.match(port1, pin):
+                continue
             elif (name, pin) in macro_places:
                 points.append(macro_places[(name, pin)])
                 owners.append(slot_of[name])
@@ -832,10 +977,12 @@ def main():
         units = plan_units(arguments, settings, lef, floorplan, tiles, boxes)
         terminals, clock_nets = units["terminals"], frozenset()
 
-    cuts = cut_counts(tiles, capacity, strap_pairs, terminals)
-    edges = edge_counts(edge_regions(tiles, floorplan["die"]), capacity, strap_pairs, terminals, clock_nets)
+    repaired = repaired_terminals(terminals, boxes, settings.numbers("macro_halo"))
+    cuts = cut_counts(tiles, capacity, strap_pairs, terminals, repaired)
+    edges = edge_counts(edge_regions(tiles, floorplan["die"]), capacity, strap_pairs, terminals, repaired,
+                        clock_nets)
     areas = edge_counts([(f"area {number}", box) for number, box in enumerate(arguments.area, start=1)],
-                        capacity, strap_pairs, terminals, clock_nets)
+                        capacity, strap_pairs, terminals, repaired, clock_nets)
 
     # Report
 
@@ -876,25 +1023,31 @@ def main():
             if value >= 16:
                 lines.append(f"  {source:<12}> {target:<12}{value:>6}")
         lines.append("")
-    lines.append("Cuts: nets with pins on both sides against the usable tracks across the cut")
-    lines.append(f"  {'cut':<14}{'at um':>9}{'nets':>7}{'tracks':>8}{'share':>8}   largest contributors")
+    lines.append("Cuts: nets with pins on both sides against the usable tracks across the cut, and the same "
+                 "with the estimated repair buffers (repaired)")
+    lines.append(f"  {'cut':<14}{'at um':>9}{'nets':>7}{'tracks':>8}{'share':>8}{'repaired':>10}{'share':>8}"
+                 f"   largest contributors")
     for result in cuts:
         top = "" if arguments.placed else ", ".join(f"{key} {value}" for key, value in result["pairs"][:6])
         lines.append(f"  {result['cut']:<14}{result['at']:>9.1f}{result['nets']:>7}{result['tracks']['usable']:>8}"
-                     f"{result['share'] * 100:>7.0f}%   {top}")
+                     f"{result['share'] * 100:>7.0f}%{result['repaired']:>10}{result['repaired_share'] * 100:>7.0f}%"
+                     f"   {top}")
     lines.append("")
     lines.append("Region edges: nets with pins inside and outside the region against the usable tracks across its "
-                 "edge (horizontal layers across the west and east sides, vertical across the south and north)")
+                 "edge (horizontal layers across the west and east sides, vertical across the south and north), "
+                 "and the same with the estimated repair buffers (repaired)")
     clock_column = f"{'clock':>7}" if arguments.placed else ""
     lines.append(f"  {'region':<22}{'west':>8}{'south':>8}{'east':>8}{'north':>8}{'nets':>7}{clock_column}"
-                 f"{'horizontal':>11}{'vertical':>9}{'tracks':>8}{'share':>8}   largest contributors")
+                 f"{'horizontal':>11}{'vertical':>9}{'tracks':>8}{'share':>8}{'repaired':>10}{'share':>8}"
+                 f"   largest contributors")
     for result in edges + areas:
         left, bottom, right, top = result["box"]
         clocks = f"{result['clock_nets']:>7}" if arguments.placed else ""
         contributors = "" if arguments.placed else ", ".join(f"{key} {value}" for key, value in result["pairs"][:4])
         lines.append(f"  {result['region']:<22}{left:>8.1f}{bottom:>8.1f}{right:>8.1f}{top:>8.1f}{result['nets']:>7}"
                      f"{clocks}{result['tracks']['horizontal']:>11}{result['tracks']['vertical']:>9}"
-                     f"{result['tracks']['usable']:>8}{result['share'] * 100:>7.0f}%   {contributors}")
+                     f"{result['tracks']['usable']:>8}{result['share'] * 100:>7.0f}%{result['repaired']:>10}"
+                     f"{result['repaired_share'] * 100:>7.0f}%   {contributors}")
     figures = {"arrangement": settings.text("arrangement"), "die": floorplan["die"],
                "utilization": floorplan["utilization"],
                "slots": {slot: [place["row"], place["column"], place["orient"]]

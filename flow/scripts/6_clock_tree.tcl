@@ -23,7 +23,7 @@ create_ndr -name $clock_trunk_rule -width $widths -spacing $spacings
 # ---- SRAM clock drivers ------------------------------------------------------
 
 foreach inst [insts_of_master "^${sram_master}\$"] {
-    foreach pin {clk0 clk1} {
+    foreach pin {clk0} {
         insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/$pin] \
             -buffer_name sram_clock -net_name sram_clock
     }

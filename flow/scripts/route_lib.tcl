@@ -222,12 +222,12 @@ proc clock_arrival {pin scene} {
 # half cycle, and one clocked early into its address paths.
 proc report_sram_clocks {stage} {
     lassign $::sram_clock_window late_limit early_limit
-    set lines [list [format "%-4s %-10s %8s %8s %8s %8s %8s" slot scene clk0 clk1 capture offset registers]]
+    set lines [list [format "%-4s %-10s %8s %8s %8s %8s" slot scene clk0 capture offset registers]]
     set misses {}
     foreach inst [insts_of_master "^$::sram_master\$"] {
         set name [$inst getName]
         set registers {}
-        foreach cell [get_fanout -from [get_pins $name/dout1*] -endpoints_only -only_cells] {
+        foreach cell [get_fanout -from [get_pins $name/dout0*] -endpoints_only -only_cells] {
             set register [get_full_name $cell]
             if {$register ne "" && $register ne $name && [llength [get_pins -quiet $register/CLK]]} {
                 lappend registers $register
@@ -243,17 +243,16 @@ proc report_sram_clocks {stage} {
                 }
             }
             set port0 [clock_arrival [get_pins $name/clk0] $scene]
-            set port1 [clock_arrival [get_pins $name/clk1] $scene]
-            if {![llength $times] || $port1 eq ""} {
+            if {![llength $times] || $port0 eq ""} {
                 lappend misses "$name has no timed read capture at $scene"
                 continue
             }
             set capture [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            set offset [expr {$port1 - $capture}]
-            lappend lines [format "%-4s %-10s %8.3f %8.3f %8.3f %8.3f %8d" [sram_slot $name] $scene \
-                $port0 $port1 $capture $offset [llength $times]]
+            set offset [expr {$port0 - $capture}]
+            lappend lines [format "%-4s %-10s %8.3f %8.3f %8.3f %8d" [sram_slot $name] $scene \
+                $port0 $capture $offset [llength $times]]
             if {$offset > $late_limit || $offset < -$early_limit} {
-                lappend misses [format "%s at %s: clk1 %+.3f ns from its capture registers" $name $scene $offset]
+                lappend misses [format "%s at %s: clk0 %+.3f ns from its capture registers" $name $scene $offset]
             }
         }
     }
