@@ -99,7 +99,6 @@ module scd
     logic [31:0]           table_write_data;
     logic [3:0]            table_write_mask;
     logic [MACROS-1:0]     table_read_select;
-    logic                  table_mode;
     logic [31:0]           table_read_data;
 
     scd_apb u_apb (
@@ -151,7 +150,6 @@ module scd
         .table_write_addr   (table_write_addr),
         .table_write_data   (table_write_data),
         .table_write_mask   (table_write_mask),
-        .table_mode         (table_mode),
         .table_read_select  (table_read_select),
         .table_read_data    (table_read_data)
     );
@@ -160,8 +158,7 @@ module scd
     // Table memories
     // -----------------------------------------------------------------------
 
-    // Each macro serves the datapath and the table access on one port, and
-    // the wrapper selects between them by the table mode.
+    // Each macro serves the datapath and the table access on one port.
     logic [MACROS-1:0]       datapath_read;
     logic [MACROS-1:0][8:0]  datapath_addr;
     logic [MACROS-1:0][31:0] memory_data;
@@ -177,7 +174,7 @@ module scd
     localparam int CHAIN_A_LENGTH = 4;
     localparam int CHAIN_B_LENGTH = 4;
     localparam int CHAIN_A [CHAIN_A_LENGTH] = '{W0, W2, L0, P0};
-    localparam int CHAIN_B [CHAIN_B_LENGTH] = '{W1, W3, L1, P1};
+    localparam int CHAIN_B [CHAIN_B_LENGTH] = '{L1, W1, W3, P1};
 
     logic [MACROS-1:0][31:0] readback_in;
     logic [MACROS-1:0][31:0] readback_out;
@@ -200,7 +197,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[P0]),
         .read_addr       (datapath_addr[P0]),
         .read_data       (memory_data[P0]),
@@ -217,7 +213,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[P1]),
         .read_addr       (datapath_addr[P1]),
         .read_data       (memory_data[P1]),
@@ -234,7 +229,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[L0]),
         .read_addr       (datapath_addr[L0]),
         .read_data       (memory_data[L0]),
@@ -251,7 +245,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[L1]),
         .read_addr       (datapath_addr[L1]),
         .read_data       (memory_data[L1]),
@@ -268,7 +261,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[W0]),
         .read_addr       (datapath_addr[W0]),
         .read_data       (memory_data[W0]),
@@ -285,7 +277,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[W1]),
         .read_addr       (datapath_addr[W1]),
         .read_data       (memory_data[W1]),
@@ -302,7 +293,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[W2]),
         .read_addr       (datapath_addr[W2]),
         .read_data       (memory_data[W2]),
@@ -319,7 +309,6 @@ module scd
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
-        .table_mode      (table_mode),
         .read            (datapath_read[W3]),
         .read_addr       (datapath_addr[W3]),
         .read_data       (memory_data[W3]),

@@ -31,7 +31,6 @@ module scd_ctrl #(
     output logic [8:0]                   table_write_addr,
     output logic [31:0]                  table_write_data,
     output logic [3:0]                   table_write_mask,
-    output logic                         table_mode,
     output logic [7:0]                   table_read_select,
     input  logic [31:0]                  table_read_data
 );
@@ -167,7 +166,6 @@ module scd_ctrl #(
         end
     end
 
-    assign table_mode = table_open;
 
     // -----------------------------------------------------------------------
     // Control and status

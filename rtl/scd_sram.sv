@@ -7,8 +7,6 @@ module scd_sram (
     input  logic        rst_n,
     input  logic        scan_mode,
 
-    input  logic        table_mode,
-
     input  logic        read,
     input  logic [8:0]  read_addr,
     output logic [31:0] read_data,
@@ -23,7 +21,6 @@ module scd_sram (
     output logic [31:0] readback_out
 );
 
-    logic        port_table;
     logic        table_strobe;
     logic        table_write;
     logic [8:0]  table_addr_pin;
@@ -35,25 +32,13 @@ module scd_sram (
     logic        selected;
 
     // -----------------------------------------------------------------------
-    // Port select
-    // -----------------------------------------------------------------------
-
-    // Port 0 serves the datapath while the block is enabled and the table
-    // access while it is disabled and idle, so the two never meet. The select
-    // is registered, and the address pins see one mux.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            port_table <= 1'b1;
-        end else begin
-            port_table <= table_mode;
-        end
-    end
-
-    // -----------------------------------------------------------------------
     // Table access registers
     // -----------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The strobes clear at a clock edge, never between two. An asynchronous
+    // clear could move the chip select or write enable inside the macro's
+    // setup window and leave a partial write.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             table_strobe <= 1'b0;
             table_write  <= 1'b0;
@@ -109,15 +94,18 @@ module scd_sram (
     // Macro
     // -----------------------------------------------------------------------
 
-    // Both chip selects are held inactive in scan mode to keep shift and
-    // capture away from the table. Port 1 is tied off, and only its chip
-    // select is wired in the layout, since its other pins face the core edge.
+    // Port 0 serves the table access in the cycle after its strobe loads and
+    // the datapath read at all other times. The control block starts an
+    // access only while the block is disabled and idle, so the two never
+    // meet, and the address pins see one mux behind a register. Both chip
+    // selects are held inactive in scan mode to keep shift and capture away
+    // from the table, and port 1 is tied off.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
-        .csb0   ((port_table ? ~table_strobe : ~read) | scan_mode),
+        .csb0   (~(table_strobe | read) | scan_mode),
         .web0   (~table_write),
         .wmask0 (write_mask_pin),
-        .addr0  (port_table ? table_addr_pin : read_addr),
+        .addr0  (table_strobe ? table_addr_pin : read_addr),
         .din0   (write_data_pin),
         .dout0  (read_port),
         .clk1   (1'b0),

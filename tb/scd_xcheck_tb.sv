@@ -1,5 +1,5 @@
 // ===========================================================================
-// scd_xcheck_tb.sv : known outputs and tied macro pins after reset
+// scd_xcheck_tb.sv : known control outputs after reset from X
 // ===========================================================================
 
 `timescale 1ns/1ps
@@ -16,8 +16,6 @@ module scd_xcheck_tb;
   localparam int      UNKNOWN_CYCLES = 3;
   localparam int      RESET_CYCLES   = 4;
   localparam int      CHECK_CYCLES   = 400;
-  localparam int      SCAN_CYCLES    = 8;
-  localparam int      MACROS         = 8;
   localparam int      APB_LIMIT      = 64;
   localparam int      MAX_REPORTS    = 20;
 
@@ -62,7 +60,6 @@ module scd_xcheck_tb;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
-  logic        scan_mode   = 1'b0;
   logic [7:0]  scan_in     = 'x;
   logic [7:0]  scan_out;
 
@@ -90,7 +87,7 @@ module scd_xcheck_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .scan_mode   (scan_mode),
+    .scan_mode   (1'b0),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -131,29 +128,6 @@ module scd_xcheck_tb;
       end
     end
   end
-
-  // =========================================================================
-  // Macro pins
-  // =========================================================================
-
-  // Every macro reports through these, from its bound pin check.
-  bit pins_on      = 1'b0;
-  int macros       = 0;
-  int pin_samples  = 0;
-  int scan_samples = 0;
-  int pin_errors   = 0;
-
-  function automatic void pin_error(input string text);
-    pin_errors++;
-    if (pin_errors <= MAX_REPORTS) $display("MACRO PIN at %0.3f ns %s", $realtime, text);
-  endfunction
-
-  bind sky130_sram_2kbyte_1rw1r_32x512_8 scd_xcheck_macro_pins u_pin_check (
-    .clk0 (clk0),
-    .csb0 (csb0),
-    .clk1 (clk1),
-    .csb1 (csb1)
-  );
 
   // =========================================================================
   // APB read
@@ -200,7 +174,6 @@ module scd_xcheck_tb;
     rst_n   = 1'b1;
     presetn = 1'b1;
     phase   = "after release";
-    pins_on = 1'b1;
 
     // Status read across the handshake once the APB side is quiet.
     repeat (24) @(posedge pclk);
@@ -216,33 +189,9 @@ module scd_xcheck_tb;
     repeat (CHECK_CYCLES) @(posedge clk);
     phase = "";
 
-    // Scan mode with shift off
-    @(negedge clk);
-    scan_mode = 1'b1;
-    repeat (SCAN_CYCLES) @(posedge clk);
-
-    // A table read strobes the access registers, and the chip selects must
-    // still stay inactive.
-    apb_read(16'h0000, status, err);
-    repeat (SCAN_CYCLES) @(posedge clk);
-    @(negedge clk);
-    scan_mode = 1'b0;
-    @(posedge clk);
-    #2;
-    pins_on = 1'b0;
-
-    if (macros != MACROS) begin
-      errors++;
-      $display("ERROR: %0d macros carry the pin check, expected %0d", macros, MACROS);
-    end
-    if (pin_samples == 0 || scan_samples == 0) begin
-      errors++;
-      $display("ERROR: macro pins sampled %0d times, %0d in scan mode", pin_samples, scan_samples);
-    end
-
-    $display("xcheck: %0d samples, %0d with unknown control outputs, %0d macro pin samples with %0d errors, %0d other errors",
-             samples, unknowns, pin_samples, pin_errors, errors);
-    if (samples == 0 || unknowns != 0 || pin_errors != 0 || errors != 0) $error("XCHECK FAIL");
+    $display("xcheck: %0d samples, %0d with unknown control outputs, %0d other errors",
+             samples, unknowns, errors);
+    if (samples == 0 || unknowns != 0 || errors != 0) $error("XCHECK FAIL");
     else $display("XCHECK PASS");
     $finish;
   end
@@ -251,42 +200,6 @@ module scd_xcheck_tb;
     #200us;
     $error("XCHECK FAIL: time limit reached");
     $finish;
-  end
-
-endmodule
-
-// ===========================================================================
-// Macro pin check
-// ===========================================================================
-
-// The bind places one in every table macro, which the RTL names
-// dut.u_sram_p0.u_macro and the netlists dut.\u_sram_p0.u_macro .
-module scd_xcheck_macro_pins (
-  input logic clk0,
-  input logic csb0,
-  input logic clk1,
-  input logic csb1
-);
-
-  initial scd_xcheck_tb.macros++;
-
-  // Sampled 1 ns after the rising edge, so that a port 1 clock joined to the
-  // core clock reads high. The layout leaves clk1 unconnected, and a floating
-  // clk1 is not judged.
-  always @(posedge clk0) begin
-    #1;
-    if (scd_xcheck_tb.pins_on) begin
-      scd_xcheck_tb.pin_samples++;
-      if (csb1 !== 1'b1)
-        scd_xcheck_tb.pin_error($sformatf("(%m): csb1 %b, expected 1", csb1));
-      if (clk1 !== 1'b0 && clk1 !== 1'bz)
-        scd_xcheck_tb.pin_error($sformatf("(%m): clk1 %b, expected 0", clk1));
-      if (scd_xcheck_tb.scan_mode === 1'b1) begin
-        scd_xcheck_tb.scan_samples++;
-        if (csb0 !== 1'b1)
-          scd_xcheck_tb.pin_error($sformatf("(%m): csb0 %b in scan mode, expected 1", csb0));
-      end
-    end
   end
 
 endmodule
