@@ -1,5 +1,5 @@
 # ===========================================================================
-# sim.mk : four-state check, scan shift and mutant simulations
+# sim.mk : four-state, macro pin, scan shift and mutant simulations
 # ===========================================================================
 
 # From tools.mk: SIM, RTL_FILES. From the Makefile: FLOW_DIR, PYTHON.
@@ -8,6 +8,7 @@ FLOW_DIR ?= build/flow
 PYTHON   ?= python3
 
 XCHECK_DIR   ?= build/xcheck
+PINS_DIR     ?= build/pins
 SCAN_SIM_DIR ?= build/scan-sim
 MUTANT_DIR   ?= build/mutants
 SIM_LIMIT_S  ?= 300
@@ -18,6 +19,7 @@ SIM_CELLS    = -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
 SRAM_MODEL   = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 TB_INCLUDES  = +incdir+tb
 BENCH_FILES  = tb/scd_tb.sv
+PINS_BENCH   = tb/scd_pins_tb.sv
 PLACED       = $(FLOW_DIR)/4_place_global.v
 CHAIN_LIST   = $(FLOW_DIR)/scan_chains.json
 
@@ -27,7 +29,7 @@ PORT_SELECT_PATCH = tests/cases/port_select_inverted.patch
 PORT1_TIE_PATCH   = tests/cases/port1_tie_active.patch
 SCAN_SELECT_PATCH = tests/cases/scan_mode_chip_select.patch
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-sim scan-sim-bad mutant-port-select mutant-port1-tie mutant-scan-select
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad pins-rtl pins-netlist scan-sim scan-sim-bad mutant-port-select mutant-port1-tie mutant-scan-select
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -104,6 +106,19 @@ xcheck-bad:
 	$(call expect_fail,$(XCHECK_DIR)/bad/sim.log,^UNKNOWN .*apb_pready)
 
 # ---------------------------------------------------------------------------
+# Macro pins
+# ---------------------------------------------------------------------------
+
+pins-rtl:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(PINS_DIR)/rtl/sim.log,--top scd_pins_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(PINS_BENCH))
+	$(call expect_pass,$(PINS_DIR)/rtl/sim.log,PINS PASS)
+
+pins-netlist: $(PLACED)
+	$(call sim_run,$(PINS_DIR)/netlist/sim.log,--top scd_pins_tb $(SIM_CELLS) $(SRAM_MODEL) $(PLACED) $(TB_INCLUDES) $(PINS_BENCH))
+	$(call expect_pass,$(PINS_DIR)/netlist/sim.log,PINS PASS)
+
+# ---------------------------------------------------------------------------
 # Mutants of the table memory ports
 # ---------------------------------------------------------------------------
 
@@ -115,17 +130,18 @@ mutant-port-select:
 	$(call expect_bench_fail,$(MUTANT_DIR)/port-select/table_access.log,^ERROR at .*: table word [0-9a-f]* reads)
 
 # Port 1 never samples with its clock held low, so the bench cannot see this
-# one and the four-state check judges the macro pins instead.
+# one and the macro pin check judges it instead.
 mutant-port1-tie:
 	$(call patched_rtl,$(MUTANT_DIR)/port1-tie,$(PORT1_TIE_PATCH))
-	$(call sim_run,$(MUTANT_DIR)/port1-tie/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/port1-tie/,$(RTL_FILES)) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
+	$(call sim_run,$(MUTANT_DIR)/port1-tie/sim.log,--top scd_pins_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/port1-tie/,$(RTL_FILES)) $(TB_INCLUDES) $(PINS_BENCH))
 	$(call expect_fail,$(MUTANT_DIR)/port1-tie/sim.log,^MACRO PIN .*: csb1 0)
 
 # Scan mode no longer holds port 0's chip select off. The functional bench
-# never raises scan_mode, so the four-state check reads a table in scan mode.
+# never raises scan_mode, so the macro pin check reads a table and sends a
+# spike in scan mode.
 mutant-scan-select:
 	$(call patched_rtl,$(MUTANT_DIR)/scan-select,$(SCAN_SELECT_PATCH))
-	$(call sim_run,$(MUTANT_DIR)/scan-select/sim.log,--top scd_xcheck_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/scan-select/,$(RTL_FILES)) $(TB_INCLUDES) tb/scd_xcheck_tb.sv)
+	$(call sim_run,$(MUTANT_DIR)/scan-select/sim.log,--top scd_pins_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/scan-select/,$(RTL_FILES)) $(TB_INCLUDES) $(PINS_BENCH))
 	$(call expect_fail,$(MUTANT_DIR)/scan-select/sim.log,^MACRO PIN .*: csb0 0 in scan mode)
 
 # ---------------------------------------------------------------------------
