@@ -11,6 +11,7 @@ XCHECK_DIR   ?= build/xcheck
 PINS_DIR     ?= build/pins
 SCAN_SIM_DIR ?= build/scan-sim
 MUTANT_DIR   ?= build/mutants
+DISABLE_DIR  ?= build/disable
 SIM_LIMIT_S  ?= 300
 
 CELL_MODELS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -28,6 +29,8 @@ SCAN_BAD_FAULT    = tests/cases/scan_chain_swap.txt
 PORT_SELECT_PATCH = tests/cases/port_select_inverted.patch
 PORT1_TIE_PATCH   = tests/cases/port1_tie_active.patch
 SCAN_SELECT_PATCH = tests/cases/scan_mode_chip_select.patch
+DISABLE_PATCH     = tests/cases/port_select_enable_state.patch
+DISABLE_BENCH     = tb/scd_disable_tb.sv
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad pins-rtl pins-netlist scan-sim scan-sim-bad mutant-port-select mutant-port1-tie mutant-scan-select
 
@@ -143,6 +146,24 @@ mutant-scan-select:
 	$(call patched_rtl,$(MUTANT_DIR)/scan-select,$(SCAN_SELECT_PATCH))
 	$(call sim_run,$(MUTANT_DIR)/scan-select/sim.log,--top scd_pins_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/scan-select/,$(RTL_FILES)) $(TB_INCLUDES) $(PINS_BENCH))
 	$(call expect_fail,$(MUTANT_DIR)/scan-select/sim.log,^MACRO PIN .*: csb0 0 in scan mode)
+
+# ---------------------------------------------------------------------------
+# Spike met by a disable
+# ---------------------------------------------------------------------------
+
+.PHONY: disable-race disable-race-bad
+
+disable-race:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(DISABLE_DIR)/rtl/sim.log,--top scd_disable_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(DISABLE_BENCH))
+	$(call expect_pass,$(DISABLE_DIR)/rtl/sim.log,DISABLE PASS)
+
+# The port is switched to the table access by a stale idle flag, so the
+# descriptor read of a spike taken just before spk_ready falls is dropped.
+disable-race-bad:
+	$(call patched_rtl,$(DISABLE_DIR)/bad,$(DISABLE_PATCH))
+	$(call sim_run,$(DISABLE_DIR)/bad/sim.log,--top scd_disable_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(DISABLE_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) $(DISABLE_BENCH))
+	$(call expect_fail,$(DISABLE_DIR)/bad/sim.log,^ERROR at .*: update index [0-9]* weight [0-9]* missing at idle)
 
 # ---------------------------------------------------------------------------
 # Scan shift
