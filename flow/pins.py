@@ -188,10 +188,14 @@ def main():
             # side rows run from north to south
             pitch = -pitch
         pitches[f"{'+'.join(interfaces)} {edge}"] = abs(pitch)
-        for name, along in centered(names, center, pitch):
+        # The row starts on a track, so that a pitch of one track never
+        # rounds two places onto the same track.
+        row = centered(names, center, pitch)
+        shift = on_track(row[0][1], offset, track) - row[0][1]
+        for name, along in row:
             if name is None:
                 continue
-            along = on_track(along, offset, track)
+            along = on_track(along + shift, offset, track)
             if edge == "north":
                 places.append((name, layer, along, height, edge))
             elif edge == "south":

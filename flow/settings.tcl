@@ -116,11 +116,11 @@ set sram_edge_pitch        6.9
 set sram_edge_window       {0.8 1.5}
 
 # The table wrappers' pin registers, in every arrangement's unit regions
-# Port 1 is tied off. Its clock, address and read data stay unconnected in
-# the layout, and only its chip select is wired to its tie, so that a macro
-# needs routing on its port-0 sides alone.
+# Port 1 is tied off. Each of its inputs is wired to a tie cell beside the
+# macro and its read data stays unconnected, so that a macro needs no signal
+# routing on its port-1 sides beyond those short tie wires.
 set sram_port1_pins        {^(clk1|csb1|addr1\[\d+\]|dout1\[\d+\])$}
-set sram_tied_pins         {^csb1$}
+set sram_tied_pins         {^(clk1|csb1|addr1\[\d+\])$}
 
 set sram_pin_groups {
     sram_p0   {u_sram_p0\..*}         pins
@@ -203,21 +203,29 @@ switch -- $arrangement {
             }
         }
         if {$arrangement eq "court_centre"} {
-            # As centre_band: the queues, with the crossbar selection that
-            # feeds them, fenced into the band along the east edge, and the
-            # expander and aligner in the court between the list and weight
-            # banks' data.
+            # As centre_band: the expander and aligner in the court between
+            # the list and weight banks' data, and the queues in the band
+            # along the east edge. Each queue, with the crossbar selection
+            # that feeds it, is fenced into its own sixteenth of the band
+            # beside its pins. Fenced as one, the placer drew the selection
+            # of the middle banks together between the mouths of channels A
+            # and B, where detailed routing stopped with 4,519 violations in
+            # 40 by 70 um (run CV34).
+            set bank_groups {}
+            for {set bank 0} {$bank < 16} {incr bank} {
+                lappend bank_groups bank$bank "g_bank\\\[$bank\\\]\\..*" \
+                    [format "s..n:e/%.4f-%.4f" [expr {(15 - $bank) / 16.0}] [expr {(16 - $bank) / 16.0}]]
+            }
             set place_groups [concat $sram_pin_groups {
                 spike     {u_spike_in\..*}        ~A:c1@0-0.15
                 pointer   {u_pointer\..*}         ~A:g12|M:g12/0.6-1
                 list      {u_list_seq\..*}        ~M:g12/0-0.6|B:g12
                 expander  {u_expander\..*}        ~B..A:c2@0-0.45
                 align     {u_weight_align\..*}    ~B..A:c2@0.45-1|B..A:g23
-                queues    {g_bank\[\d+\]\..*}     s..n:e
                 ctrl      {u_ctrl\..*}            ~N:g12
                 apb       {u_apb\..*}             ~N:g12
                 resets    {u_\w+_reset\..*}       ~N:g12
-            }]
+            } $bank_groups]
             set trunk_bands    {A B g12 e}
             set pin_rows {
                 {apb    north  {gap 1/2}}
@@ -500,7 +508,11 @@ set tap_distance           14
 
 set pin_layer_north        met2
 set pin_layer_side         met3
-set pin_pitch_north        0.92
+# The court arrangements' APB row stands over gap 1/2 at every met2 track, so
+# that it stays within the gap. At 0.92 um it was 107.6 um wide against 57 um
+# of gap, and global routing overflowed where its nets turned in the north
+# edge channel over P0 and W2 (runs CW34, CW34S2).
+set pin_pitch_north        [expr {[string match court_* $arrangement] ? 0.46 : 0.92}]
 set pin_pitch_west         2.72
 # empty pin places between two banks in a bank row
 set bank_pin_gap           1
@@ -566,6 +578,11 @@ set place_timing_driven    1
 set place_seed             [setting_from_env PLACE_SEED 1]
 set mouth_blockages        1
 set mouth_blockage_depth   30.0
+# Width (um) of a soft blockage along the band's west edge, from channel B
+# to channel A, where the lanes and the east column's pins leave the channels
+# and turn north and south to their queues. Detailed routing stopped with most
+# of its violations there, at the mouth of channel A (runs CW34, CW34S2).
+set band_keepout_width     [setting_from_env BAND_KEEPOUT [expr {$arrangement eq "court_centre" ? 30.0 : 0.0}]]
 # master  left  right (sites)
 set placement_padding      {sky130_fd_sc_hd__conb_1 1 1}
 

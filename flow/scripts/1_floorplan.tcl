@@ -48,10 +48,9 @@ if {[dict size $placed] != [array size slot_place]} {
 
 # ---- Port 1 ------------------------------------------------------------------
 
-# Port 1 is tied off. Its clock, address and read data come off their nets,
-# and its chip select gets a tie cell of its own, so that no constant net runs
-# from macro to macro and the macro needs no routing on its port-1 sides
-# beyond the chip select.
+# Port 1 is tied off. Each of its inputs gets a tie cell of its own beside
+# the macro, of the level that synthesis tied it to, so that no constant net
+# runs from macro to macro, and its read data comes off its nets.
 set block [ord::get_db_block]
 set tie_master [[ord::get_db] findMaster $tie_cell]
 set port1_nets {}
@@ -64,13 +63,23 @@ foreach inst [insts_of_master "^${sram_master}\$"] {
         if {$net eq "NULL" || ![regexp -- $sram_port1_pins $pin]} {
             continue
         }
+        set level ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]
+                && [regexp -- $tie_cell_pattern [[[$other getInst] getMaster] getName]]} {
+                set level [[$other getMTerm] getName]
+            }
+        }
         lappend port1_nets $net
         $iterm disconnect
         if {[regexp -- $sram_tied_pins $pin]} {
+            if {$level eq ""} {
+                error "[$inst getName]/$pin is not driven by a tie cell in the netlist"
+            }
             set name "[$inst getName]_${pin}_tie"
             set tie [odb::dbInst_create $block $tie_master $name]
             set tie_net [odb::dbNet_create $block $name]
-            [$tie findITerm HI] connect $tie_net
+            [$tie findITerm $level] connect $tie_net
             $iterm connect $tie_net
             incr tied
         } else {

@@ -30,6 +30,18 @@ if {$mouth_blockages} {
     }
 }
 
+# ---- Band keep-out -----------------------------------------------------------
+
+if {$band_keepout_width > 0} {
+    lassign [lindex $gap_area end] x1 x2
+    set y1 [lindex $channel_area 1 0]
+    set y2 [lindex $channel_area 2 1]
+    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] \
+        [dbu [expr {$x1 + $band_keepout_width}]] [dbu $y2]]
+    $blockage setSoft
+    puts [format "band keep-out %.1f um wide from y %.1f to %.1f um" $band_keepout_width $y1 $y2]
+}
+
 # ---- Unit regions ------------------------------------------------------------
 
 # Each unit is fenced into the region of the channel plan while the placer
