@@ -35,10 +35,10 @@ module scd_sram (
     // Table access registers
     // -----------------------------------------------------------------------
 
-    // The strobes clear at a clock edge, never between two. An asynchronous
-    // clear could move the chip select or write enable inside the macro's
-    // setup window and leave a partial write.
-    always_ff @(posedge clk) begin
+    // The strobes clear at once on a core reset. After scan shift the clocks
+    // stay stopped until the reset is asserted, and a shifted strobe must be
+    // gone before the first edge reaches the macro.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_strobe <= 1'b0;
             table_write  <= 1'b0;
