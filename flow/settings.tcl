@@ -150,9 +150,11 @@ set sram_pin_groups {
 
 switch -- $arrangement {
     court_east - court_centre - court_pairs {
-        # court_centre routes globally at 34% with two placement seeds (runs
-        # CV34 and CV34S2), court_east overflows at 33% (runs CG33, CG33S2).
-        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.34]
+        # court_centre routes in detail at 35% with two placement seeds
+        # (runs CY35 and CY35S2), and at 36% the second seed overflowed in
+        # global routing (run CY36S2); court_east overflows at 33% (runs
+        # CG33, CG33S2).
+        set layout_utilization [setting_from_env LAYOUT_UTILIZATION 0.35]
         # With port 1 tied off, every macro needs only its port-0 sides, so
         # the outer gaps and edge channels keep just the track that reaches
         # port 1's chip select, and channels A and B and the inner gaps take
