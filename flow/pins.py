@@ -147,7 +147,9 @@ def main():
             # The clocks stand in the middle of the row, since the row is
             # wider than the gap under it on the smaller outlines and the
             # trunks start down the gap.
-            names = groups["apb_in"] + [single["pclk"], single["presetn"], single["clk"], single["rst_n"]]
+            space = [None] * int(settings.number("clock_pin_space"))
+            names = groups["apb_in"] + space + [single["pclk"], single["presetn"]] + space
+            names += [single["clk"], single["rst_n"]] + space
             names += groups["apb_out"] + groups["scan_in"] + groups["scan_out"]
         elif interface == "spike":
             names = list(groups["spike"])

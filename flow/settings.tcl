@@ -515,6 +515,10 @@ set pin_layer_side         met3
 # of gap, and global routing overflowed where its nets turned in the north
 # edge channel over P0 and W2 (runs CW34, CW34S2).
 set pin_pitch_north        [expr {[string match court_* $arrangement] ? 0.46 : 0.92}]
+# Empty pin places round each clock and its reset in that row. At every
+# track the double-width pclk trunk found no room beside its neighbours and
+# stayed narrowed after sixteen rounds of the trunk repair (run CY35).
+set clock_pin_space        [expr {[string match court_* $arrangement] ? 5 : 0}]
 set pin_pitch_west         2.72
 # empty pin places between two banks in a bank row
 set bank_pin_gap           1
