@@ -285,3 +285,60 @@ DR-46   Sections 3, 12 and 13 gave release 1.2's         low       The plan's fi
         figures (outline, read buffers, views).                    (R35).
 ======  ===============================================  ========  ==============================================  ================================================
 
+
+7. Review of the single-port tables and the centre court
+=========================================================
+
+The tables on port 0 alone (plan section 3) and the centre court with every
+macro turned toward it (plan section 8) were reviewed before the layout was
+built, by a reader who had only the requirements, the plan, the interface
+specification's sections on table access, resets and scan, and the wrapper
+and control RTL. The reader recomputed the outline, the orientations, the tie
+reach of every port-1 chip select, the readback timing, the half-cycle read,
+the stall loop (about 2.2 mm) and the lanes across the east column (about 242
+nets against 578 usable tracks). The cases below were found.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+DR-47   The block is idle with ``spk_valid`` high and    high      The wrapper selects port 0 by the table access  Directed bench ``make disable-race``, which
+        CTRL.enable is written to 0. The port select               itself: the access register's strobe steers     sweeps the disable over the spike offers and
+        followed the table mode (disabled and idle) on             the address mux, and the datapath has the port  fails on the table-mode select
+        a stale idle flag, so a spike accepted before              at all other times. The control block starts    (``make disable-race-bad``)
+        ``spk_ready`` fell lost its descriptor read.               an access only while disabled and idle.
+DR-48   Only port 1's chip select was wired. Its clock   high      Every port-1 input is wired to a tie cell of    Macro pin bench on the placed netlist
+        and address floated, so the macro's registered             its own beside the macro, at the level that     (``make pins-netlist``): ``csb1`` high and
+        chip select was undefined in silicon and 80                synthesis tied it to; the read data stays       ``clk1`` low after reset; sign-off equivalence
+        gates drew crowbar current.                                unconnected.                                    and LVS of the routed layout
+DR-49   With the pins left open, the placed netlist      medium    As DR-48. The CI flow's equivalence check of    CI equivalence of the placed netlist, which
+        no longer matches the RTL's constants.                     the placed netlist passes with the ties.        failed with the pins open (80 differing points)
+DR-50   The channel plan's track tables and its          medium    Plan section 8.4 gives court_centre's counts    Channel plan report of the layout
+        candidate table did not cover the new                      with the repair estimate, and the unit regions
+        arrangement, and the spike region was M:w,                 of the built arrangement.
+        where the west gap has no rows.
+DR-51   The band held the queues at 73.7% against the    medium    The band is fenced over its whole width, and    Global and detailed routing at 34% with two
+        74% bar, and the 34% outline rested on global              each queue with its selection is fenced into    placement seeds (runs CW34, CW34S2 and their
+        routing alone. A band at 74% needs 190.5 um of             its own sixteenth of the band. The plan says    detailed routes)
+        the 192.7 um of gap width at 45%.                          that the 45% outline cannot hold the band.
+DR-52   The APB row (107.6 um) is wider than gap 1/2     medium    The row stands at every met2 track (0.46 um),   Global routing of runs CW34 and CW34S2, whose
+        (57.04 um at 34%), so 28 pins a side stand over            with five empty places round each clock and     tightest area was at the row (745.2, 1,421.4
+        P0 and W2, whose nets must turn in the 6.66 um             its reset, 57.5 um wide against 55.2 um of      um); the trunk listing, which failed on ``pclk``
+        north edge channel.                                        gap on the 35% outline.                         at every track without the empty places (CY35)
+DR-53   A core reset inside the macro's setup window     low       None. The strobes keep their asynchronous       Scan shift bench (``make scan-sim``), which
+        clears the chip select and write enable                    clear, which the scan exit needs (DR-54). With  failed on the synchronous clear with four table
+        asynchronously, which could leave a partial                the clocks stopped after shift, only the reset  words written after scan (CI on commit 0013a5b)
+        write.                                                     clears a shifted strobe before the first edge.
+                                                                   A synchronous clear was tried and let the
+                                                                   first edge write shifted data.
+DR-54   When ``scan_mode`` falls with ``rst_n`` high,    low       The interface specification, section 11, now    Scan shift bench: every word of all eight
+        shifted data in the access registers can                   requires ``clk`` to stay stopped after shift    macros unchanged after scan and reset
+        write a table word at the first edge.                      until ``rst_n`` is asserted, as the scan shift
+                                                                   bench does.
+DR-55   No met4 strap pair fits in the 6.90 um west      low       None needed. The grid script puts straps only   Sign-off grid and IR groups
+        gap, though section 9 says every gap.                      in gaps with rows, and the west gap has none.
+DR-56   Chain B (W1, W3, L1, P1) zigzags across gap      low       Chain B now runs L1, W1, W3, P1.                Bench run ``table_access`` (full readback)
+        2/3 three times, about 1.2 mm more wire.
+DR-57   Plan sections 6, 8.4, 10.2, 12 and 13 and the    low       The plan and the wrapper's comments follow the  This table; the release record
+        wrapper's comments disagreed with the RTL and              RTL and the 34% layout.
+        with section 8.1.
+======  ===============================================  ========  ==============================================  ================================================

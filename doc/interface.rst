@@ -304,6 +304,12 @@ A table read or write is carried out only while the block is disabled
 ends with ``apb_pslverr`` and has no effect. A table write writes the bytes
 whose ``apb_pstrb`` bit is set. A table read returns the whole word.
 
+Because a table access and a spike lookup never meet, each table memory serves
+both on one port, and its second port is tied off. This halves the memory pins
+that the floorplan must reach (plan, section 3), and it is not seen at the
+ports, apart from the latency of a table read, which is one ``clk`` cycle
+longer than that of a write.
+
 8. APB transfers
 ================
 
@@ -398,3 +404,8 @@ and ``presetn`` control the resets directly, and both chip selects of every
 table memory are held inactive, so that scan shift and capture never read or
 write a table. ``scan_en`` selects the shift path of every scan flip-flop and
 opens every clock gate.
+
+Shifted data is left in every register when ``scan_mode`` falls, including the
+table access registers, so ``clk`` must stay stopped after shift until
+``rst_n`` is asserted. A table may otherwise take one write of shifted data at
+the first edge of ``clk`` in functional mode.

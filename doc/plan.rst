@@ -51,8 +51,28 @@ leaves the datapath running.
 3. Memories
 ===========
 
-Eight macros sit behind one wrapper, ``scd_sram``. Port 1 (read only) serves
-the datapath and APB readback, and port 0 serves APB writes only.
+Eight macros sit behind one wrapper, ``scd_sram``, and each is used on port 0
+alone. A table is read and written over APB only while the block is disabled
+and idle (interface specification, section 7.3), and the datapath reads it only
+while the block is enabled, so the two never need the macro in the same cycle.
+The wrapper selects port 0's address and chip select between the datapath read
+and the table access by the table mode (disabled and idle), which it registers
+beside the macro, so that the address pins see one mux. Port 1 is tied off
+(chip select inactive, clock low, address 0). Its chip select is wired to a tie
+cell of its own, and its clock, address and read data are left unconnected in
+the layout.
+
+With both ports in use, every macro needed routing on all four sides: port 0's
+write bus on its bottom edge and its control on its west edge (in R0), and
+port 1's read data on its top edge and its read address on its east edge. Edge
+channels therefore ringed the array, and each inner gap carried the pins of the
+macros on both of its sides. On the 45% outline the router counted 1,446 nets
+against 1,039 tracks at the middle column with its gaps (run O45), and 1,192
+nets against 711 tracks at the edge of the middle row west of the band (run
+BD45). On port 0 alone a macro needs routing only on its west short edge and
+its bottom edge (in R0), and its other two sides can face the core edge or
+another macro's pin-free side. The arrangement that uses this is given in
+section 8.
 
 ==========  =====================  =========================================
 Instances   Contents               Interleave
@@ -63,17 +83,19 @@ W0 to W3    2,048 weight words     word ``w`` in ``W[w mod 4]``, word ``w / 4``
 ==========  =====================  =========================================
 
 The macros register their inputs on the rising edge and return read data
-after the falling edge on a typical-only model. Every port-1 output is captured
+after the falling edge on a typical-only model. Every port-0 output is captured
 by a register with no logic between the two in the netlist. The register is
-left free beside the macro's pins, and the layout's design repair puts
-buffers on the read-data nets that are long or over a limit, so that on
-the routed layout 101 of the 256 read-data nets pass one or two buffers
-(Olomao-SCD design review, DR-36, run R35); the half-cycle read budget
-(section 10.2) holds with them at sign-off.
-The registers that drive the port-0 address, data and mask pins have no reset,
-so that a core reset can drop a write but never move it to another word. The
-wrapper holds both chip selects inactive while ``scan_mode`` is high, so that
-scan shift and capture never read or write a table.
+left free beside the macro's pins, and the layout's design repair may put
+buffers on read-data nets that are long or over a limit. The half-cycle read
+budget (section 10.2) holds with them at sign-off.
+The registers that drive the port-0 address, data and mask pins for a table
+access have no reset, so that a core reset can drop a write but never move it
+to another word. The port select resets to the table access, which it already
+holds whenever a write can be under way. A table read takes one cycle more
+than before, through the access register, and a write is acknowledged as
+before, once the macro has captured it. The wrapper holds port 0's chip select
+inactive while ``scan_mode`` is high, so that scan shift and capture never read
+or write a table.
 
 Two consecutive list addresses, and four consecutive weight words, always lie
 in different macros. The sequencer therefore reads two list words a cycle and
@@ -220,17 +242,21 @@ reset itself end at once with an error. These rules were checked with a Murphi
 model of the handshake (section 11), which also shows that the handshake needs
 at least three ``clk`` edges in every ``pclk`` period.
 
-A table read returns its word over two 32-bit readback chains, one through
-the read ports in channel A (P0, L0, W2, L1, W0) and one through channel B
-(P1, W3, W1). Each table wrapper ORs its captured word onto the chain when
-the control block has read that table, with the select delayed by two
-registers so that it marks exactly the cycle in which the capture register
-holds the word. The two chain ends are ORed at the control block, whose
-response register loads on the same edge as before, so the APB latency is
-unchanged. The control block reads a table only while the datapath is
-disabled and idle, and its select is one-hot, so one word is on a chain at a
-time. The chains replace eight 32-bit words into the control block, so that
-32 wires a chain cross each cut of the floorplan (section 8.4).
+A table read returns its word over two 32-bit readback chains, one along
+channel A (W0, W2, L0, P0) and one along channel B (L1, W1, W3, P1), each
+running from the east column to the west and ending beside the control block
+in gap 1/2. A table access is loaded into the wrapper's access registers one
+cycle after the control block's select, and the macro reads or writes at the
+next edge. Each table wrapper ORs its captured word onto the chain when the
+control block has read that table, with the select delayed by three registers
+so that it marks exactly the cycle in which the capture register holds the
+word. The two chain ends are ORed at the control block, whose response
+register loads one cycle later than a write's acknowledge, so a table read
+takes one ``clk`` cycle more than a write. The control block reads a table
+only while the datapath is disabled and idle, and its select is one-hot, so
+one word is on a chain at a time. The chains replace eight 32-bit words into
+the control block, so that 32 wires a chain run along each channel
+(section 8.4).
 
 The only signals that cross the domains are ``req``, ``ack``, the core-reset
 flag and the request and response fields. Every crossing is bounded by a
@@ -262,13 +288,15 @@ the cell area. The outline frozen with the RTL is 2,242.04 x 1,400.80 um
 (3.141 mm2), and it stays the target after later netlist changes.
 
 On the target outline the macros cover 72% of the core and block met1 to
-met4, so that 151.2 um of height is left for the four horizontal channels
-and 192.7 um of width for the four vertical gaps. With the pins on the edges
-that the requirements fix (section 8.3), no arrangement of the macros
-routes there (section 8.5). With the queue band of section 8.2, global
-routing is clean up to 32% with two placement seeds, but detailed routing
-closes only at 30% and below, so the layout is built at 30%, which gives
-2,392.00 x 1,496.00 um (3.578 mm2). The 45% target stays open, and the floorplan check
+met4, so that 151.2 um of height is left for the horizontal channels and
+192.7 um of width for the vertical gaps. With the pins on the edges that the
+requirements fix (section 8.3), no arrangement of the macros routes there
+(section 8.5). With the tables on port 0 alone (section 3) and the centre
+court of section 8.2, detailed routing is clean at 35% with two placement
+seeds, and the layout is built at 35%, which gives 2,331.28 x 1,457.92 um
+(3.399 mm2). At 45% the band would need 190.5 um of the 192.7 um of gap
+width to hold the queues at the density that routed, so this arrangement
+cannot reach the target. The 45% target stays open, and the floorplan check
 and the outline goal report it as a miss.
 
 The channels and gaps take their first widths from the channel plan, and the
@@ -276,63 +304,65 @@ floorplan script scales them to the outline on the SRAM edge grid. The table
 gives the widths on both outlines.
 
 ==============  ==========  =============  =============
-Channel         First um    45% outline    30% outline
+Channel         First um    45% outline    35% outline
 ==============  ==========  =============  =============
-south edge      24          19.66          33.46
-channel B       60          52.49          86.46
-channel A       68          59.02          94.06
-north edge      24          20.00          32.40
-west gap        16          12.42          22.08
-gap 1/2         60          46.92          83.72
-gap 2/3         30          23.92          41.86
-east gap        140         109.48         195.04
+south edge      5           5.16           5.86
+channel B       70          73.36          100.26
+channel A       70          67.16          94.76
+north edge      5           5.50           7.42
+west gap        6           4.60           6.44
+gap 1/2         50          37.72          55.20
+gap 2/3         40          29.90          44.16
+east gap        160         120.52         176.18
 ==============  ==========  =============  =============
 
 The east gap is the queue band, which holds the 16 bank queues beside their
-pins. Gap 1/2 holds the sequencers and the control logic, and gap 2/3 only
-the port-0 control of the east column and the aligner's east end. Channels
-A and B carry the crossbar lanes and the east column's read data across the
-east column to the band, so they take the height, and the edge channels
-carry only the write bus of three macros each.
+pins. Gap 1/2 holds the sequencers and the control logic, and gap 2/3 the
+port-0 control of the five macros east and north and south of the court.
+Channels A and B carry the port-0 data of every macro, the crossbar lanes
+across the east column to the band and the readback chains. The edge channels
+and the west gap have no rows and carry only the wire from each macro's port-1
+chip select to its tie cell.
 
 8.2 Macro array
 ---------------
 
 The macros form a 3 x 3 array whose middle slot is the logic court, and the
-east gap is widened into the queue band. The table gives the slots and
-orientations.
+east gap is widened into the queue band. On port 0 alone a macro has pins on
+two sides only, its data on the south edge and its control on the west edge in
+R0. Each macro is turned so that its data faces channel A or B and its control
+faces gap 1/2 or gap 2/3, and its two pin-free sides face the core edge, the
+court or the band. The table gives the slots and orientations.
 
-=======  ============================  ==========  ===========  ===========
-Row      Orientation                   West        Middle       East
-=======  ============================  ==========  ===========  ===========
-North    MX, port 1 faces channel A    P0          W2           W0
-Middle   R0 (west), MX (east)          L0          logic court  L1
-South    R0, port 1 faces channel B    P1          W3           W1
-=======  ============================  ==========  ===========  ===========
+=======  ================================  ==========  ===========  ===========
+Row      Orientation                       West        Middle       East
+=======  ================================  ==========  ===========  ===========
+North    MY (west, middle), R0 (east)      P0          W2           W0
+Middle   R180 (west), R0 (east)            L0          logic court  L1
+South    R180 (west, middle), MX (east)    P1          W3           W1
+=======  ================================  ==========  ===========  ===========
 
-In R0 the macro has port 1's read data on its north edge, port 1's address
-on its east edge, port 0's data on its south edge and port 0's control on
-its west edge. L0's read port faces channel A. L1 is turned MX, so that its
-read port faces channel B and channel A over the east column carries W0's
-read data and L1's port-0 pins beside the lanes, not two read buses (run
-BC30). Every read port faces the court
-or a channel that opens into it. The east column's read address faces the
-band, and its port-0 control faces gap 2/3. The readback chains keep their
-order: channel A's chain runs P0, L0, W2, L1, W0 and channel B's P1, W3, W1.
+P0, L0 and P1 face their control to gap 1/2, beside the pointer and the
+sequencer, and the other five macros face theirs to gap 2/3, beside the
+aligner's weight addresses and the court. L0's and W2's data face channel A
+over the court's west and middle, and L1's and W3's channel B, so that the two
+list words reach the expander in the court from above and below. The readback
+chains run along the channels from the east column to the west: channel A's
+chain runs W0, W2, L0, P0 and channel B's W1, W3, L1, P1, and both end beside
+the control logic in gap 1/2.
 
 The expander and the aligner fill the court, with the aligner's east end in
-gap 2/3. The queues, with the crossbar's per-bank selection that feeds them,
-are fenced into the band during global placement, over all but the 10% of
-its width beside the east column, where the column's read-address pins and
-their registers sit. The lanes (8 targets, weights, the time stamp and the
-grants) therefore cross the east column in channels A and B, and the queue
-space and idle signals return. Left free, the placer spread the crossbar's
-gates across the band's edge, and 742 nets crossed that edge against 693
-tracks (run BD29S2); fenced, 257 nets crossed it (run BE30). Each macro
-keeps a placement halo. The pins on its long edges are on met4, so met3 is
-blocked in the halo bands along those edges, which keeps the clock trunks
-from running beside the read pins, where the router narrowed them. No other
-routing blockage is drawn outside a macro.
+gap 2/3. Each queue, with the crossbar's per-bank selection that feeds it, is
+fenced into its own sixteenth of the band beside its pins during global
+placement. Fenced as one, the placer drew the selection of the middle banks
+together between the mouths of channels A and B, where detailed routing
+stopped (section 8.5). The lanes (8 targets, weights, the time stamp and the
+grants) cross the east column in channels A and B, and the queue space and
+idle signals return. A soft placement blockage 30 um wide runs along the
+band's west edge from the bottom of channel B to the top of channel A, so
+that the lanes and the east column's port-0 wires can turn north and south
+at the channel mouths. Each macro keeps a placement halo, and no routing
+blockage is drawn outside a macro.
 
 8.3 Pins
 --------
@@ -360,16 +390,19 @@ Bank k has the pins ``bank_valid[k]``, ``bank_index[6k+5:6k]``,
 requirements put APB and scan on the north edge; the clocks and resets go
 there too by the plan's choice, beside the APB and scan pins that they time.
 
-The spike link is centered on L0's slot of the west edge, on met3. The bank
-ports are spread over the full height of the east edge on met3, bank 0
-northmost, so that each queue sits in the band beside its own pins. The APB
-row (APB inputs, ``pclk``, ``presetn``, ``clk``, ``rst_n``, APB outputs, scan
-inputs, scan outputs) is centered on gap 1/2 at a pitch of 0.92 um on met2,
-and an empty pin place separates two groups in a row. The row is 107.6 um
-wide, wider than the gap on the 30% outline (83.72 um), so the clocks stand
-in its middle, over the gap's centre, where their trunks start. Release 1.2's
-rows on the north and south edges stay buildable as ``FLOORPLAN=centre``, and
-the floorplan check fails them.
+The spike link sits in the west mouth of channel A on met3, since the west
+column's pin-free sides face the west edge. The bank ports are spread over
+the full height of the east edge on met3, bank 0 northmost, so that each
+queue sits in the band beside its own pins. The APB row (APB inputs,
+``pclk``, ``presetn``, ``clk``, ``rst_n``, APB outputs, scan inputs, scan
+outputs) is centered on gap 1/2 on met2 at every track (0.46 um), and an
+empty pin place separates two groups in a row. The clocks stand in the
+row's middle, over the gap's centre, where their trunks start. At 0.92 um
+the row was 107.6 um wide, 25 um over P0 and W2 on each side of the gap, and
+global routing overflowed where its nets turned in the north edge channel
+(design review DR-52). At 0.46 um it is 53.8 um wide and stands within the
+gap. Release 1.3's queue band with both ports in use stays buildable as
+``FLOORPLAN=centre_band``.
 
 8.4 Channel plan
 ----------------
@@ -393,21 +426,21 @@ tracks are those that remain. The tables give them on the target and layout
 outlines of the chosen arrangement.
 
 ==============  ==========  ==========
-Channel         Usable 45%  Usable 30%
+Channel         Usable 45%  Usable 35%
 ==============  ==========  ==========
-south edge      51          91
-channel B       137         235
-channel A       156         256
-north edge      52          88
+south edge      10          12
+channel B       197         274
+channel A       179         258
+north edge      10          16
 ==============  ==========  ==========
 
 ==============  ==========  ==========
-Gap             Usable 45%  Usable 30%
+Gap             Usable 45%  Usable 35%
 ==============  ==========  ==========
-west gap        31          48
-gap 1/2         108         200
-gap 2/3         53          98
-east gap        264         464
+west gap        11          16
+gap 1/2         85          128
+gap 2/3         68          104
+east gap        285         417
 ==============  ==========  ==========
 
 Each unit is found in the netlist by its instance names, and every gate
@@ -415,7 +448,8 @@ joins the unit of the register that it feeds, nearest first. A gate that
 mostly reads one table wrapper's registers, such as a readback stage, stays
 with that wrapper. The table wrappers' pin registers stand beside their
 macro pins. Each other unit is planned in a region by data flow, and the
-counts place its cells in that region.
+counts place its cells in that region. Only the pins of port 0 count, since
+port 1's inputs go to tie cells beside the macro.
 
 A cut is a line across the array through the middle of a macro column or
 row, where only the channels or gaps (and the court) carry wires, and a net
@@ -424,108 +458,73 @@ of a whole macro column with the gaps beside it, of the court, of a row with
 its channels, of an edge channel or of an outer gap. A net must cross it
 when it has pins inside and outside the region, as the router counts, and
 only the tracks that cross the boundary between macros count, none on the
-die edge. The region edges were added after run O45, whose router counted
-1,446 nets across the edge of the middle column with its gaps against 1,039
-tracks while every cut stayed under the bar (``runs/r16_router_cuts.rst``).
-On that outline the plan reads the same edge at 777 nets against 793 tracks
-(98%) and fails it, and on the 36% outline, which routed, at 744 against
-1,074 (69%). The track counts are within 3% of the router's. The plan finds
-64 to 86% of the router's nets, since it cannot see the repair buffers, the
-scan chains and the clock tree, so it is a necessary check and not a
-sufficient one.
+die edge. The track counts are within 3% of the router's. The plan alone
+finds 57 to 86% of the router's nets (runs T36 to T45 and CE45 to CC45),
+since repair buffers, scan chains and the clock tree add crossings. It
+therefore also gives each count with an estimate of design repair's
+buffers: one for every 600 um of a net's tree, each load counting as 15 um
+of wire, and each buffered stretch counted as a net. On runs R35, CE45,
+CE45S2, CP45 and CC45 this finds 99% of the nets that repair added, and
+with it the plan reaches 93 to 101% of the router's nets on CE45, CE45S2
+and CP45, though only 58% on CC45, whose cells spread beyond their regions.
 
-An arrangement is taken only when no cut or region edge carries more than
-85% of its usable tracks and no planned region is denser than 74%, the
-densest region that routed on the 30% layout of release 1.1. Six
-arrangements keep the pins on the specified edges: the array of release 1.1
-with the court at the east end of the middle row and its units fenced
-(east) or free at a density of 0.60 with wider edge channels (east_free),
-the court in the middle with the queues in the court and gap 2/3 (edges),
-the court in the middle with the queues in the east band (centre_band), the
-same with the east column mirrored (mirrored_band), and the same with only
-weight banks in the east column and L1 north of the court (weights_band).
-A 2 x 4 array was not counted: in R0 four macros side by side need
-2,732 um of the target's 2,242 um width, and in R90 two rows leave 35 um of
-its height for three channels.
-The table gives the worst share of each on the target outline, on release
-1.2's 36% outline, on the 32% outline and on the 30% outline that is built,
-with the cut or edge that sets it.
+The bars are 85% of the usable tracks of any cut or region edge and 74%
+density in any planned region. The table gives the worst share of each
+arrangement on the target outline, without and with the repair estimate.
 
-==============  =====================  =====================  =====================  =====================
-Arrangement     45% outline            36% outline            32% outline            30% outline
-==============  =====================  =====================  =====================  =====================
-east            column 3 + gaps, 163%  column 3 + gaps, 119%  column 3 + gaps, 103%  column 3 + gaps, 94%
-east_free       column 3 + gaps, 163%  column 3 + gaps, 119%  column 3 + gaps, 103%  column 3 + gaps, 94%
-edges           column 2 + gaps, 130%  column 2 + gaps, 95%   column 2 + gaps, 83%   column 2 + gaps, 76%
-centre_band     column 2 + gaps, 135%  column 3, 99%          column 3, 86%          column 3, 79%
-mirrored_band   column 3, 164%         column 3, 121%         column 3, 106%         column 3, 97%
-weights_band    column 3, 138%         column 3, 102%         column 3, 89%          column 3, 82%
-==============  =====================  =====================  =====================  =====================
+==============  =========================  =============================
+Arrangement     Worst share                With the repair estimate
+==============  =========================  =============================
+centre          north edge channel, 149%   middle row + channels, 172%
+east            column 3 + gaps, 172%      column 3 + gaps, 185%
+edges           north edge channel, 128%   column 2 + gaps, 145%
+centre_band     north row, 133%            middle row + channels, 158%
+mirrored_band   column 3, 174%             column 3, 177%
+weights_band    north row, 144%            middle row + channels, 163%
+court_east      column 3 + gaps, 207%      column 3 + gaps, 216%
+court_pairs     column 3 + gaps, 206%      column 3 + gaps, 206%
+court_centre    north row, 139%            north row, 148%
+==============  =========================  =============================
 
-No arrangement with the specified edges is under the bars on the target or
-on the 36% outline. On the 32% outline only the edges arrangement is under
-them, and centre_band misses three bars by one point each (column 3 and the
-edge of column 2 + gaps at 86%, the band at 75% density). On the 30% outline
-edges, centre_band and weights_band are under them. Since the counts rank
-candidates whose shares lie within a few points of each other but do not
-predict routing, the candidates were judged by global routing on small
-outlines (section 8.5). The edges arrangement overflowed by 16,051 tracks
-even at 28%, in channels A and B and the east gap, where its 256 bank nets
-leave the court across the east column, and the router named the east half
-of the middle row (1,011 nets against 645 tracks), a rectangle that the
-plan does not count. The centre_band arrangement with its queues fenced
-routed globally at 32% with two seeds and in detail at 30%, and is the
-arrangement built. On its placed
-cells the band's edge carries 257 nets, where the plan, which puts every
-crossbar gate with the queues, counts 390. The weights_band arrangement
-carries the readback chains across column 3 as well and was not routed. No
-RTL change was needed: the crossbar's per-bank selection already joins the
-queues in the band, so only the lanes cross the east column, and splitting
-it further would not take any net off that crossing.
+The first six arrangements use both ports (section 8.5 of release 1.3's
+plan and ``runs/r17_pin_edges.rst``). The last three use port 0 alone. In
+court_east and court_pairs every net between the west column and the court
+crosses the middle column in channels A and B, and the router's overflow lay
+there (section 8.5). In court_centre the west column reaches the court
+across gap 1/2 and the east column across gap 2/3, and the 256 bank pins and
+their queues sit in the band. On the 35% outline court_centre still misses
+three bars: the north row cut (101%), where the APB and control nets run
+down gap 1/2 past P0 and W2, the edge of column 2 with its gaps (86%) and the
+control logic's region at the top of gap 1/2 (84% dense). It routes in
+detail with two seeds there, so the bars rank candidates and detailed
+routing decides.
 
-The table gives the planned regions of the centre_band arrangement in the
-band notation of the flow settings: rows s S B M A N n from south to north
-and columns w c1 g12 c2 g23 c3 e from west to east, a share of the width
-after @, a share of the height after /, and | joining rectangles. The
-densities are the scan-inserted area over the region's area on the 30%
-outline.
+The table gives the planned regions of court_centre in the band notation of
+the flow settings: rows s S B M A N n from south to north and columns w c1
+g12 c2 g23 c3 e from west to east, a share of the width after @, a share of
+the height after /, and | joining rectangles. The densities are the
+scan-inserted area over the region's area on the 35% outline.
 
-=========  ==================================  ===========  =======
-Unit       Region                              Area um2     Density
-=========  ==================================  ===========  =======
-spike      M:w                                 1,249        14%
-pointer    S:g12/0.5-1 | B:g12                 6,150        25%
-list       M:g12/0-0.4                         4,726        34%
-expander   B..A:c2@0-0.45                      68,960       38%
-align      B..A:c2@0.45-1 | B..A:g23           86,551       35%
-queues     s..n:e@0.1-1 (fenced)               177,744      68%
-ctrl, apb  M:g12/0.4-1 | A:g12 | N:g12/0-0.5   19,363       42%
-=========  ==================================  ===========  =======
+=============  ==================================  ===========  =======
+Unit           Region                              Area um2     Density
+=============  ==================================  ===========  =======
+spike          A:c1@0-0.15                         1,281        13%
+pointer        A:g12 | M:g12/0.6-1                 6,060        42%
+list           M:g12/0-0.6 | B:g12                 4,928        25%
+expander       B..A:c2@0-0.45                      70,659       38%
+align          B..A:c2@0.45-1 | B..A:g23           86,847       34%
+ctrl, apb      N:g12                               19,397       84%
+bank k         s..n:e, its sixteenth (fenced)      11,053 to    69 to
+                                                   11,549       72%
+=============  ==================================  ===========  =======
 
-Only the queues are fenced, and the other units are placed free at a
-density of 0.60. The main buses between units follow. A net is counted once for each
-unit that it reaches.
-
-==========================================  ======
-Bus                                         Nets
-==========================================  ======
-queues to bank ports                        240
-aligner and crossbar to queues              155
-expander to aligner                         119
-aligner to control (counters, idle)         110
-pointer to list sequencer                   106
-queues to control (counts, idle)            87
-aligner to expander (stall, credit)         80
-weight wrapper to aligner, each             64
-APB to control                              53
-list sequencer to aligner (weight base)     51
-control to each table wrapper (write bus)   40 to 50
-==========================================  ======
+Only the queues are fenced, each with its own selection, and the other units
+are placed free at a density of 0.60.
 
 8.5 Floorplan attempts
 ----------------------
 
-Six attempts were made on the 45% outline. The table gives the overflow of
+Seven attempts were made on the 45% outline. The table gives the overflow of
 the first global route, in tracks summed over gcells.
 
 =====  ============================================================  ==========
@@ -539,77 +538,54 @@ V45    channel plan: units fenced by data flow, readback chains,     19,864
 O45    centre court, pins on the north and south edges, units free   39,142
 BE45   queue band with the specified pin edges, queues fenced        not placed
 BD45   as BE45 with the queues free                                  84,792
+CE45   tables on port 0 alone, court at the east end (court_east)    43,202
+CP45   as CE45 with rows and columns facing in pairs (court_pairs)   48,016
+CC45   tables on port 0 alone, centre court (court_centre)           55,282
 =====  ============================================================  ==========
 
-The sixth attempt is the arrangement as built. In run BE45 the queues need
-177,744 um2 of rows in a fence that has 135,733 um2 on this outline (131%),
-so global placement stopped (GPL-0301). With the queues free (run BD45) the
-band holds them at 116% of its area, and 49,529 tracks of overflow were left
-after the congestion rounds. The router named the middle row with its
-channels west of the band:
+The seventh attempt is the first to change what the macros ask of the
+channels: on port 0 alone every macro has pins on two sides only (section 3).
+In court_east and court_pairs the overflow lay over the middle column, where
+every net between the west column and the court crosses in channels A and B
+(channel A 7,355 and channel B 7,175 tracks in run CE45). In court_centre it
+lay over the east column and the band, which on this outline has 120.5 um of
+width for 177,744 um2 of queues.
 
-::
+The outline search then placed court_east and court_centre on smaller
+outlines and judged each at the repair on global routes, where the stage
+fails on overflow that the repair leaves, on setup short by more than
+0.8 ns, or on an SRAM clock more than 0.30 ns late of its capture
+registers, and then at detailed routing. Every run that passed was repeated
+with a second placement seed. court_east overflowed at 33% with both seeds
+(runs CG33, CG33S2). The table gives the runs of court_centre as built
+(``runs/r18_port0_court.rst`` has the others).
 
-    [WARNING GRT-1285] 1192 nets must cross the edge of the area from (0.0, 427.8)
-    to (1614.6, 966.0) um, but at these settings the router counts 711 tracks
-    across it, so the route can't finish.
+======  ================================  ===========  ====  ==========  =================================
+Run     court_centre                      Utilization  Seed  Overflow    Result
+======  ================================  ===========  ====  ==========  =================================
+CV34    queues fenced in the whole band   34%          1     1,463       detailed routing 4,519 markers
+CV34S2  as CV34                           34%          2     3,059       detailed routing stopped
+CV35    as CV34                           35%          1     2,716       clean, setup -0.311 ns
+CV35S2  as CV34                           35%          2     1,543       SRAM clocks 0.33 ns late
+CW34S2  each queue in its own sixteenth   34%          2     3,005       detailed routing 2,475 markers
+CX33    CW34S2, APB row at every track    33%          1     3,153       detailed routing 551 markers
+CX33S2  as CX33                           33%          2     4,189       detailed routing 587 markers
+CY34    CX33, band keep-out from B to A   34%          1     2,074       detailed routing clean
+CY34S2  as CY34                           34%          2     2,635       detailed routing clean
+CY35    as CY34                           35%          1     2,666       detailed routing clean
+CY35S2  as CY34                           35%          2     2,817       detailed routing clean
+CY36S2  as CY34                           36%          2     10,555      overflow left (GRT-0116)
+======  ================================  ===========  ====  ==========  =================================
 
-The outline search then placed each arrangement with the specified edges on
-smaller outlines and judged it after the repair on global routes, where the
-stage fails on overflow that the repair leaves. A run that routed clean was
-repeated with a second placement seed. The table gives the runs of the
-arrangements as built (``runs/r17_pin_edges.rst`` has the others).
-
-======  ===========  ===========  ====  ==========  =================================
-Run     Arrangement  Utilization  Seed  Overflow    After the repair
-======  ===========  ===========  ====  ==========  =================================
-EA31    east         31%          1     43,108      4,071 left
-EA30    east         30%          1     44,054      clean
-EA30S2  east         30%          2     52,160      12,322 left
-EA29    east         29%          1     41,836      clean, setup short by 0.91 ns
-EA29S2  east         29%          2     48,572      6,722 left
-EF30    east_free    30%          1     39,167      7,983 left
-EF28    east_free    28%          1     26,953      3,950 left
-ED30    edges        30%          1     55,374      25,849 left
-ED28    edges        28%          1     39,977      16,051 left
-BD30    centre_band  30%          1     42,166      9,270 left
-BD29    centre_band  29%          1     38,722      clean
-BD29S2  centre_band  29%          2     32,718      3,506 left
-BD28    centre_band  28%          1     28,908      clean
-BD28S2  centre_band  28%          2     29,960      clean
-BE33    centre_band  33%          1     47,879      overflow left (GRT-0232)
-        (fenced)
-BE32    as BE33      32%          1     39,775      clean
-BE32S2  as BE33      32%          2     41,256      clean, SRAM clocks 0.39 to
-                                                    0.41 ns late
-BE31    as BE33      31%          1     44,493      clean
-BE31S2  as BE33      31%          2     48,661      clean, setup short by 2.46 ns
-BE30    as BE33      30%          1     42,656      clean
-BE30S2  as BE33      30%          2     49,884      clean, setup short by 1.68 ns
-======  ===========  ===========  ====  ==========  =================================
-
-With its queues free, the centre_band arrangement routed at 28% with both
-seeds and at 29% with the first only. The router named the edge of the
-queue band in the runs that failed (758 nets against 658 tracks in BD29S2),
-and on BD29S2's placement 742 nets crossed it, most of them between gates
-of the crossbar that the placer had spread across the edge. Fencing the
-queues, with the crossbar gates that feed them, into the band took that
-count to 257 (BE30) and let the arrangement route clean at 32% with both
-seeds, while 33% overflowed. Global routing there resolved its last
-overflow by routing upper layers off their tracks, and detailed routing of
-the 32% layout left 5,180 violations in the band beside L1, where the lanes
-from channels A and B fan out to the queues of the middle banks (run R33);
-at 31% it left 2,122 (run X31), and at 30% none (run X30). The layout is
-therefore built at 30%, the size of release 1.1's outline. The second seed
-left timing that the repair on global routes did not close at 30% and 31%
-(a path from the lane registers, which the placer had drawn into the band,
-through the collision check to the aligner, with the band's clock 1.2 ns
-later than the court's) and SRAM clocks late of their capture registers at
-32%, so only the first seed's placement was ready for detailed routing.
-Release 1.1's array (east) routed at 30% with its first seed, as in release
-1.1, but not with the second at 30% or 29%, so release 1.1's 30% rested on
-one seed.
-
+Detailed routing of CV34 stopped with most of its markers in 40 by 70 um of
+the band beside L1, where the placer had drawn the crossbar selection of the
+middle banks together between the mouths of channels A and B, as in release
+1.3's run R33 at 32%. With each queue and its selection fenced into its own
+sixteenth of the band, the markers moved to the mouth of channel A, where the
+lanes and W0's port-0 wires leave the channel between the corners of W0 and
+L1 and turn along the band, and the soft blockage along the band's west edge
+from channel B to channel A cleared them. The layout is built at 35% with
+the first seed. At 36% the second seed overflowed in global routing.
 
 9. Power and clock structure
 ============================
@@ -693,12 +669,12 @@ bank outputs                         5.0 ns outside, about 7 ns from queue regis
 APB                                  16 ns in and 18 ns out of 40 ns; outputs from registers
 collision check and stall            one cycle, including the clock gates' enable setup; the
                                      queue space crosses the east column from the band, about
-                                     2.9 mm round the loop
+                                     2.2 mm round the loop
 descriptor to weight address         about 1.8 mm from P0 or P1 to the court, one cycle
-list address to L1                   about 2.9 mm from the sequencer in gap 1/2 to L1's address
-                                     pins in the band, one cycle
-weight address to W0 to W3           within one column of the court for W2 and W3, about 1 mm
-                                     round to the band for W0 and W1
+list address to L1                   about 1.5 mm from the sequencer in gap 1/2 across the
+                                     court to L1's control in gap 2/3, one cycle
+weight address to W0 to W3           every weight bank's control faces gap 2/3 beside the
+                                     aligner, within 0.5 mm
 ===================================  ==========================================================
 
 11. Verification and sign-off
@@ -725,22 +701,25 @@ from it. The table gives the figures of the freeze and of the RTL that the
 layout is built from.
 
 ===================================  ==========================  ==========================
-Figure                               Freeze (2917394)            Layout (a1e0e1c)
+Figure                               Freeze (2917394)            Layout (4870d21)
 ===================================  ==========================  ==========================
-Synthesized standard-cell area       339,793 um2 (33,647 cells)  340,215 um2 (33,686 cells)
-Scan-inserted standard-cell area     389,296 um2                 389,799 um2
+Synthesized standard-cell area       339,793 um2 (33,647 cells)  342,267 um2 (33,932 cells)
+Scan-inserted standard-cell area     389,296 um2                 391,976 um2
 Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um      the same (3,140,650 um2)
-Layout outline (section 8.1)         ..                          2,392.00 x 1,496.00 um
-                                                                 (3,578,432 um2) at 30%
+Layout outline (section 8.1)         ..                          2,331.28 x 1,457.92 um
+                                                                 (3,398,820 um2) at 35%
 ===================================  ==========================  ==========================
 
 After the freeze every RTL change needs a reason from a report, a review or
-a failing test. One change followed: the table readback over two chains
-(section 6, commit a1e0e1c), for the cut counts of the channel plan
-(section 8.4). It passed the bench, coverage, mutants and equivalence, as
-``runs/r09_channel_plan.rst`` records. The centre arrangement and the queue
-band needed no change: the crossbar's per-bank selection already joins the
-queues, so only the lanes cross the east column (section 8.4).
+a failing test. Two changes followed. The table readback over two chains
+(section 6, commit a1e0e1c) came from the cut counts of the channel plan
+(section 8.4), as ``runs/r09_channel_plan.rst`` records. The tables on
+port 0 alone (section 3, commits 003d2c3 to 4870d21) came from the router's
+counts at the 45% outline (runs O45 and BD45), and the port select by the
+table access itself and the chains along the channels from the review of
+that change (design review DR-47 and DR-56). Both passed the bench,
+coverage, mutants and equivalence, as ``runs/r18_port0_court.rst`` records
+for the second.
 
 13. Hand-off views
 ==================

@@ -361,3 +361,45 @@ Bench                  Check                                                   B
 The first run of the four-state bench on the netlist found ``scan_out``
 unknown after reset, because every chain ended on a flop without a reset. The
 stitching now ends each chain on a flop with an asynchronous reset or set.
+
+8. Table ports
+==============
+
+Each table memory is used on port 0 alone (plan section 3), and three more
+benches of the project's own cover that change. They run in CI in the
+simulator, each with a broken copy of the RTL that it must reject.
+
+=====================  ======================================================  ===============================
+Bench                  Check                                                   Broken input
+=====================  ======================================================  ===============================
+``scd_pins_tb``        four-state start, both resets; at every edge after      port 1's chip select tied
+                       reset each macro's ``csb1`` is high and ``clk1`` low,   active; ``scan_mode`` no longer
+                       and ``csb0`` stays high in scan mode through a table    holding port 0's chip select
+                       read and a spike; on the RTL and the placed netlist     off
+``scd_disable_tb``     160 rounds in which CTRL.enable is written to 0 at 16   the port selected by a
+                       ``clk`` phases while a spike is offered 0 to 9 cycles   registered table mode (disabled
+                       later; every accepted spike delivers exactly its        and idle), as first built
+                       updates, and ``spk_ready`` is low 2 cycles after the
+                       write reaches the core
+``scd_tb``             the locked bench, ``test=workload`` and                 the port select inverted
+                       ``test=table_access``
+=====================  ======================================================  ===============================
+
+Port 1 never samples while its clock is held low, so no output of the block
+shows a change of its tie-off and the locked bench cannot catch one. The
+macro pin bench judges the pins instead.
+
+The sign-off draw of mutants on this RTL leaves one survivor, mutant 22,
+which keeps ``read_pending`` through a core reset. A table read under way
+then answers once after the reset, and ``ack`` rises for a cycle or two.
+The APB side's core-reset flag ends every transfer until it has seen the
+reset end through its synchronizer, which takes at least two ``pclk``
+periods, and ``ack`` has fallen again by then, so no port shows the
+difference. The mutant is taken as equivalent by this reasoning, which no
+tool has proved, and no test was added for it.
+
+One check of ``test=apb_reset`` requires an update to leave during an APB
+reset pulse of 6 to 13 cycles while 32 or more are outstanding. It depends
+on the phase of the traffic: with table writes acknowledged one cycle later
+it failed (``runs/r18_port0_court.rst``, run B1). The bench is locked for
+this release, so the check stays as it is.

@@ -194,6 +194,43 @@ P30     (tree)     GDS             +0.84     0.00        +0.12   0         0    
 R35     8ed6a77    sign-off        +1.00     0.00        +0.11   0         0      453,526 um2   ``r17_pin_edges.rst``
 I4      8ed6a77    sign-off IR     ..        ..          ..      ..        ..     ..            ``r17_pin_edges.rst``
 R36     b29cb81    release         +1.00     0.00        +0.11   0         0      453,526 um2   ``r17_pin_edges.rst``
+B1      (tree)     bench           ..        ..          ..      ..        ..     ..            ``r18_port0_court.rst``
+CE45    (tree)     global route    ..        ..          ..      43,202    ..     ..            ``r18_port0_court.rst``
+CE45S2  (tree)     global route    ..        ..          ..      47,826    ..     ..            ``r18_port0_court.rst``
+CP45    (tree)     global route    ..        ..          ..      48,016    ..     ..            ``r18_port0_court.rst``
+CC45    (tree)     global route    ..        ..          ..      55,282    ..     ..            ``r18_port0_court.rst``
+CE40    (tree)     global route    ..        ..          ..      30,567    ..     ..            ``r18_port0_court.rst``
+CE36    (tree)     global route    ..        ..          ..      31,649    ..     ..            ``r18_port0_court.rst``
+CE33    (tree)     global route    ..        ..          ..      19,168    ..     ..            ``r18_port0_court.rst``
+CF36    (tree)     placement       ..        ..          ..      ..        ..     ..            ``r18_port0_court.rst``
+CC36    (tree)     global route    ..        ..          ..      19,641    ..     ..            ``r18_port0_court.rst``
+CC33    (tree)     global route    ..        ..          ..      10,439    ..     ..            ``r18_port0_court.rst``
+CG36    (tree)     global route    ..        ..          ..      25,833    ..     ..            ``r18_port0_court.rst``
+CG34    (tree)     global route    ..        ..          ..      23,684    ..     ..            ``r18_port0_court.rst``
+CG33    (tree)     global route    ..        ..          ..      20,046    ..     ..            ``r18_port0_court.rst``
+CG33S2  (tree)     global route    ..        ..          ..      13,300    ..     ..            ``r18_port0_court.rst``
+CD33    (tree)     global route    ..        ..          ..      3,664     ..     ..            ``r18_port0_court.rst``
+CD33S2  (tree)     global route    ..        ..          ..      4,119     ..     ..            ``r18_port0_court.rst``
+CD34    (tree)     global route    -0.235    -1.245      +0.113  2,904     ..     ..            ``r18_port0_court.rst``
+CD34S2  (tree)     global route    ..        ..          ..      2,513     ..     ..            ``r18_port0_court.rst``
+CV33    (tree)     global route    -0.145    -0.162      +0.122  2,151     ..     ..            ``r18_port0_court.rst``
+CV33S2  (tree)     global route    +0.041    +0.000      +0.090  2,453     ..     ..            ``r18_port0_court.rst``
+CV34    (tree)     detail route    +0.238    +0.000      +0.116  1,463     4519   ..            ``r18_port0_court.rst``
+CV34S2  (tree)     detail route    +0.250    +0.000      +0.121  3,059     6753   ..            ``r18_port0_court.rst``
+CV35    (tree)     global route    -0.311    -17.365     +0.117  2,716     ..     ..            ``r18_port0_court.rst``
+CV35S2  (tree)     global route    -0.313    -10.631     +0.120  1,543     ..     ..            ``r18_port0_court.rst``
+CW34    (tree)     global route    -3.867    -1917.0     +0.115  2,203     ..     ..            ``r18_port0_court.rst``
+CW34S2  (tree)     detail route    -0.494    -4.464      +0.113  3,005     2475   ..            ``r18_port0_court.rst``
+CW34K   (tree)     detail route    +0.151    +0.000      +0.123  1,216     1227   ..            ``r18_port0_court.rst``
+CX34    (tree)     global route    -0.288    -18.892     +0.112  3,121     ..     ..            ``r18_port0_court.rst``
+CX34S2  (tree)     global route    ..        ..          ..      10,151    ..     ..            ``r18_port0_court.rst``
+CX33    (tree)     detail route    -0.289    -5.470      +0.097  3,153     551    ..            ``r18_port0_court.rst``
+CX33S2  (tree)     detail route    -0.365    -0.394      +0.101  4,189     587    ..            ``r18_port0_court.rst``
+CY34    (tree)     trunk repair    +0.412    +0.000      +0.108  2,074     0      ..            ``r18_port0_court.rst``
+CY34S2  (tree)     finish          +0.975    +0.000      +0.104  2,635     0      ..            ``r18_port0_court.rst``
+CY35    (tree)     finish          +0.761    +0.000      +0.087  2,666     0      ..            ``r18_port0_court.rst``
+CY35S2  (tree)     finish          +0.827    +0.000      +0.114  2,817     0      ..            ``r18_port0_court.rst``
+CY36S2  (tree)     global route    ..        ..          ..      10,555    ..     ..            ``r18_port0_court.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -317,3 +354,20 @@ run R35's build with the met5 straps fed at their ends only.
 Run R36 is the sign-off command's release run on commit b29cb81, which adds
 run R35's records, with run R35's build; it failed on the die-area goal
 alone, and its other 28 groups passed, the recorded figures included.
+
+Run B1 is the bench on the first single-port wrapper, with table writes
+acknowledged one cycle later. Runs CE45 to CY36S2 place the arrangements on
+port 0 alone (plan section 8.5): CE is court_east with its units free, CF
+and CG court_east with fenced units, CP court_pairs, CC court_centre with the
+first gap widths, CD court_centre with centre_band's regions and a clock tree
+with a buffer every 300 um, CV court_centre with the queues fenced in the
+whole band, CW with each queue in its own sixteenth of the band (CW34K with a
+24 um soft blockage beside L1), CX with the APB row at every met2 track, and
+CY with the soft blockage along the band's west edge from channel B to
+channel A; S2 marks the second placement seed. Their overflow is the
+congestion total of the first global route, and their WNS, TNS and hold are
+after the repair on global routes, or after the trunk repair for the runs
+that reached the finish. Run CY34 was stopped in the trunk repair. Runs CY35
+and CY35S2 ended the trunk repair with ``pclk`` narrowed for 4.9 um beside
+its pin, which the empty pin places round the clocks then addressed.
+
