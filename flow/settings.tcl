@@ -581,7 +581,11 @@ set place_density          [setting_from_env PLACE_DENSITY [expr {$arrangement e
 # 0 places the units without their regions' fences
 set place_fences           [setting_from_env PLACE_FENCES 1]
 set place_timing_driven    1
-set place_seed             [setting_from_env PLACE_SEED 1]
+# The 35% layout is built on the second placement seed. On the first the
+# routed repair's reroutes detoured round the mouth of channel A, and the
+# collision stall path to the aligner's tail_old registers missed setup by
+# 0.42 ns (run R37); the second closed with +0.385 ns (run CZ35S2).
+set place_seed             [setting_from_env PLACE_SEED [expr {$arrangement eq "court_centre" ? 2 : 1}]]
 set mouth_blockages        1
 set mouth_blockage_depth   30.0
 # Width (um) of a soft blockage along the band's west edge, from channel B

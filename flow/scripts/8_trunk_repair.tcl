@@ -636,99 +636,184 @@ proc narrowed_key {segments} {
     return [lsort [lmap segment $segments {lrange $segment 1 end}]]
 }
 set round 0
+set last_round $trunk_repair_rounds
+set moved {}
 while {1} {
-    set redrawn [redraw_free_paths $narrowed]
-    set narrowed [narrowed_nets]
-    puts "trunk repair round $round: $redrawn paths redrawn at the rule width,\
-        [dict size $narrowed] nets left narrowed"
-    if {![dict size $narrowed] && $round < $trunk_repair_rounds && [repair_slow_nets [expr {$round + 1}]]} {
-        incr round
+    while {1} {
+        set redrawn [redraw_free_paths $narrowed]
         set narrowed [narrowed_nets]
-        continue
-    }
-    if {![dict size $narrowed] || $round == $trunk_repair_rounds} {
-        break
-    }
-    incr round
-
-    dict for {name segments} $narrowed {
-        set temporary {}
-        set areas {}
-        foreach segment $segments {
-            lassign $segment index layer ruled x1 y1 x2 y2
-            # Wire that left the trunk layers is checked as if drawn on them.
-            set layers [expr {[dict exists $rule_size $layer] ? $layer : [dict keys $rule_size]}]
-            foreach layer $layers {
-                lassign [dict get $rule_size $layer] width spacing
-                set grow [expr {$spacing - [dict get $default_spacing $layer] \
-                    + ($width - [[$tech findLayer $layer] getWidth]) / 2}]
-                set area [spacing_area [lreplace $segment 1 1 $layer]]
-                lassign $area ax1 ay1 ax2 ay2
-                foreach box [shapes_in $fixed_shapes $layer $area] {
-                    lassign $box bx1 by1 bx2 by2
-                    # Only the part of a strap or band near the segment is covered.
-                    lappend temporary [odb::dbObstruction_create $block [$tech findLayer $layer] \
-                        [expr {max($bx1, $ax1) - $grow}] [expr {max($by1, $ay1) - $grow}] \
-                        [expr {min($bx2, $ax2) + $grow}] [expr {min($by2, $ay2) + $grow}]]
-                }
-            }
-            lappend areas [list [expr {$ax1 - $window}] [expr {$ay1 - $window}] \
-                [expr {$ax2 + $window}] [expr {$ay2 + $window}]]
+        puts "trunk repair round $round: $redrawn paths redrawn at the rule width,\
+            [dict size $narrowed] nets left narrowed"
+        if {![dict size $narrowed] && $round < $last_round && [repair_slow_nets [expr {$round + 1}]]} {
+            incr round
+            set narrowed [narrowed_nets]
+            continue
         }
-        set count [llength $temporary]
-        set removed [remove_paths_near [$block findNet $name] $areas]
-        puts "trunk repair round $round: $name routed again in [llength $areas] places,\
-            $removed paths taken off, $count temporary obstructions"
+        if {![dict size $narrowed] || $round == $last_round} {
+            break
+        }
+        incr round
 
-        # Where an earlier round left the net as it is now, the wires of the
-        # other nets there are taken off too, and the router draws with
-        # another seed. Any earlier round counts, not only the last, and the
-        # segments are compared by their ends: one trunk of run R27 went back
-        # and forth between two narrowed states from its third round to its
-        # twelfth and was never drawn with another seed.
-        # Taking off the wires in a trunk's spacing whenever it stayed
-        # narrowed (run R19) left two of those nets drawn far round the court
-        # and over the slew limit. The other trunks keep their wires: taken
-        # off with the rest, a sibling trunk came back narrowed beside the
-        # supply straps (run K7), and two data pins went over the slew limit (run K16).
-        set first {}
-        if {[dict exists $seen $name] && [narrowed_key $segments] in [dict get $seen $name]} {
-            set neighbours 0
-            foreach net [$block getNets] {
-                if {[$net isSpecial] || [$net getName] eq $name || [$net getWire] eq "NULL"
-                        || [$net getName] in $trunk_names} {
-                    continue
-                }
-                set box [[$net getWire] getBBox]
-                set near 0
-                foreach area $areas {
-                    if {[boxes_touch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $area]} {
-                        set near 1
+        dict for {name segments} $narrowed {
+            set temporary {}
+            set areas {}
+            foreach segment $segments {
+                lassign $segment index layer ruled x1 y1 x2 y2
+                # Wire that left the trunk layers is checked as if drawn on them.
+                set layers [expr {[dict exists $rule_size $layer] ? $layer : [dict keys $rule_size]}]
+                foreach layer $layers {
+                    lassign [dict get $rule_size $layer] width spacing
+                    set grow [expr {$spacing - [dict get $default_spacing $layer] \
+                        + ($width - [[$tech findLayer $layer] getWidth]) / 2}]
+                    set area [spacing_area [lreplace $segment 1 1 $layer]]
+                    lassign $area ax1 ay1 ax2 ay2
+                    foreach box [shapes_in $fixed_shapes $layer $area] {
+                        lassign $box bx1 by1 bx2 by2
+                        # Only the part of a strap or band near the segment is covered.
+                        lappend temporary [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                            [expr {max($bx1, $ax1) - $grow}] [expr {max($by1, $ay1) - $grow}] \
+                            [expr {min($bx2, $ax2) + $grow}] [expr {min($by2, $ay2) + $grow}]]
                     }
                 }
-                if {$near && [remove_paths_near $net $areas]} {
-                    incr neighbours
-                }
+                lappend areas [list [expr {$ax1 - $window}] [expr {$ay1 - $window}] \
+                    [expr {$ax2 + $window}] [expr {$ay2 + $window}]]
             }
-            set first [list -or_seed $round]
-            puts "trunk repair round $round: wires of $neighbours nets near $name taken off"
-        }
+            set count [llength $temporary]
+            set removed [remove_paths_near [$block findNet $name] $areas]
+            puts "trunk repair round $round: $name routed again in [llength $areas] places,\
+                $removed paths taken off, $count temporary obstructions"
 
-        hold_trunk_layers
-        set drc_report $flow_dir/reports/8_trunk_drc.rpt
-        route_detail $drc_report {*}$first
-        foreach obstruction $temporary {
-            odb::dbObstruction_destroy $obstruction
+            # Where an earlier round left the net as it is now, the wires of the
+            # other nets there are taken off too, and the router draws with
+            # another seed. Any earlier round counts, not only the last, and the
+            # segments are compared by their ends: one trunk of run R27 went back
+            # and forth between two narrowed states from its third round to its
+            # twelfth and was never drawn with another seed.
+            # Taking off the wires in a trunk's spacing whenever it stayed
+            # narrowed (run R19) left two of those nets drawn far round the court
+            # and over the slew limit. The other trunks keep their wires: taken
+            # off with the rest, a sibling trunk came back narrowed beside the
+            # supply straps (run K7), and two data pins went over the slew limit (run K16).
+            set first {}
+            if {[dict exists $seen $name] && [narrowed_key $segments] in [dict get $seen $name]} {
+                set neighbours 0
+                foreach net [$block getNets] {
+                    if {[$net isSpecial] || [$net getName] eq $name || [$net getWire] eq "NULL"
+                            || [$net getName] in $trunk_names} {
+                        continue
+                    }
+                    set box [[$net getWire] getBBox]
+                    set near 0
+                    foreach area $areas {
+                        if {[boxes_touch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $area]} {
+                            set near 1
+                        }
+                    }
+                    if {$near && [remove_paths_near $net $areas]} {
+                        incr neighbours
+                    }
+                }
+                set first [list -or_seed $round]
+                puts "trunk repair round $round: wires of $neighbours nets near $name taken off"
+            }
+
+            hold_trunk_layers
+            set drc_report $flow_dir/reports/8_trunk_drc.rpt
+            route_detail $drc_report {*}$first
+            foreach obstruction $temporary {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+        # Data wires taken off near a trunk can come back drawn far round the
+        # crowded edge channels: in run R27's layout, repaired with the nets near
+        # a trunk taken off in its fourth and fifth rounds, one net of 1,043 um
+        # between its pins came back with 4,590 um of wire and 3.81 ns of slew.
+        reroute_detoured
+        dict for {name segments} $narrowed {
+            dict lappend seen $name [narrowed_key $segments]
+        }
+        set narrowed [narrowed_nets]
+    }
+
+    # A trunk that stays narrowed beside a cell of its own, where the supply
+    # vias of a met4 strap stand in the rule's spacing, has that cell moved
+    # clear of the strap if it stands under it, and every net of the cell
+    # routed again from global routes. Sixteen rounds of local reroutes left
+    # one such trunk beside its driver next to the strap pair of gap 2/3
+    # (run R37), which this freed. It is done once, and a few more rounds
+    # follow.
+    if {![dict size $narrowed] || [llength $moved]} {
+        break
+    }
+    global_route -start_incremental
+    set shifted {}
+    dict for {name segments} $narrowed {
+        set net [$block findNet $name]
+        foreach segment $segments {
+            lassign $segment index layer ruled x1 y1 x2 y2
+            set near [list [expr {min($x1, $x2) - [dbu 10.0]}] [expr {min($y1, $y2) - [dbu 10.0]}] \
+                [expr {max($x1, $x2) + [dbu 10.0]}] [expr {max($y1, $y2) + [dbu 10.0]}]]
+            set straps [shapes_in $fixed_shapes met4 $near]
+            if {![llength $straps]} {
+                continue
+            }
+            set strap_x1 [tcl::mathfunc::min {*}[lmap box $straps {lindex $box 0}]]
+            set strap_x2 [tcl::mathfunc::max {*}[lmap box $straps {lindex $box 2}]]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set box [$inst getBBox]
+                set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[[$inst getMaster] isBlock] || [$inst getName] in $moved || ![boxes_touch $cell $near]} {
+                    continue
+                }
+                set clear [dbu 2.0]
+                if {([$box xMin] + [$box xMax]) / 2 < ($strap_x1 + $strap_x2) / 2} {
+                    set x [expr {$strap_x1 - $clear - ([$box xMax] - [$box xMin])}]
+                } else {
+                    set x [expr {$strap_x2 + $clear}]
+                }
+                if {$x != [$box xMin]} {
+                    $inst setLocation $x [$box yMin]
+                    $inst setPlacementStatus PLACED
+                    puts [format "trunk repair: %s of %s moved from x %.2f to %.2f um, clear of the strap" \
+                        [$inst getName] $name [microns [$box xMin]] [microns $x]]
+                } else {
+                    puts "trunk repair: [$inst getName] of $name stands clear of the strap"
+                }
+                lappend moved [$inst getName]
+                lappend shifted $inst
+            }
         }
     }
-    # Data wires taken off near a trunk can come back drawn far round the
-    # crowded edge channels: in run R27's layout, repaired with the nets near
-    # a trunk taken off in its fourth and fifth rounds, one net of 1,043 um
-    # between its pins came back with 4,590 um of wire and 3.81 ns of slew.
-    reroute_detoured
-    dict for {name segments} $narrowed {
-        dict lappend seen $name [narrowed_key $segments]
+    if {![llength $shifted]} {
+        global_route -end_incremental
+        break
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $shifted && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_cell_padding
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $shifted {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "trunk repair: [$net getName] routed again from global routes"
+            }
+        }
+    }
+    global_route -end_incremental
+    hold_trunk_layers
+    route_detail $flow_dir/reports/8_trunk_drc.rpt
+    set last_round [expr {$round + 4}]
     set narrowed [narrowed_nets]
 }
 
