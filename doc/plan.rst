@@ -486,8 +486,12 @@ court_pairs     column 3 + gaps, 206%      column 3 + gaps, 206%
 court_centre    north row, 139%            north row, 148%
 ==============  =========================  =============================
 
-The first six arrangements use both ports (section 8.5 of release 1.3's
-plan and ``runs/r17_pin_edges.rst``). The last three use port 0 alone. In
+The first six arrangements use both ports (``runs/r17_pin_edges.rst``). The
+last three use port 0 alone and keep the pin edges of section 8.3. In
+court_east and court_pairs the 256 bank pins stand on the east edge from
+channel B to channel A, beside the court at the east end of the middle row,
+and the queues fill the court's east part. In court_centre the bank pins
+spread over the whole east edge and the queues fill the band. In
 court_east and court_pairs every net between the west column and the court
 crosses the middle column in channels A and B, and the router's overflow lay
 there (section 8.5). In court_centre the west column reaches the court
@@ -584,8 +588,13 @@ middle banks together between the mouths of channels A and B, as in release
 sixteenth of the band, the markers moved to the mouth of channel A, where the
 lanes and W0's port-0 wires leave the channel between the corners of W0 and
 L1 and turn along the band, and the soft blockage along the band's west edge
-from channel B to channel A cleared them. The layout is built at 35% with
-the first seed. At 36% the second seed overflowed in global routing.
+from channel B to channel A cleared them. At 36% the second seed
+overflowed in global routing. At 35% both seeds closed timing in runs CY35
+and CY35S2, whose trunk repair left ``pclk`` narrowed beside its pin, and
+with five empty pin places round each clock the second seed closed again
+(run CZ35S2), while the first seed's routed repair detoured round the mouth
+of channel A and left the stall path to the aligner 0.299 ns short at
+sign-off (run R37). The layout is built at 35% on the second seed.
 
 9. Power and clock structure
 ============================
