@@ -14,14 +14,16 @@ The synaptic connectivity decoder is delivered as one hardened block,
 automotive grade change. Its behaviour is given in the Olomao-SCD interface
 specification and its implementation in the Olomao-SCD implementation plan.
 
-The outline is 2,392.00 x 1,496.00 um (3.578 mm2), at 30% utilization, with
-the macros round a central logic court and the bank queues in a band along
-the east edge (Olomao-SCD implementation plan, section 8.2). The
+The outline is 2,331.28 x 1,457.92 um (3.399 mm2), at 35% utilization, with
+the macros round a central logic court, each used on port 0 alone, and the
+bank queues in a band along the east edge (Olomao-SCD implementation plan,
+sections 3 and 8.2). The
 2,242.04 x 1,400.80 um outline of the 45% target did not route and stays
 open (plan section 8.1), so a chip floorplan should reserve the larger
-outline. In run R35 the block contains eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 41,890 placed cells
-(453,526 um2) with both clock trees, among them 7,923 scan flip-flops.
+outline. In run R38 the block contains eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 42,084 placed cells
+(462,703 um2) with both clock trees, among them 7,943 scan flip-flops.
+Port 1 of every macro is tied off inside the block.
 
 ``make handoff`` writes the views below into ``build/views`` from the
 finished layout and reads each one back. The corners are ``ss_100C_1v60``
@@ -54,7 +56,7 @@ included, and every output with a 10 fF load. For ``rst_n`` and ``presetn``
 to the registers that it reaches, and the chip level needs no budget for
 them. ``scan_en`` and ``scan_mode`` are held by case analysis and carry no
 budget (section 4). The tables below list the pins by edge, as the abstract
-of run R35 gives them.
+of run R38 gives them.
 
 The pins are on the edges that the Olomao-SCD interface specification
 names. The spike link is on the west edge, beside the middle macro row. The
@@ -144,8 +146,8 @@ Mode ``shift`` times both clocks at 50.0 ns with the uncertainty, crossings
 and grade change of mode ``func``. ``scan_in`` and ``scan_out`` get 20.0 ns
 outside the block (40% of the period), the functional ports keep their
 budgets, and ``rst_n`` and ``presetn`` reach their registers directly
-within one period, without a hold check. Run R35 closes the mode with
-+22.02 ns of setup and +0.113 ns of hold slack.
+within one period, without a hold check. Run R38 closes the mode with
++21.73 ns of setup and +0.112 ns of hold slack.
 
 5. Supply
 =========
@@ -155,18 +157,19 @@ which run west to east across the whole outline (section 2). The chip grid
 connects to the block through them alone, on met5. The pins also hold the ends of
 the met1 rails at the east and west edges, which need no connection. The
 static IR drop limit of 3% per rail (54 mV at 1.80 V) runs from the chip's
-supply to every cell and is shared with the level above. In run R35 the
-drop inside the block, from its met5 pins to its cells, is 0.05% (0.83 mV),
-so the chip level may take the rest, about 53 mV (2.95%), for its own grid.
+supply to every cell and is shared with the level above. In run R38 the
+drop inside the block, from its met5 pins to its cells, is 0.035%
+(0.634 mV), so the chip level may take the rest, about 53 mV (2.96%), for
+its own grid.
 
 This figure is an estimate. It takes each SRAM at 5 mW, as the limits of
 the block give, and feeds the grid at every point of the met5 pins, so it
 assumes that each strap is held at the supply along its whole length. A
-strap is 1.6 um of met5 across 2,392.0 um, so a chip that reaches the
+strap is 1.6 um of met5 across 2,331.3 um, so a chip that reaches the
 straps only at the block's east and west edges sees more drop inside the
 block, whose logic court lies in the middle, 0.8 to 1.4 mm from both edges.
-Fed at both ends of every strap alone, the block drops 0.27% (4.90 mV)
-under the same power (run I4), which leaves the chip level 2.73% (49 mV).
+Fed at both ends of every strap alone, the block drops 0.24% (4.36 mV)
+under the same power (run I5), which leaves the chip level 2.76% (50 mV).
 
 6. Clock domain crossings
 =========================
@@ -249,16 +252,16 @@ block instance again, and must set its own derates on the ``scd`` cell to
 
 Each data input of a model is timed at the transition that the budgets'
 driver, a ``sky130_fd_sc_hd__buf_2``, gives into that pin's own load at the
-model's corner (0.027 to 0.300 ns at ss, 0.016 to 0.168 ns at tt and 0.011
-to 0.114 ns at ff in run R35), and the clock pins at an ideal edge. The setup
+model's corner (0.028 to 0.286 ns at ss, 0.016 to 0.166 ns at tt and 0.011
+to 0.118 ns at ff in run R38), and the clock pins at an ideal edge. The setup
 and hold checks keep those values whatever the transition, so a slower
 driver needs its own margin. Under the same budgets a model reads at most
-0.0011 ns more slack than flat timing of the block (run R35).
+0.0011 ns more slack than flat timing of the block (run R38).
 
 The models leave out the exceptions given with ``-to``, which are the
 crossings of section 6, so they can be tighter than the block. Every model
 gives 25 C and 1.80 V in its header and the area of the cells and macros
-alone (2,729,834 um2 in run R35), so a model is chosen by its file name and
+alone (2,739,010 um2 in run R38), so a model is chosen by its file name and
 the outline is taken from the abstract.
 
 ``scd.v`` has no supply pins and no taps or fill, but keeps the antenna
@@ -286,7 +289,7 @@ less than twice its spacing. The lengths by layer, the count of trunk and
 leaf nets and the nearest shape to a segment at the rule's width follow,
 and the last line reads ``clock trunks: every segment on met3 or met4 at
 twice the default width and twice the spacing`` or ``clock trunks: N
-faults``. On run R35's layout every segment of the 118 trunk nets passes,
+faults``. On run R38's layout every segment of the 101 trunk nets passes,
 and the nearest shape stands 0.600 um from a trunk.
 
 ``make handoff`` reads every view back, the netlists, the constraints, the

@@ -627,9 +627,13 @@ width, the last two needing the ninth to twelfth rounds (run K17,
 ``runs/r13_trunk_rounds.rst``). On release 1.2's 36% layout the stage
 ended after five rounds of twelve (run R28). On the first 30% layout with
 the queue band twelve rounds left one net with 0.4 um narrowed (run R34),
-so the stage now has sixteen, and on the layout as built it takes 16
-narrowed nets (161.2 um) to none in two rounds (run R35,
-``runs/r17_pin_edges.rst``). A
+so the stage now has sixteen. On release 1.3's layout it took 16 narrowed
+nets (161.2 um) to none in two rounds (run R35), and on this release's 35%
+layout 18 nets (512.9 um) in eight (run R38). Where a trunk stays narrowed
+beside a cell of its own after the rounds, the stage routes every net of
+that cell again from global routes, moving the cell clear of a met4 strap
+if it stands under one, and runs four more rounds; this freed the last
+narrowed trunk of run R37 (``runs/r18_port0_court.rst``). A
 first-nets route of the trunks, with the router's timing off, left as many
 narrowed segments as the default route (run K20), so the trunks get their
 corridors from this stage and the halo bands of section 8.2.
@@ -742,7 +746,7 @@ when the layout's content, its script or the constraints change, and reads
 every view back (section 13.4). The GDS and the supply netlist are copies of
 the flow's final ones, the trunk listing is that of the project's trunk
 check, and the other views are written by the place-and-route tool from the
-finished database. The sizes are those of the 30% layout in run R35.
+finished database. The sizes are those of the 35% layout in run R38.
 
 ================================  ====================================================  =============
 View                              Contents                                              Size
@@ -754,13 +758,13 @@ View                              Contents                                      
 ``scd_<corner>.lib``              timing model of one corner, cell ``scd``, mode        0.7 to 0.8 MB
                                   ``func``, with the grade change in its delays and
                                   checks
-``scd_<corner>.spef``             routed parasitics of one corner                       86 to 92 MB
+``scd_<corner>.spef``             routed parasitics of one corner                       87 to 93 MB
 ``scd.sdc``, ``scd_shift.sdc``    constraints of modes ``func`` and ``shift``           0.17 MB each
-``scd.v``                         netlist without supply pins, tap and fill cells,      6.3 MB
+``scd.v``                         netlist without supply pins, tap and fill cells,      6.4 MB
                                   with the antenna diodes
-``scd_power.v``                   netlist with supply pins and every cell               22 MB
-``scd.gds``                       layout with the cells and macros merged in            87 MB
-``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.4 MB
+``scd_power.v``                   netlist with supply pins and every cell               19 MB
+``scd.gds``                       layout with the cells and macros merged in            86 MB
+``scd_trunks.txt``                every clock-trunk segment with its net, layer,        0.45 MB
                                   width and length
 ================================  ====================================================  =============
 

@@ -229,7 +229,111 @@ free of cells, and detailed routing was clean at 34% and 35% with both seeds
 on each side of gap 1/2 (DR-52), and run CW34's tightest global-route area
 was there (745.2, 1,421.4 um); at every met2 track the row fits the gap.
 
-6. Clock arrival by region
+6. The 35% layout
+=================
+
+Run R37 is ``make signoff SIGNOFF_ARGS=--record`` of commit d98fab8 (the
+35% outline with the empty places round the clocks, first seed) from a clean
+checkout and an empty build folder. Detailed routing was clean, after 25
+optimization iterations that hovered near 200 markers at the mouth of channel A
+before they fell to none. The routed repair then started from 252 slew and
+load violations, against 18 to 174 in runs CY35 to CZ35S2, and the reroutes
+of its first round knotted at the same mouth (596 markers in one retry)
+before they closed. After five rounds the collision stall path from the lane
+registers to the aligner's ``tail_old`` registers missed setup by 0.42 ns
+(+0.464 ns after detailed routing), and the trunk repair left one trunk
+narrowed for 0.4 um beside its driver next to the strap pair of gap 2/3:
+
+::
+
+    func_slow          -0.422     -196.149      0.466        0.000
+    clknet_2_0__f__00513_ met3 (1448.770 608.335) (1448.770 608.575) is in the spacing of 3 fixed shapes and nets {}
+    narrowed trunk segments after 16 rounds: 1 nets, 0.4 um (from 14 nets, 461.3 um)
+
+The trunk repair now routes every net of a cell beside a trunk that stays
+narrowed after its rounds again from global routes, moving the cell clear
+of a met4 strap where it stands under one. Run K37, that step on run R37's
+database with one round before it, took the last trunk to the rule width in
+one more round with no change of slack (-0.421 ns). Run CZ35S2, the same
+commit on the second seed, routed clean, started the routed repair from 174
+violations, closed it, and took the trunks from 18 narrowed nets (512.9 um)
+to none in 8 rounds, with setup +0.385 ns and hold +0.081 ns at the fast
+corner after the trunk repair. The layout is built on the second seed.
+Sign-off on run R37's build gave SIGNOFF FAIL on the slack group alone, with
+the die-area goal open and its other 26 groups passed, and the trunk listing
+failed on the narrowed segment:
+
+::
+
+    fail setup/func/ss_100C_1v60: -0.29927 ns (at least 0), u_weight_align.lane_target[40]$_DFF_P_/Q to u_weight_align.tail_old[3]$_DFF_P_/D; 498 of 16253 endpoints miss, by 44.65 ns in all
+
+7. The layout as built
+======================
+
+Run R38 is ``make signoff SIGNOFF_ARGS=--record`` of commit 3551397 from a
+clean checkout and an empty build folder, in 65 minutes. It wrote run
+CZ35S2's final DEF byte for byte. Every project check passed, and the
+sign-off command gave SIGNOFF OPEN with the die-area goal open and every
+other group passed. The routed repair ended after five rounds with no data
+net over its limit, and the trunk repair took 18 narrowed nets (512.9 um) to
+none in its eighth round. Run R39, the release run on commit 6d325f0 (run
+R38's records added) with run R38's build, failed on the die-area goal alone
+and passed its other 28 groups, the comparison with the recorded figures
+included.
+
+The worst setup path at the slow corner runs from a lane register of the
+aligner through the collision check and the stall to the aligner's
+``tail_old`` registers. Its largest stages are the lane register's
+clock-to-output and the repair buffers that carry the lane across the court:
+
+::
+
+    Startpoint: u_weight_align.lane_same_bank[22]$_DFF_P_
+    Endpoint:   u_weight_align.tail_old[6]$_DFF_P_ (clk, func, ss_100C_1v60)
+         0.7258    3.9633 ^ u_weight_align.lane_same_bank[22]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_1)
+         0.5413    6.4357 ^ load_slew36134/X (sky130_fd_sc_hd__buf_4)
+         0.6564    8.5145 v _27046_/X (sky130_fd_sc_hd__and3_1)
+         0.7284   12.3624 v _52422_/X (sky130_fd_sc_hd__maj3_2)
+         1.1595   13.5218 ^ _52423_/SUM (sky130_fd_sc_hd__fa_2)
+                                        0.6051   slack (MET)
+
+The worst hold path at the fast corner runs from the spike link's
+timestep input to the skid buffer:
+
+::
+
+    Startpoint: spk_ts[0] (input port clocked by clk)
+    Endpoint:   u_spike_in.skid_ts[0]$_DFFE_PP_ (clk, func, ff_n40C_1v95)
+         0.0315    0.9158 ^ spk_ts[0] (in)
+         0.1159    1.0316 ^ input25341/X (sky130_fd_sc_hd__buf_6)
+         0.0976    1.1292 ^ _30507_/X (sky130_fd_sc_hd__a22o_1)
+                                        0.1124   slack (MET)
+
+The table gives sign-off's figures of release 1.3 and of this layout.
+
+=========================  ====================  ====================
+Figure                     R35 (release 1.3)     R38 (35%, port 0)
+=========================  ====================  ====================
+outline                    2,392.00 x 1,496.00   2,331.28 x 1,457.92
+die area                   3.578 mm2             3.399 mm2
+setup, ss                  +1.004 ns             +0.605 ns
+hold, ff / tt / ss         +0.113 / +0.206 /     +0.112 / +0.199 /
+                           +0.413 ns             +0.400 ns
+shift setup, ss            +22.02 ns             +21.73 ns
+placed cells               41,890                42,084
+cell area                  453,526 um2           462,703 um2
+clock sink slew            137.0 ps              122.4 ps
+clock skew                 0.48 ns               0.49 ns
+power                      117.4 mW              104.8 mW
+IR drop, along the straps  0.05%                 0.035% (0.634 mV)
+IR drop, strap ends        0.27% (I4)            0.24% (4.36 mV) (I5)
+trunk nets                 118                   101
+trunk repair               16 nets to none in    18 nets to none in
+                           2 rounds              8 rounds
+wire length                ..                    2.52 m
+=========================  ====================  ====================
+
+8. Clock arrival by region
 ==========================
 
 ``make clock-regions`` reports the clock arrival at the register clock pins
@@ -257,7 +361,24 @@ own reports give 0.47 ns. A tree with a buffer every 300 um would take the
 long nets apart but moved the latency by 2 ns (section 4), so it was not
 taken.
 
-7. Unchecked and open
+On this release's layout (run CZ35S2, which run R38 wrote again byte for
+byte) the band receives ``clk`` 0.195 ns after the court on average at the
+slow corner and 0.063 ns at the fast corner, L1's clock pin 0.154 ns after
+it, and the flow's extraction reads clock buffer inputs up to 0.54 ns
+(``clkbuf_leaf_11__00513_/A``, a leaf of the gated clock of the lane
+payload), while sign-off's electrical group passes:
+
+::
+
+    region                 registers      min     mean      max vs court  levels
+    court                       2147    2.768    2.872    3.083   +0.000     7-9
+    east gap (band)             4034    2.970    3.067    3.262   +0.195     7-9
+    channel B                    585    2.792    2.929    3.291   +0.057     7-9
+    channel A                    776    2.830    2.881    3.262   +0.009     7-9
+    gap 1/2                      120    2.788    2.845    2.881   -0.027       7
+    gap 2/3                      183    2.932    2.983    3.083   +0.111     7-9
+
+9. Unchecked and open
 =====================
 
 - The check of ``test=apb_reset`` that an update leaves during a short APB
@@ -267,5 +388,9 @@ taken.
   reasoning, not by proof (section 2).
 - A core reset asserted within the macro's setup window during a table write
   can still disturb that write (DR-53), as in release 1.3.
-- The clock buffers in the band read over 0.4 ns at their inputs in both
-  extractions on release 1.3's layout (section 6).
+- Clock buffer inputs read over 0.4 ns in the flow's extraction, up to
+  0.47 ns on release 1.3's layout and 0.54 ns on this one, and release 1.3's
+  read 0.448 ns in sign-off's extraction too (section 8). Sign-off's
+  electrical group passes both layouts. The tree was not changed.
+- The first seed at 35% missed setup by 0.299 ns after its routed repair
+  (run R37), so the layout rests on the second seed (section 6).

@@ -231,6 +231,12 @@ CY34S2  (tree)     finish          +0.975    +0.000      +0.104  2,635     0    
 CY35    (tree)     finish          +0.761    +0.000      +0.087  2,666     0      ..            ``r18_port0_court.rst``
 CY35S2  (tree)     finish          +0.827    +0.000      +0.114  2,817     0      ..            ``r18_port0_court.rst``
 CY36S2  (tree)     global route    ..        ..          ..      10,555    ..     ..            ``r18_port0_court.rst``
+CZ35S2  (tree)     finish          +0.385    +0.000      +0.081  3,249     0      ..            ``r18_port0_court.rst``
+R37     d98fab8    sign-off        -0.299    -44.65      +0.077  ..        0      459,260 um2   ``r18_port0_court.rst``
+K37     (tree)     trunk repair    -0.421    ..          +0.117  ..        0      ..            ``r18_port0_court.rst``
+R38     3551397    sign-off        +0.605    0.00        +0.112  ..        0      462,703 um2   ``r18_port0_court.rst``
+I5      3551397    IR drop         ..        ..          ..      ..        ..     ..            ``r18_port0_court.rst``
+R39     6d325f0    release         +0.605    0.00        +0.112  ..        0      462,703 um2   ``r18_port0_court.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -370,4 +376,15 @@ after the repair on global routes, or after the trunk repair for the runs
 that reached the finish. Run CY34 was stopped in the trunk repair. Runs CY35
 and CY35S2 ended the trunk repair with ``pclk`` narrowed for 4.9 um beside
 its pin, which the empty pin places round the clocks then addressed.
+Run CZ35S2 builds the 35% outline of commit d98fab8 on the second seed, and
+run R37 is ``make signoff SIGNOFF_ARGS=--record`` of that commit from a
+clean checkout and an empty build folder on the first seed, with sign-off's
+figures. Run K37 is the trunk repair's new step on run R37's database with
+one round before it.
+Run R38 is ``make signoff SIGNOFF_ARGS=--record`` of commit 3551397 from a
+clean checkout and an empty build folder on the second seed, which wrote
+run CZ35S2's final DEF byte for byte, run I5 is sign-off's power and IR
+groups on run R38's build with the met5 straps fed at their ends only
+(0.24%, 4.36 mV), and run R39 is the sign-off command's release run on
+commit 6d325f0, which adds run R38's records, with run R38's build.
 

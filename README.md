@@ -10,73 +10,76 @@ under an automotive grade change, with eight sky130 512 x 32 SRAM macros.
 
 ![Routed layout](doc/images/scd_routed.png)
 
-The picture was drawn from run R35's layout: the macros round the central
-logic court, the bank queues in the band along the east edge beside their
-pins, the spike link on the west edge, the APB row on the north edge and the
-supply straps.
+The picture was drawn from run R38's layout: the macros round the central
+logic court, each turned so that its pins face a channel or an inner gap,
+the bank queues in the band along the east edge beside their pins, the
+spike link on the west edge, the APB row on the north edge and the supply
+straps.
 
 ## Status
 
-Release 1.3 is not signed off. The recorded `make signoff` of commit
-8ed6a77 from a clean checkout and an empty build folder (run R35) gives
-SIGNOFF OPEN: all 27 groups of the sign-off command that apply pass, timing,
+Release 1.4 is not signed off. The recorded `make signoff` of commit 3551397
+from a clean checkout and an empty build folder (run R38) gives SIGNOFF
+OPEN: all 27 groups of the sign-off command that apply pass, timing,
 electrical, DRC, LVS, antennas and IR drop included, and the goal on the die
-area stays open because the block is built on a 30% outline (2,392.00 x
-1,496.00 um, 3.578 mm2), not on the 45% one (3.141 mm2). The sign-off
-command's release run (run R36, see `doc/release.rst`) fails on that open
-goal, as a release admits no open item. Every one of the project's own
-checks on the routed design passes: the floorplan and scan check, which now
+area stays open because the block is built on a 35% outline (2,331.28 x
+1,457.92 um, 3.399 mm2), not on the 45% one (3.141 mm2). The sign-off
+command's release run (run R39, see `doc/release.rst`) fails on the open
+die-area goal, as a release admits no open item. Every one of the project's
+own checks on the routed design passes: the floorplan and scan check, which
 takes the pin edges and the bank order from the plan's pin table and reports
 the utilization miss as open, the clock-trunk listing (every segment of the
-118 trunk nets on met3 or met4 at twice the default width and twice the
+101 trunk nets on met3 or met4 at twice the default width and twice the
 spacing), the hand-off views and their read-back, the constraint check and
 the four-state and scan shift simulations of the routed netlist. The open
 items stand in `signoff/pending` and in `doc/release.rst`. The figures below
-come from run R35 of commit 8ed6a77 (`runs/runs.rst`), unless a row names
+come from run R38 of commit 3551397 (`runs/runs.rst`), unless a row names
 another run, and `runs/signoff.csv` holds its recorded figures.
 
-Release 1.3 puts the pins back on the edges that the interface
-specification fixes: the spike link on the west edge, the 16 bank ports on
-the east edge in bank order, and APB, scan, clocks and resets on the north
-edge. Release 1.2 had moved the spike link and bank ports to the north and
-south edges to reach 36%. The bank queues now sit in a band along the east
-edge beside their pins, fenced there with the crossbar gates that feed them,
-so that only the crossbar lanes cross the east macro column (plan sections
-8.2 and 8.3). The channel plan counts the edges of each region as the
-router does (run O45's shortfall is reproduced), and six arrangements with
-the specified edges were counted and routed (plan sections 8.4 and 8.5,
-`runs/r17_pin_edges.rst`). Global routing is clean up to 32% with two
-placement seeds, detailed routing closes at 30% and not at 31% or 32%, so
-the die is 3.578 mm2, the size of release 1.1 and 6% more than release 1.2.
-The 45% outline was tried a sixth time and the fenced queues did not fit
-there (run BE45).
+Release 1.4 uses every table memory on port 0 alone. A table is read and
+written over APB only while the block is disabled and idle, and the datapath
+reads it only while enabled, so one port serves both, selected by the table
+access itself, and port 1 is tied off (plan section 3). Each macro then
+needs pins on two sides only, and every macro is turned so that its data
+faces channel A or B and its control an inner gap, with its pin-free sides
+toward the core edge, the court or the band (plan section 8.2). Each bank
+queue is fenced into its own sixteenth of the band beside its pins, and a
+soft blockage keeps the mouths of channels A and B into the band free for
+the lanes. Detailed routing is clean at 35% with two placement seeds, and at
+36% the second seed overflowed in global routing. The layout rests on the
+second seed, since with the final APB row the first seed missed setup by
+0.299 ns after its routed repair (run R37). The die is 3.399 mm2 (2,331.28 x
+1,457.92 um), 5% less than release 1.3's 3.578 mm2 and still 8% over the 45%
+target of 3.141 mm2. This was the seventh attempt at the 45% outline (plan
+section 8.5, `runs/r18_port0_court.rst`).
 
 RTL freeze was declared at commit 2917394, with the 45% die outline of
-2,242.04 x 1,400.80 um (3,140,650 um2). One RTL change followed, for the
-channel plan: the table readback over two 32-bit chains (commit a1e0e1c),
-which passed the bench, coverage, mutants and equivalence. The queue band
-needed no RTL change. The synthesized standard-cell area is 340,215 um2
-(389,799 um2 with scan).
+2,242.04 x 1,400.80 um (3,140,650 um2). Two RTL changes followed: the table
+readback over two 32-bit chains (commit a1e0e1c), and the tables on port 0
+alone with the chains along the channels (commits 003d2c3 to 4870d21). Both
+passed the bench, coverage, mutants and equivalence. The synthesized
+standard-cell area is 342,267 um2 (391,976 um2 with scan).
 
 | Item | State |
 |---|---|
-| Interface specification, plan, review table, integration notes | closed; the integration notes give the pins by edge, clocks and resets, scan, supply, crossings, SRAM estimates and the views |
+| Interface specification, plan, review table, integration notes | closed; the review of the single-port tables and the centre court (DR-47 to DR-57) is in the review table with its fixes and covers |
 | Python reference model and generated test cases | closed |
 | Murphi models of the handshake and the collision pipeline | closed, both pass (`make model`) |
-| RTL at full size, W = 8 | frozen at commit 2917394; one change after it, the table readback over two chains (commit a1e0e1c), for the channel plan |
+| RTL at full size, W = 8 | frozen at commit 2917394; two changes after it, the readback chains (a1e0e1c) and the tables on port 0 alone (003d2c3 to 4870d21) |
 | Testbench, 16 runs | locked since release 1.1; all pass in the sign-off bench check |
-| Mutants | 30 of 30 over all modules, 20 of 20 in control logic |
+| Table port benches | closed: the macro pin bench (port 1 tied off, port 0 off in scan mode) on the RTL and the placed netlist, the disable bench (160 rounds of a spike met by a disable), and three broken RTL copies that they and the bench must reject, all in CI |
+| Mutants | 29 of 30 over all modules and 20 of 20 in control logic; survivor 22 (`read_pending` never reset) is argued equivalent in `doc/verification.rst`, section 8 |
 | Coverage | 99.7% of lines and 99.5% of branches, in CI |
 | Constraints by mode with the grade change | closed; the constraint check passes and rejects an SDC without the end-of-life derate |
-| Pin edges | closed: spike link west, bank ports east in bank order, APB and scan north; the floorplan check takes them from the plan's pin table and fails release 1.2's pins (`FLOORPLAN=centre`) |
-| Channel plan and macro arrangement | closed: region edges counted as the router counts them; six arrangements with the specified edges in plan sections 8.4 and 8.5; the queue band is built |
-| Floorplan | open: built at 30%, not at the 45% target (`signoff/pending`) |
-| Placement, clock tree, routing, routed repair, GDS | closed on the 30% outline: no router marker, no antenna violation, DRC and LVS clean, every slew and load limit met (R35) |
-| Clock trunks on met3 and met4 at double width and spacing | closed: the trunk repair takes 16 narrowed nets (161.2 um) to none in 2 rounds of 16, and the listing with its spacing check passes (R35) |
-| Extraction | the flow extracts each corner with the kit's rules, as sign-off does (`runs/r08_extraction.rst`) |
-| Scan shift and four-state simulations | pass on the synthesized netlist (CI) and on the routed netlist (R35) |
-| Full sign-off | SIGNOFF OPEN on R35: 27 groups pass, the die-area goal is open; recorded in `runs/signoff.csv`. The release run R36 fails on that goal |
-| Hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk listing) | closed: built and read back by `make handoff` in R35, one timing session a corner, with the grade change inside the models and each data input at the port driver's transition (plan section 13); under the same budgets the models read at most 0.0011 ns more slack than flat timing |
+| Pin edges | closed: spike link west, bank ports east in bank order, APB and scan north; the floorplan check takes them from the plan's pin table |
+| Channel plan and macro arrangement | closed: port 0's pins only, with an estimate of design repair's buffers; nine arrangements counted, three of them on port 0 alone (plan section 8.4); the centre court is built |
+| Floorplan | open: built at 35%, not at the 45% target (`signoff/pending`) |
+| Placement, clock tree, routing, routed repair, GDS | closed on the 35% outline: no router marker, no antenna violation, DRC and LVS clean, every slew and load limit that sign-off judges met (R38); the flow's own extraction reads clock buffer inputs over 0.4 ns (`doc/release.rst`) |
+| Clock trunks on met3 and met4 at double width and spacing | closed: the trunk repair takes 18 narrowed nets (512.9 um) to none in 8 rounds of 16, and the listing with its spacing check passes (R38) |
+| Clock arrival by region | `make clock-regions`; run R38 in `runs/r18_port0_court.rst` |
+| Scan shift and four-state simulations | pass on the placed netlist (CI) and on the routed netlist (R38) |
+| Full sign-off | SIGNOFF OPEN on R38: 27 groups pass, the die-area goal is open; recorded in `runs/signoff.csv`. The release run R39 fails on that goal |
+| Hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk listing) | closed: built and read back by `make handoff` in R38, one timing session a corner, with the grade change inside the models; under the same budgets the models read at most 0.0011 ns more slack than flat timing |
 
 Open items stand in `signoff/pending` with their figures, and the known
 weaknesses in `doc/release.rst`.
@@ -90,24 +93,24 @@ hold, unless stated.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 80 MHz at ss | setup slack +1.004 ns | R35 | 8ed6a77 |
-| Hold | every corner | +0.113 ns at ff, +0.206 ns at tt, +0.413 ns at ss | R35 | 8ed6a77 |
-| APB clock | 25 MHz, asynchronous | met in both modes at every corner | R35 | 8ed6a77 |
-| Scan shift | 20 MHz | setup +22.02 ns, hold +0.113 ns (mode `shift`) | R35 | 8ed6a77 |
-| Sustained throughput | 7.6 updates a cycle (0.95 W) | 8.00 | R35 bench, `test=workload` | 8ed6a77 |
-| Latency | at most 10 cycles | 10 | R35 bench, `test=latency` | 8ed6a77 |
-| Size | about 36,000 cells | 33,686 synthesized; 41,890 placed with repair and the clock tree (453,526 um2) | R35 | 8ed6a77 |
-| Pin edges | spike link west, bank ports east in bank order, APB and scan north | met; floorplan check from the plan's pin table | R35 | 8ed6a77 |
-| Outline | 1.6:1 at 45% utilization | miss: 2,392.00 x 1,496.00 um (3.578 mm2) at 30%; global routing clean at 32% with two seeds and detailed routing not (R33); the sixth attempt at 45% could not place the fenced queues (BE45) | R35, R33, BE45 | 8ed6a77; R33 and BE45 ran from working trees |
-| Routing | met1 to met4, met5 for supplies only | no router marker, no antenna violation, DRC and LVS clean | R35 | 8ed6a77 |
-| Transition | 0.8 ns data, 0.4 ns clock | met; 137.0 ps at the clock sinks | R35 | 8ed6a77 |
-| Clock trunks | met3 and met4 at double width and double spacing | met: all 118 trunk nets at double width and at least 0.600 um (twice the spacing) from other nets, supplies and SRAM shapes, pin access within 2.5 um of a pin excepted | R35 | 8ed6a77 |
-| Scan chains | 7 balanced on clk, 1 on pclk | 7 x 1,118 flops on clk (one of 1,117), 98 on pclk | R35 | 8ed6a77 |
-| Static IR drop | 3% per rail | 0.05% (0.83 mV), an estimate: macro power from Liberty and the limits' 5 mW, the grid fed along every met5 strap; 0.27% (4.90 mV) fed at the strap ends only (run I4) | R35, I4 | 8ed6a77 |
-| Power | | 117.4 mW on the sustained workload | R35 | 8ed6a77 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | R35 | 8ed6a77 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | R35 | 8ed6a77 |
-| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF OPEN (die-area goal); floorplan utilization open; release run SIGNOFF FAIL | R35, R36 | 8ed6a77; R36 on b29cb81 |
+| Core clock | 80 MHz at ss | setup slack +0.605 ns | R38 | 3551397 |
+| Hold | every corner | +0.112 ns at ff, +0.199 ns at tt, +0.400 ns at ss | R38 | 3551397 |
+| APB clock | 25 MHz, asynchronous | met in both modes at every corner | R38 | 3551397 |
+| Scan shift | 20 MHz | setup +21.73 ns, hold +0.112 ns (mode `shift`) | R38 | 3551397 |
+| Sustained throughput | 7.6 updates a cycle (0.95 W) | 8.00 | R38 bench, `test=workload` | 3551397 |
+| Latency | at most 10 cycles | 10 | R38 bench, `test=latency` | 3551397 |
+| Size | about 36,000 cells | 33,932 synthesized; 42,084 placed with repair and the clock tree (462,703 um2) | R38 | 3551397 |
+| Pin edges | spike link west, bank ports east in bank order, APB and scan north | met; floorplan check from the plan's pin table | R38 | 3551397 |
+| Outline | 1.6:1 at 45% utilization | miss: 2,331.28 x 1,457.92 um (3.399 mm2) at 35%; detailed routing clean at 35% with two seeds, global routing overflowed at 36% with the second (CY36S2); the seventh attempt at 45% overflowed by 43,202 tracks at best (CE45) | R38, CY35, CY35S2, CY36S2, CE45 | 3551397; the CY and CE runs ran from working trees |
+| Routing | met1 to met4, met5 for supplies only | no router marker, no antenna violation, DRC and LVS clean | R38 | 3551397 |
+| Transition | 0.8 ns data, 0.4 ns clock | met at sign-off; 122.4 ps at the clock sinks; the flow's own extraction reads clock buffer inputs up to 0.54 ns (open weakness, `doc/release.rst`) | R38 | 3551397 |
+| Clock trunks | met3 and met4 at double width and double spacing | met: all 101 trunk nets at double width and at least 0.600 um (twice the spacing) from other nets, supplies and SRAM shapes, pin access within 2.5 um of a pin excepted | R38 | 3551397 |
+| Scan chains | 7 balanced on clk, 1 on pclk | 5 x 1,121 and 2 x 1,120 flops on clk, 98 on pclk | R38 | 3551397 |
+| Static IR drop | 3% per rail | 0.035% (0.634 mV), an estimate: macro power from Liberty and the limits' 5 mW, the grid fed along every met5 strap; 0.24% (4.36 mV) fed at the strap ends only (run I5) | R38, I5 | 3551397 |
+| Power | | 104.8 mW on the sustained workload | R38 | 3551397 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 100% | R38 | 3551397 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | R38 | 3551397 |
+| Sign-off | SIGNOFF PASS and the project's checks | SIGNOFF OPEN (die-area goal); floorplan utilization open; release run SIGNOFF FAIL | R38, R39 | 3551397; R39 on 6d325f0 |
 
 ## Layout of the repository
 
@@ -134,10 +137,11 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through global placement with its checks, the constraint
 target check, an equivalence proof of the placed netlist against the RTL,
-the four-state reset check and the scan shift simulation on that netlist,
-and the sign-off command's early check on the placed design. Each project
-check also runs on a broken input that it must reject. It takes about five
-minutes.
+the four-state reset check, the macro pin bench and the scan shift
+simulation on that netlist, the disable bench and the table-port mutants on
+the RTL, and the sign-off command's early check on the placed design. Each
+project check also runs on a broken input that it must reject. It takes
+about four minutes.
 
     make signoff
 
@@ -146,8 +150,8 @@ reads them back (`make handoff`), runs the project's own checks on the
 routed design (floorplan and scan targets, clock-trunk listing, constraint
 targets, four-state and scan shift simulations of the routed netlist) and
 then the full sign-off run, and ends with a summary and the verdict. From an
-empty build folder it took 28 minutes in run R35, with placement and
-routing on 4 threads. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+empty build folder it took 65 minutes in run R38, with placement
+and routing on 4 threads. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
     make handoff
 
@@ -161,5 +165,6 @@ Both need the installed sign-off command (`signoff`), OpenROAD, KLayout,
 Verilator, Yosys and the tools listed in `tools/README.rst`, with the sky130A
 kit in `$PDK_ROOT`. Other targets: `make synth`, `make place`, `make route`,
 `make views` and `make check-views` (the views alone and their cross-check),
+`make clock-regions` (clock arrival by region of the floorplan),
 `make picture-routed` and `make model` (the Murphi models, which need the
 Debian package `rumur`).
