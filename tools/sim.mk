@@ -12,6 +12,7 @@ PINS_DIR     ?= build/pins
 SCAN_SIM_DIR ?= build/scan-sim
 MUTANT_DIR   ?= build/mutants
 DISABLE_DIR  ?= build/disable
+RESET_DIR    ?= build/resets
 SIM_LIMIT_S  ?= 300
 
 CELL_MODELS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -31,6 +32,11 @@ PORT1_TIE_PATCH   = tests/cases/port1_tie_active.patch
 SCAN_SELECT_PATCH = tests/cases/scan_mode_chip_select.patch
 DISABLE_PATCH     = tests/cases/port_select_enable_state.patch
 DISABLE_BENCH     = tb/scd_disable_tb.sv
+RESET_CORE_BENCH  = tb/scd_reset_core_tb.sv
+RESET_APB_BENCH   = tb/scd_reset_apb_tb.sv
+RESET_CORE_PATCH  = tests/cases/core_reset_flag_one_stage.patch
+RESET_APB_PATCH   = tests/cases/apb_response_sync_reset.patch
+PENDING_PATCH     = tests/cases/read_pending_no_reset.patch
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad pins-rtl pins-netlist scan-sim scan-sim-bad mutant-port-select mutant-port1-tie mutant-scan-select
 
@@ -164,6 +170,42 @@ disable-race-bad:
 	$(call patched_rtl,$(DISABLE_DIR)/bad,$(DISABLE_PATCH))
 	$(call sim_run,$(DISABLE_DIR)/bad/sim.log,--top scd_disable_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(DISABLE_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) $(DISABLE_BENCH))
 	$(call expect_fail,$(DISABLE_DIR)/bad/sim.log,^ERROR at .*: update index [0-9]* weight [0-9]* missing at idle)
+
+# ---------------------------------------------------------------------------
+# Each reset alone in traffic
+# ---------------------------------------------------------------------------
+
+.PHONY: reset-core reset-apb reset-core-bad reset-apb-bad reset-core-read-pending
+
+reset-core:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RESET_DIR)/core/sim.log,--top scd_reset_core_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RESET_CORE_BENCH))
+	$(call expect_pass,$(RESET_DIR)/core/sim.log,RESET CORE PASS)
+
+reset-apb:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RESET_DIR)/apb/sim.log,--top scd_reset_apb_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RESET_APB_BENCH))
+	$(call expect_pass,$(RESET_DIR)/apb/sim.log,RESET APB PASS)
+
+# The APB side sees the end of a core reset one pclk cycle early, so a
+# transfer that starts late in the 2-cycle window is carried out.
+reset-core-bad:
+	$(call patched_rtl,$(RESET_DIR)/core-bad,$(RESET_CORE_PATCH))
+	$(call sim_run,$(RESET_DIR)/core-bad/sim.log,--top scd_reset_core_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RESET_DIR)/core-bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RESET_CORE_BENCH))
+	$(call expect_fail,$(RESET_DIR)/core-bad/sim.log,ERROR at .*: round [0-9]*. read at [0-9a-f]* started [0-9.]* pclk cycles after rst_n rose ended without pslverr)
+
+# The response registers clear only at a pclk edge, so apb_pready stays high
+# when presetn falls in the cycle that ends a transfer.
+reset-apb-bad:
+	$(call patched_rtl,$(RESET_DIR)/apb-bad,$(RESET_APB_PATCH))
+	$(call sim_run,$(RESET_DIR)/apb-bad/sim.log,--top scd_reset_apb_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RESET_DIR)/apb-bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RESET_APB_BENCH))
+	$(call expect_fail,$(RESET_DIR)/apb-bad/sim.log,ERROR at .*: round [0-9]*. apb_pready 1. .* while presetn is low)
+
+# Sign-off's mutant 22. The run only reports the bench's verdict.
+reset-core-read-pending:
+	$(call patched_rtl,$(RESET_DIR)/read-pending,$(PENDING_PATCH))
+	$(call sim_run,$(RESET_DIR)/read-pending/sim.log,--top scd_reset_core_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RESET_DIR)/read-pending/,$(RTL_FILES)) $(TB_INCLUDES) $(RESET_CORE_BENCH))
+	@grep -E '^RESET CORE (PASS|FAIL)$$' $(RESET_DIR)/read-pending/sim.log
 
 # ---------------------------------------------------------------------------
 # Scan shift
