@@ -351,7 +351,10 @@ an error before it writes again. A read that ends without an error always
 returns the addressed word. Transfers that start 5 or more ``pclk`` cycles
 after ``rst_n`` rises are carried out normally, although the first of them can
 wait up to 8 ``pclk`` cycles longer than usual while an acknowledge of an
-aborted request dies away.
+aborted request dies away. A transfer that is open when ``rst_n`` falls, or
+that starts while the core is in reset or less than 5 ``pclk`` cycles after
+``rst_n`` rises, completes within 24 ``pclk`` cycles of the later of its setup
+phase and the fall of ``rst_n``.
 
 9.2 APB reset
 -------------
@@ -362,9 +365,11 @@ block. The datapath keeps running, and the tables, CTRL and the counters keep
 their values. While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are 0. A transfer that is open when ``presetn`` falls is
 abandoned. If it was a write, it either takes effect at its own address or has
-no effect, and no other word changes. The first transfer after ``presetn``
-rises, even one whose setup phase is in the first ``pclk`` cycle, is carried
-out normally, although it can wait up to 8 ``pclk`` cycles longer than usual.
+no effect, and no other word changes. A write that takes effect does so before
+the first transfer after ``presetn`` rises is carried out. That first
+transfer, even one whose setup phase is in the first ``pclk`` cycle, is
+carried out normally, although it can wait up to 8 ``pclk`` cycles longer than
+usual.
 
 10. Requests that meet
 ======================

@@ -389,17 +389,94 @@ Port 1 never samples while its clock is held low, so no output of the block
 shows a change of its tie-off and the locked bench cannot catch one. The
 macro pin bench judges the pins instead.
 
+9. Resets alone
+===============
+
+Two more benches of the project's own apply one reset at a time in the middle
+of transfers and traffic. They run in CI in the simulator
+(``make reset-core reset-apb``), each with a broken copy of the RTL that it
+must reject (``make reset-core-bad reset-apb-bad``).
+
+Each round stretches one ``pclk`` period so that a ``pclk`` edge falls at one
+of 16 phases of ``clk``, 0.78 ns apart, and releases the reset 1.7 to 38.8 ns
+after a ``pclk`` edge in 16 steps, so the reset ends at 64 distinct phases of
+the two clocks in each bench. The first transfer after the rise has its setup
+phase driven at the rise itself, or as soon as an open transfer ends. The
+benches check the interface specification, sections 8 and 9, as listed
+below.
+
+=====================  ======================================================  ===============================
+Bench                  Sweep and check                                         Broken input
+=====================  ======================================================  ===============================
+``scd_reset_core_tb``  128 rounds of ``rst_n`` alone, ``presetn`` high, with   the APB side's core-reset flag
+                       a table read, a table write or a CTRL read in traffic   taken through one stage instead
+                       (random ``bank_ready``) open at the fall, or an idle    of two
+                       bus whose first read starts after the second ``pclk``
+                       edge. Half of the rounds step the fall through the
+                       transfer in 19.1 ns steps with pulses of 3 to 340 ns,
+                       and half step it through the access phase in 9.7 ns
+                       steps with pulses of 3 to 27 ns. A spike is offered
+                       from the first ``clk`` cycle after the core's
+                       synchronizer releases. ``spk_ready`` and
+                       ``bank_valid`` are low until the enable write starts,
+                       CTRL, STATUS and four counters read their reset
+                       values, no update in flight arrives, a cut write
+                       either took effect or not and its table block is
+                       otherwise unchanged, every read without error returns
+                       its word, a transfer that starts in reset or within 2
+                       cycles of the rise ends with ``apb_pslverr``, so does
+                       one whose setup edge follows the fall, and one that
+                       starts 5 cycles after the rise is carried out. Every
+                       transfer keeps its bound, and the spike taken after
+                       the enable gives exactly its updates.
+``scd_reset_apb_tb``   64 rounds of ``presetn`` alone, ``rst_n`` high: a       the transfer registers reset at
+                       register read in traffic, or a table write with the     the next ``pclk`` edge instead
+                       block disabled, open at the fall. In traffic, every     of at once
+                       ``bank_ready`` is held low until the decoder stalls on
+                       64 or more waiting updates, and all are raised at the
+                       fall. Half of the rounds step the fall through the
+                       transfer, and half place it 1.3 to 36.6 ns into the
+                       cycle in which ``apb_pready`` is high.
+                       ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+                       0 while ``presetn`` is low, at least one update
+                       leaves during every pulse that spans a ``clk`` edge,
+                       the first transfer is carried out within 24 cycles,
+                       CTRL and the tables keep their values, SPIKES and
+                       UPDATES match the spikes and updates seen, and the
+                       other counters never fall. An abandoned write reads
+                       back old or new at once and the same later, and its
+                       table block is otherwise unchanged.
+=====================  ======================================================  ===============================
+
+On the RTL both benches pass in about a second each. With its broken input
+the core reset bench fails in 59 of the 128 rounds, among them all 32 whose
+first read starts after the second ``pclk`` edge, since the APB side then
+sees the reset end one cycle early and carries the read out. The APB reset
+bench fails in 36 of the 64 rounds, every round in which ``presetn`` falls
+while ``apb_pready`` is high. The first error of each is given below.
+
+.. code-block:: text
+
+   ERROR at 61315.150 ns: round 0, read at 2098 started 1.98 pclk cycles after rst_n rose ended without pslverr
+   ERROR at 195237.891 ns: round 18, apb_pready 1, apb_pslverr 0, apb_prdata 00000800 while presetn is low, just after its fall
+
 The sign-off draw of mutants on this RTL leaves one survivor, mutant 22,
-which keeps ``read_pending`` through a core reset. A table read under way
-then answers once after the reset, and ``ack`` rises for a cycle or two.
-The APB side's core-reset flag ends every transfer until it has seen the
-reset end through its synchronizer, which takes at least two ``pclk``
-periods, and ``ack`` has fallen again by then, so no port shows the
-difference. The mutant is taken as equivalent by this reasoning, which no
-tool has proved, and no test was added for it.
+which keeps ``read_pending`` through a core reset.
+``tests/cases/read_pending_no_reset.patch`` makes that mutant, and
+``make reset-core-read-pending`` runs the core reset bench on it. The bench
+passes. In 7 of the 128 rounds ``rst_n`` fell while a table read was pending
+in the core (rounds 16, 20, 24, 80, 84, 88 and 92), and in rounds 16 and 80
+the mutant raised ``ack`` 30.4 and 38.7 ns after ``rst_n`` rose, as an
+inspection of the internal signals showed. The APB side's core-reset flag is
+set at the fall of ``rst_n`` and passes the same two ``pclk`` stages as
+``ack``, so it ended both transfers with ``apb_pslverr`` first, as on the
+RTL and as the interface specification requires for a transfer that the core
+had not answered before the reset. No port shows the difference, so the
+mutant is taken as equivalent, which no tool has proved. The reset benches
+are not among the benches of the sign-off mutant draw.
 
 One check of ``test=apb_reset`` requires an update to leave during an APB
-reset pulse of 6 to 13 cycles while 32 or more are outstanding. It depends
-on the phase of the traffic: with table writes acknowledged one cycle later
-it failed (``runs/r18_port0_court.rst``, run B1). The bench is locked for
-this release, so the check stays as it is.
+reset pulse while 32 or more are outstanding, and it depends on the phase of
+the traffic (``runs/r18_port0_court.rst``, run B1). ``scd_reset_apb_tb``
+checks the same rule independent of that phase. The locked bench is
+unchanged for this release, so its check stays as it is.
