@@ -36,7 +36,7 @@ FLOW_PYTHON := flow/readers.py flow/floorplan.py flow/pins.py scripts/channel_pl
 CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
 
 .PHONY: synth floorplan channel-candidates place ci-flow check-place check-floorplan check-floorplan-bad check-floorplan-open-bad \
-        check-floorplan-edges-bad channel-plan-bad \
+        check-floorplan-edges-bad check-floorplan-spares-bad channel-plan-bad \
         timing-place picture picture-routed clean FORCE
 
 # ---- Content stamps ----------------------------------------------------------
@@ -132,7 +132,8 @@ $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/3_scan_swap.def &: $(STAMPS)/3_scan_swap
 
 $(STAMPS)/4_place_global.sum: $(FLOW_DIR)/3_scan_swap.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/place_groups.tcl \
         $(CONSTRAINTS) $(SRAM_VIEW) \
-        $(FLOW_COMMON) flow/scripts/4_place_global.tcl flow/scripts/scan_stitch.tcl FORCE
+        $(FLOW_COMMON) flow/scripts/4_place_global.tcl flow/scripts/scan_stitch.tcl \
+        flow/scripts/spare_cells.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/4_place_global.odb $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/4_place_global.v \
@@ -154,8 +155,9 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 
 # ---- Checks ------------------------------------------------------------------
 
-ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-open-bad check-floorplan-edges-bad check-trunks-bad \
-        check-views-bad readback-bad readback-compare-bad channel-plan-bad $(SRAM_LEF_COPY)
+ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-spares-bad check-floorplan-open-bad \
+        check-floorplan-edges-bad check-trunks-bad check-views-bad readback-bad readback-compare-bad channel-plan-bad \
+        $(SRAM_LEF_COPY)
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)
 	@mkdir -p $(FLOW_DIR)/logs
@@ -179,6 +181,30 @@ check-floorplan-bad:
 	fi; \
 	echo "check-floorplan-bad: $$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_floorplan_bad.log) failures" \
 	    "on the broken input, as there must be"
+
+# The check must also fail when a region has lost its spare cells. A copy of
+# the placed design without channel B's spares and their tie nets must fail
+# on that region with exit 1, and any other status means the check did not
+# run.
+SPARES_CASE := $(FLOW_DIR)/cases/spares_without_channel_b.def
+
+check-floorplan-spares-bad: $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/scan_chains.json
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(SPARES_CASE))
+	@awk '/^ *- spare_channel_b_/ {skip = 1} skip {if (/;[[:space:]]*$$/) skip = 0; next} {print}' \
+	    $(FLOW_DIR)/4_place_global.def > $(SPARES_CASE)
+	@echo "check-floorplan-spares-bad: $$(grep -c '^ *- spare_channel_b_' $(FLOW_DIR)/4_place_global.def)" \
+	    "spare cells and nets of channel B taken out"
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def $(SPARES_CASE) --chains $(FLOW_DIR)/scan_chains.json \
+	    > $(FLOW_DIR)/logs/check_floorplan_spares_bad.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: region channel B holds no spare cells" \
+	        $(FLOW_DIR)/logs/check_floorplan_spares_bad.log; then \
+	    cat $(FLOW_DIR)/logs/check_floorplan_spares_bad.log; \
+	    echo "check-floorplan-spares-bad: the check ended with $$status and no failure of channel B's" \
+	        "spares, not 1 with one"; exit 1; \
+	fi; \
+	grep "^FAIL: region channel B" $(FLOW_DIR)/logs/check_floorplan_spares_bad.log; \
+	echo "check-floorplan-spares-bad: failed without channel B's spares, as it must"
 
 # The open utilization miss must not let another outline pass: the placed
 # design checked against a layout utilization that it was not built at fails.

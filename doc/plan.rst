@@ -638,6 +638,85 @@ first-nets route of the trunks, with the router's timing off, left as many
 narrowed segments as the default route (run K20), so the trunks get their
 corridors from this stage and the halo bands of section 8.2.
 
+9.1 Spare cells
+---------------
+
+Spare cells stand in the base layout, so that a fault found after tape-out
+can be fixed in the metal layers alone. The partial table write that design
+review DR-53 leaves open, where a core reset meets the macro's setup window,
+is the kind of fault meant. Its fix is a change to the access strobes of one
+memory wrapper and takes a register or two, one of them with the
+asynchronous clear that the strobes keep, a few two-input gates to merge the
+change into the chip select and write enable, an inverter, a multiplexer on
+a select and a buffer to drive the macro pin. A cluster holds that set once,
+with a tie cell of its own, as the table gives.
+
+==============================  =====  ==========================================
+Cell                            Count  Use in a fix
+==============================  =====  ==========================================
+``sky130_fd_sc_hd__dfrtp_1``    1      register with an asynchronous clear
+``sky130_fd_sc_hd__dfxtp_1``    1      register
+``sky130_fd_sc_hd__nand2_1``    2      two-input gates
+``sky130_fd_sc_hd__nor2_1``     2      two-input gates
+``sky130_fd_sc_hd__and2_1``     1      two-input gate
+``sky130_fd_sc_hd__or2_1``      1      two-input gate
+``sky130_fd_sc_hd__inv_2``      1      inverter
+``sky130_fd_sc_hd__mux2_1``     1      multiplexer
+``sky130_fd_sc_hd__buf_2``      1      buffer on a long net or a macro pin
+``sky130_fd_sc_hd__conb_1``     1      ties every input low and the reset high
+==============================  =====  ==========================================
+
+A cluster is 12 cells and 96.3 um2. Each macro has a cluster of its own
+beside its port-0 control pins (``clk0``, ``csb0`` and ``web0``), so that
+all eight wrappers can take the same change. The other 27 clusters follow
+the logic. Each region gets a share of them in proportion to its cells at
+global routing of the 35% layout, rounded by the largest remainder, as the
+table gives. The 35 clusters hold 420 cells (1.0% of the 41,874 cells at
+global routing) and 3,372 um2, which adds 0.3 points to the starting
+utilization. They are there for fixes and are not logic added to reach a
+size.
+
+==============================  ==========  =====  ========  ===========
+Region                          Cells at    Share  Clusters  Spare cells
+                                global
+                                routing
+==============================  ==========  =====  ========  ===========
+band                            17,090      40.8%  11        132
+court                           14,878      35.5%  10        120
+channel B                       4,439       10.6%  3         36
+channel A                       3,778       9.0%   3         36
+gaps 1/2 and 2/3                1,689       4.0%   8         96
+total                           41,874             35        420
+==============================  ==========  =====  ========  ===========
+
+The court's clusters are planned on a grid of five by two over the court,
+the band's on a grid of two by six over the band, and each channel's near
+the middle of each macro column. A macro's own cluster is planned in the
+half of the gap that its control pins face, level with the pins. The
+spares are created after global placement and the scan chains, and each
+cell takes the free site nearest its cluster's point before the placement
+is made legal. No spare flop is therefore on a scan chain.
+
+The tie cell's low output drives every input of its cluster, the flops'
+``D`` and ``CLK`` included, and its high output the reset of the
+``dfrtp``. Every output is left open. Every spare except the flops is set
+dont_touch, and no later stage may resize or remove a spare. The flops
+stay free, since the tree builder stops on a dont_touch flop.
+Their clock is a tie, so the tree never reaches them. Each spare is named
+``spare_REGION_CLUSTER_KIND_N``, such as ``spare_court_3_nand2_1``, with
+the regions ``court``, ``band``, ``channel_a``, ``channel_b`` and
+``sram_p0`` to ``sram_w3``, so that a query such as
+``get_cells spare_band_*`` finds the spares of a region.
+
+The floorplan check counts the spares of the placed design by region. A
+cell east of the east column is in the band, a cell between two rows of
+macros in channel A or B, a cell in the middle slot in the court, and any
+other cell beside the nearest macro. The check fails when a region holds no
+spare, when a spare stands outside the region of its name, or when the
+spares are fewer than 0.5% of the placed cells. The CI target
+``check-floorplan-spares-bad`` takes channel B's spares out of a copy of
+the placed design, and the check must fail on that region.
+
 10. Timing budgets
 ==================
 

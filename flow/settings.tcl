@@ -570,6 +570,33 @@ set sync_flop_pattern      {stage[12]}
 # band height of the serpentine that orders flops by place (um)
 set scan_band_height       40.0
 
+# ---- Spare cells -------------------------------------------------------------
+
+# master  count in each cluster
+set spare_cluster {
+    sky130_fd_sc_hd__dfrtp_1   1
+    sky130_fd_sc_hd__dfxtp_1   1
+    sky130_fd_sc_hd__nand2_1   2
+    sky130_fd_sc_hd__nor2_1    2
+    sky130_fd_sc_hd__and2_1    1
+    sky130_fd_sc_hd__or2_1     1
+    sky130_fd_sc_hd__inv_2     1
+    sky130_fd_sc_hd__mux2_1    1
+    sky130_fd_sc_hd__buf_2     1
+}
+# region  clusters (sram for each macro)
+set spare_regions {
+    court       10
+    band        11
+    channel_a   3
+    channel_b   3
+    sram        1
+}
+# macro pins that a macro's own cluster stands beside
+set spare_sram_pins        {clk0 csb0 web0}
+# share of the placed cells under which the floorplan check fails
+set spare_share_floor      0.005
+
 # ---- Placement ---------------------------------------------------------------
 
 set signal_layers          met1-met4

@@ -6,6 +6,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -339,6 +340,12 @@ class Checker:
         master = self.settings.text("sram_master")
         return sorted(name for name, component in self.design.components.items() if component["master"] == master)
 
+    def is_cell(self, master):
+        macro = self.lef.macros.get(master)
+        return macro is not None and not macro.cell_class.startswith("BLOCK") and \
+            not re.search(r"WELLTAP|SPACER|ENDCAP", macro.cell_class) and \
+            not re.search(r"__(fill|decap|tapvpwrvgnd|diode)_", master)
+
     @staticmethod
     def slot_of(name):
         for part in reversed(re.split(r"[/.|]", name.replace("\\", ""))):
@@ -370,8 +377,7 @@ class Checker:
                 raise ReadError(f"component {name} has master {component['master']}, which no LEF defines")
             if macro.cell_class.startswith("BLOCK"):
                 macro_area += macro.width * macro.height
-            elif not re.search(r"WELLTAP|SPACER|ENDCAP", macro.cell_class) and \
-                    not re.search(r"__(fill|decap|tapvpwrvgnd|diode)_", component["master"]):
+            elif self.is_cell(component["master"]):
                 if component["source"] == "TIMING":
                     inserted_area += macro.width * macro.height
                 else:
@@ -760,6 +766,76 @@ class Checker:
             if pin["use"] not in ("POWER", "GROUND") and pin["layers"] - set(allowed):
                 self.fail(f"signal pin {name} is on {sorted(pin['layers'])}")
 
+    # Spare cells
+
+    def spares(self):
+        slots = self.settings.table("macro_slots")
+        boxes = getattr(self, "boxes", {})
+        spares = sorted(name for name, component in self.design.components.items()
+                        if name.startswith("spare_") and component["x"] is not None)
+        if len(boxes) != len(slots):
+            self.fail(f"{len(spares)} spare cells are not counted by region, since the SRAMs do not fill their slots")
+            return
+
+        # rows and columns of the array by the macros in them
+        def span(axis, place):
+            members = [box for slot, box in boxes.items() if slots[slot][0 if axis else 1] == place]
+            return min(box[axis] for box in members), max(box[axis + 2] for box in members)
+
+        south, middle, north = (span(1, row) for row in ("south", "middle", "north"))
+        centre, east = span(0, "middle"), span(0, "east")
+
+        def region(x, y):
+            if x >= east[1]:
+                return "band"
+            if middle[1] <= y <= north[0]:
+                return "channel A"
+            if south[1] <= y <= middle[0]:
+                return "channel B"
+            if centre[0] <= x <= centre[1] and middle[0] <= y <= middle[1]:
+                return "court"
+            nearest = min(boxes, key=lambda slot: math.hypot(max(boxes[slot][0] - x, 0, x - boxes[slot][2]),
+                                                           max(boxes[slot][1] - y, 0, y - boxes[slot][3])))
+            return f"wrapper {nearest}"
+
+        def named(text):
+            if text.startswith("sram_"):
+                return f"wrapper {text[5:].upper()}"
+            return {"channel_a": "channel A", "channel_b": "channel B"}.get(text, text)
+
+        wanted = []
+        for name, values in self.settings.table("spare_regions").items():
+            if int(values[0]) > 0:
+                wanted += [f"wrapper {slot}" for slot in slots] if name == "sram" else [named(name)]
+        counts = dict.fromkeys(wanted, 0)
+        strays = []
+        for name in spares:
+            x1, y1, x2, y2 = self.box(name)
+            found = region((x1 + x2) / 2, (y1 + y2) / 2)
+            counts[found] = counts.get(found, 0) + 1
+            match = re.fullmatch(r"spare_(\w+?)_\d+_[a-z0-9]+_\d+", name)
+            if not match:
+                self.fail(f"spare cell {name} does not name its region, cluster and kind")
+            elif named(match.group(1)) != found:
+                strays.append((name, named(match.group(1)), found))
+        if strays:
+            name, text, found = strays[0]
+            self.fail(f"{len(strays)} spare cells stand outside the region of their name, such as {name} "
+                      f"(named for {text}) in {found}")
+
+        for name, count in counts.items():
+            self.note(f"spare cells  {name:<12} {count:5d}")
+            if not count:
+                self.fail(f"region {name} holds no spare cells")
+        placed = sum(1 for component in self.design.components.values()
+                     if component["x"] is not None and self.is_cell(component["master"]))
+        share = len(spares) / placed if placed else 0.0
+        floor = self.settings.number("spare_share_floor")
+        self.note(f"spare cells  {len(spares)} of {placed} placed cells, {share * 100:.2f}%")
+        if share < floor:
+            self.fail(f"{len(spares)} spare cells are {share * 100:.2f}% of the {placed} placed cells, "
+                      f"under {floor * 100:.1f}%")
+
 
 # ---- Main --------------------------------------------------------------------
 
@@ -787,6 +863,7 @@ def main():
         checker.pins(PinPlan(arguments.plan))
         checker.chains(arguments.chains)
         checker.layers()
+        checker.spares()
     except ReadError as error:
         print(f"ERROR: {error}")
         print("floorplan check: cannot run")

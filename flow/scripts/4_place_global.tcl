@@ -87,12 +87,29 @@ global_placement {*}$place_options
 
 source flow/scripts/scan_stitch.tcl
 
+# ---- Spare cells -------------------------------------------------------------
+
+source flow/scripts/spare_cells.tcl
+
 # ---- Legal places ------------------------------------------------------------
 
 # Global placement leaves some cells over the macros. The early sign-off
 # check reads this database for taps, so its cells are made legal here.
 set_cell_padding
 detailed_placement
+
+# spare cell moves
+set largest 0.0
+set largest_name ""
+dict for {name place} $spare_places {
+    lassign [[$block findInst $name] getLocation] x y
+    set move [microns [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]]
+    if {$move > $largest} {
+        set largest $move
+        set largest_name $name
+    }
+}
+puts [format "spare cells: largest legalizer move %.2f um (%s)" $largest $largest_name]
 
 foreach unit [dict keys $fence_groups] {
     set region [[dict get $fence_groups $unit] getRegion]

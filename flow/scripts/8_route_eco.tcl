@@ -37,7 +37,8 @@ foreach scene [scene_names] {
 # it.
 set tie_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp -- {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]]} {
+    # spare buffers are tied by design and kept
+    if {![regexp -- {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     set input [$inst findITerm A]
