@@ -641,8 +641,11 @@ set scene_modes            {func shift}
 
 set clock_ports            {clk pclk}
 set clock_max_skew         0.20
-# Slew aim at the register clock pins at the slow corner, which keeps them
-# under 0.15 ns at the typical one.
+# Slew aim of the tree builder at the register clock pins at the slow
+# corner. It aims the inputs of its own buffers at about twice that, so they
+# read up to 0.36 ns on placement estimates and 0.54 ns routed (run R38). An
+# aim of 0.12 ns kept them under 0.24 ns but added 1.5 ns of latency and
+# cost 0.9 ns of setup at global routing (run T35S2).
 set clock_sink_slew        0.19
 set clock_cluster_size     24
 # The SRAM clock pins lie across the halo from the rows, where a shared leaf
@@ -653,6 +656,12 @@ set clock_trunk_rule       clock_trunk
 set clock_trunk_widths     {met3 2 met4 2}
 # SRAM clock pin against its read capture registers, late side first (ns)
 set sram_clock_window      {0.30 1.00}
+# Slew aim at every clock net load pin at the slow corner on placement
+# estimates, and the sizes and repeater that meet it (plan section 9.2)
+set clock_net_aim          [setting_from_env CLOCK_NET_AIM 0.30]
+set clock_net_rounds       6
+set clock_driver_sizes     {1 2 4 6 8 12 16}
+set clock_repeater         sky130_fd_sc_hd__clkbuf_16
 
 # ---- Timing repair -----------------------------------------------------------
 
@@ -716,6 +725,9 @@ set data_slew_limit        0.8
 # so sign-off's electrical check judges the limit itself.
 set clock_slew_limit       0.4
 set clock_slew_tolerance   6
+# Aim of the routed repair at every clock pin on the flow's extraction,
+# which reads clock pins 3 to 6% over sign-off's (runs R35, R38)
+set clock_eco_aim          [setting_from_env CLOCK_ECO_AIM 0.38]
 set eco_slew_margin        10
 # Share of each capacitance limit (percent) that the routed repair keeps in
 # hand. Sign-off read an SRAM read-data net of run E36 at 28.48 fF against

@@ -38,12 +38,23 @@ clock_tree_synthesis -apply_ndr none -max_skew $clock_max_skew -max_slew $clock_
     -sink_clustering_size $clock_cluster_size
 assign_trunk_rule
 
-# ---- Repair after the tree ---------------------------------------------------
+# ---- Clock net slews ---------------------------------------------------------
 
+# The tree builder aims its slew at the register pins only, and left the
+# inputs of its own buffers up to 0.36 ns on placement estimates (0.54 ns
+# routed, run R38), so every clock net is held to the reach of its driver.
 set ::clock_tree_built 1
 read_scene_constraints
 estimate_parasitics -placement
 log_slack "clock tree"
+set changed [repair_clock_net_slews $clock_net_aim $clock_net_rounds]
+puts "clock nets repaired: $changed"
+assign_trunk_rule
+
+# ---- Repair after the tree ---------------------------------------------------
+
+estimate_parasitics -placement
+log_slack "clock net repair"
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 set_cell_padding

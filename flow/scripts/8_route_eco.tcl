@@ -74,11 +74,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set start_limit [expr {$round == 1 ? $eco_accept_limit : $data_slew_limit}]
     set_data_slew_limit $start_limit
     set violations [slew_violations]
-    puts [format "repair round %d: %d slew and load violations against %.3f ns" $round $violations $start_limit]
-    if {!$violations && !($round == 1 && [llength $tie_buffers])} {
+    set clock_nets [clock_slew_nets $clock_eco_aim]
+    puts [format "repair round %d: %d slew and load violations against %.3f ns, %d clock nets over %.3f ns" \
+        $round $violations $start_limit [dict size $clock_nets] $clock_eco_aim]
+    if {!$violations && ![dict size $clock_nets] && !($round == 1 && [llength $tie_buffers])} {
         break
     }
     global_route -start_incremental
+    if {[dict size $clock_nets]} {
+        puts "clock nets repaired: [repair_clock_nets_once $clock_nets]"
+        assign_trunk_rule
+    }
     if {$round == 1} {
         if {[llength $tie_buffers]} {
             remove_buffers {*}$tie_buffers

@@ -291,6 +291,127 @@ proc report_clock_slews {stage} {
     puts [join $lines "\n"]
 }
 
+# ---- Clock net slews ----------------------------------------------------------
+
+# Every input pin on a clock net, with its greatest slew over the scenes
+proc clock_load_slews {} {
+    set found {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+            continue
+        }
+        lappend found [list [get_full_name $pin] [get_property $pin slew_max]]
+    }
+    return $found
+}
+
+proc pin_location {name} {
+    set block [ord::get_db_block]
+    set parts [split $name /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    set iterm [$inst findITerm [lindex $parts end]]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [microns $x] [microns $y] $iterm]
+}
+
+# Next size of a clock net driver, or "" at the largest
+proc larger_driver {master} {
+    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?(?:buf|inv))_(\d+)$} $master -> family size]} {
+        return ""
+    }
+    foreach next $::clock_driver_sizes {
+        if {$next > $size && [llength [get_lib_cells -quiet */${family}_$next]]} {
+            return ${family}_$next
+        }
+    }
+    return ""
+}
+
+# Clock nets with a load pin over the aim, each with those pins
+proc clock_slew_nets {aim} {
+    set nets [dict create]
+    foreach item [clock_load_slews] {
+        lassign $item name slew
+        if {$slew > $aim} {
+            dict lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+        }
+    }
+    return $nets
+}
+
+# Each net gets a larger driver, or at the largest size (and behind a clock
+# gate) its farther half of the loads gets a repeater halfway out. Returns
+# the number of nets changed.
+proc repair_clock_nets_once {nets} {
+    set block [ord::get_db_block]
+    set changed 0
+    dict for {net_name over} $nets {
+        set net [$block findNet $net_name]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            # a port's net, whose driver the constraints give
+            puts [format "clock net %s from a port: %s" $net_name [join $over]]
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set larger [larger_driver [[$driver_inst getMaster] getName]]
+        if {$larger ne ""} {
+            replace_cell [$driver_inst getName] $larger
+            incr changed
+            continue
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        set dx [microns $dx]
+        set dy [microns $dy]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lassign [pin_location $name] x y
+            lappend loads [list $name [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+        }
+        set loads [lsort -real -decreasing -index 1 $loads]
+        set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+        set sx 0.0
+        set sy 0.0
+        foreach load $far {
+            set sx [expr {$sx + [lindex $load 2]}]
+            set sy [expr {$sy + [lindex $load 3]}]
+        }
+        set bx [expr {($dx + $sx / [llength $far]) / 2.0}]
+        set by [expr {($dy + $sy / [llength $far]) / 2.0}]
+        insert_buffer -buffer_cell $::clock_repeater -load_pins [get_pins [lmap load $far {lindex $load 0}]] \
+            -location [list $bx $by] -buffer_name clock_repeater -net_name clock_repeater
+        incr changed
+    }
+    return $changed
+}
+
+# On placement estimates, round by round until no load is over the aim
+proc repair_clock_net_slews {aim rounds} {
+    set changed 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set nets [clock_slew_nets $aim]
+        puts [format "clock net round %d: %d nets with loads over %.3f ns" $round [dict size $nets] $aim]
+        set count [repair_clock_nets_once $nets]
+        if {!$count} {
+            break
+        }
+        incr changed $count
+        set_cell_padding
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    return $changed
+}
+
 # ---- Repair of the scan port trees --------------------------------------------
 
 # Every mode holds the scan ports constant, and design repair sees no slew on
