@@ -156,7 +156,7 @@ timing-place: $(FLOW_DIR)/5_place_detail.odb
 # ---- Checks ------------------------------------------------------------------
 
 ci-flow: check-place check-floorplan check-floorplan-bad check-floorplan-spares-bad check-floorplan-open-bad \
-        check-floorplan-edges-bad check-trunks-bad check-views-bad readback-bad readback-compare-bad channel-plan-bad \
+        check-floorplan-edges-bad check-trunks-bad check-clock-transition-bad check-views-bad readback-bad readback-compare-bad channel-plan-bad \
         $(SRAM_LEF_COPY)
 
 check-place: $(FLOW_DIR)/4_place_global.odb $(SRAM_VIEW)

@@ -124,3 +124,51 @@ check-trunks-bad:
 	fi; \
 	echo "check-trunks-bad: one spacing failure on the spacing case, and none on the wires" \
 	    "at twice the spacing, as there must be"
+
+# ---- Clock transitions -------------------------------------------------------
+
+# The constraints hold every clock pin to 0.4 ns, and sign-off's electrical
+# group judges no clock pin against it (signoff/pending), so the timer reads
+# every clock pin's transition in sign-off's own parasitics, one corner a
+# session. The sign-off run must come first.
+SIGNOFF_OUT        ?= build/signoff/scd
+CLOCK_TRANSITION   := $(FLOW_DIR)/reports/clock_transition
+CLOCK_CASE         := tests/cases/clock_transition_bad
+
+.PHONY: check-clock-transition check-clock-transition-bad
+
+check-clock-transition: $(FLOW_DIR)/final.v $(SRAM_VIEW) scripts/clock_transition.tcl
+	@mkdir -p $(CLOCK_TRANSITION)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    status=0; \
+	    NETLIST=$(FLOW_DIR)/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
+	    SRAM_LIB=$(SRAM_VIEW) REPORT=$(CLOCK_TRANSITION)/$$corner.txt \
+	        sta -no_splash -exit scripts/clock_transition.tcl > $(CLOCK_TRANSITION)/$$corner.log 2>&1 || status=$$?; \
+	    grep -E '^(func|shift) |^FAIL' $(CLOCK_TRANSITION)/$$corner.txt 2>/dev/null | head -n 12; \
+	    grep -E '^CLOCK TRANSITION|^FAIL clock transition' $(CLOCK_TRANSITION)/$$corner.log \
+	        || { tail -n 5 $(CLOCK_TRANSITION)/$$corner.log; echo "clock transition at $$corner: no verdict"; }; \
+	    if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Exit 1 with the long branch named is the expected failure on each case, and
+# anything else means the check did not run.
+check-clock-transition-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	@for case in long_branch no_branch; do \
+	    status=0; \
+	    NETLIST=$(CLOCK_CASE)/reach.v SPEF=$(CLOCK_CASE)/$$case.spef CORNER=ss_100C_1v60 MODES=func \
+	    SDC_DIR=$(CLOCK_CASE) MACRO_CLOCK_PINS=0 REPORT=$(FLOW_DIR)/logs/clock_transition_$$case.txt \
+	        sta -no_splash -exit scripts/clock_transition.tcl > $(FLOW_DIR)/logs/clock_transition_$$case.log 2>&1 \
+	        || status=$$?; \
+	    case $$case in \
+	        long_branch) expected='^FAIL func +sink/CLK' ;; \
+	        no_branch)   expected='^FAIL func: 1 clock nets without wire parasitics' ;; \
+	    esac; \
+	    if [ $$status -ne 1 ] || ! grep -Eq "$$expected" $(FLOW_DIR)/logs/clock_transition_$$case.txt; then \
+	        cat $(FLOW_DIR)/logs/clock_transition_$$case.log; \
+	        echo "check-clock-transition-bad: $$case ended with $$status, not 1 with its failure"; exit 1; \
+	    fi; \
+	    echo "check-clock-transition-bad: $$case failed, as it must"; \
+	done

@@ -28,6 +28,10 @@ step scan-shift  make scan-sim PLACED=$final/final.v SCAN_SIM_DIR=build/scan-sim
 
 step signoff     signoff run signoff/scd.toml "${record_args[@]}"
 
+# ---- Clock transitions in sign-off's parasitics -------------------------------
+
+step clock-transition make check-clock-transition
+
 echo
 grep -h -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$step_logs/signoff.log" | tail -n 1
 step_summary
