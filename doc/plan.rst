@@ -717,6 +717,73 @@ spares are fewer than 0.5% of the placed cells. The CI target
 ``check-floorplan-spares-bad`` takes channel B's spares out of a copy of
 the placed design, and the check must fail on that region.
 
+9.2 Clock net reach
+-------------------
+
+Every pin of every clock net, the gated clocks, their leaves and the SRAM
+clock pins included, must see a transition of 0.4 ns or less at every corner
+in sign-off's parasitics. The tree builder aims only at the register pins.
+With its aim of 0.19 ns there, it left the inputs of its own buffers at up
+to 0.36 ns on placement estimates, and on release 1.4's layout sign-off's
+parasitics read nine clock pins over the limit at ss, up to 0.494 ns at the
+leaves of the lane payload's gated clock (run T1). The band hung off nets of
+1,000 to 1,800 um, each driven by one inverter of size 16.
+
+The reach of each driver follows from the wires as sign-off extracts them.
+On that layout a trunk net at double width on met3 and met4, with its vias
+and pin access, reads 0.18 to 0.22 fF/um and 0.28 to 0.39 ohm/um at ss, and
+a leaf net on met1 and met2 reads 0.16 to 0.22 fF/um and 1.6 to 2.6 ohm/um.
+The tables below give the longest wire that each driver takes to its far
+load within 0.36 ns at ss, from an input transition of 0.3 ns, with
+0.35 ohm/um and 0.21 fF/um for a trunk and 2.0 ohm/um and 0.20 fF/um for a
+leaf and every load lumped at the far end. The 0.04 ns below the limit cover
+the difference between the flow's extraction and sign-off's, which read
+clock pins 3 to 6% apart (runs R35 and R38). ``scripts/clock_reach.py``
+computes them with the timer on a generated net.
+
+============  ======  ======  ======  ======
+Trunk driver  1 load  2 loads 4 loads 8 loads
+============  ======  ======  ======  ======
+clkbuf_4      319     281     202     54
+clkbuf_8      593     554     484     335
+clkbuf_16     1,023   984     913     765
+clkinv_16     1,398   1,367   1,304   1,171
+sdlclkp_4     312     273     202     54
+============  ======  ======  ======  ======
+
+The trunk loads are clock buffers of size 16. The leaf loads are flops.
+
+============  =========  ==========  ==========  ==========
+Leaf driver   8 flops    16 flops    24 flops    32 flops
+============  =========  ==========  ==========  ==========
+clkbuf_4      296        226         163         93
+clkbuf_8      531        468         406         343
+clkbuf_16     750        687         625         569
+clkinv_16     835        773         718         663
+============  =========  ==========  ==========  ==========
+
+A clock gate (``sdlclkp_4``) therefore drives one buffer beside it and never
+a leaf net of its own, and a branch into the band of more than about
+1,200 um needs a repeater on the way. A tree builder aim of 0.12 ns at the
+register pins keeps its buffer inputs under 0.24 ns, but added 1.5 ns of
+latency and cost 0.9 ns of setup at global routing (run T35S2), so the aim
+stays at 0.19 ns and the nets that overreach are mended after the tree, at
+two points of the flow:
+
+* after the tree, on placement estimates, every clock net whose loads read
+  over 0.30 ns at ss gets the next size of its driver, or, at size 16 or
+  behind a clock gate, a repeater (``clkbuf_16``) halfway to the centre of
+  its farther half of loads, until no net reads over it. The aim lies under
+  0.4 ns by the 1.3 to 1.45 that routing added to these nets on release
+  1.4's layout;
+* in the routed repair, every clock net whose loads read over 0.38 ns on
+  the flow's extraction is mended in the same way in each round, with the
+  design repair, and routed again.
+
+The clock transition check of section 11 reads every clock pin in sign-off's
+parasitics at each corner, since sign-off's own electrical group judges clock
+pins only against the 0.8 ns data limit (``signoff/pending``).
+
 10. Timing budgets
 ==================
 
@@ -782,8 +849,10 @@ Sign-off uses the installed sign-off command with the configuration
 ``signoff/scd.toml``, modes ``func`` and ``shift``, and the locked limits. The
 project's own scripts cover the scan shift through all eight chains, a
 four-state simulation in which no control output is unknown after reset, the
-floorplan, scan and grade-change targets and the clock-trunk listing. The
-design is one level, so flat timing across a hierarchy does not apply.
+floorplan, scan and grade-change targets, the clock-trunk listing and the
+transition of every clock pin in sign-off's parasitics against the grade
+change's 0.4 ns (section 9.2). The design is one level, so flat timing
+across a hierarchy does not apply.
 
 12. RTL freeze
 ==============

@@ -137,7 +137,10 @@ CLOCK_CASE         := tests/cases/clock_transition_bad
 
 .PHONY: check-clock-transition check-clock-transition-bad
 
-check-clock-transition: $(FLOW_DIR)/final.v $(SRAM_VIEW) scripts/clock_transition.tcl
+check-clock-transition: scripts/clock_transition.tcl
+	@for file in $(FLOW_DIR)/final.v $(SRAM_VIEW); do \
+	    test -f $$file || { echo "check-clock-transition: $$file is missing, the layout is not finished"; exit 1; }; \
+	done
 	@mkdir -p $(CLOCK_TRANSITION)
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do \

@@ -646,7 +646,7 @@ set clock_max_skew         0.20
 # read up to 0.36 ns on placement estimates and 0.54 ns routed (run R38). An
 # aim of 0.12 ns kept them under 0.24 ns but added 1.5 ns of latency and
 # cost 0.9 ns of setup at global routing (run T35S2).
-set clock_sink_slew        0.19
+set clock_sink_slew        [setting_from_env CLOCK_SINK_SLEW 0.19]
 set clock_cluster_size     24
 # The SRAM clock pins lie across the halo from the rows, where a shared leaf
 # net gave them 0.18 ns at the typical corner, so each gets a driver of its own.

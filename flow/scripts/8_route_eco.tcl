@@ -82,7 +82,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
     if {[dict size $clock_nets]} {
-        puts "clock nets repaired: [repair_clock_nets_once $clock_nets]"
+        puts "clock nets repaired: [repair_clock_nets_once $clock_nets 1]"
         assign_trunk_rule
     }
     if {$round == 1} {

@@ -345,9 +345,9 @@ proc clock_slew_nets {aim} {
 }
 
 # Each net gets a larger driver, or at the largest size (and behind a clock
-# gate) its farther half of the loads gets a repeater halfway out. Returns
-# the number of nets changed.
-proc repair_clock_nets_once {nets} {
+# gate) its farther half of the loads gets a repeater halfway out if split
+# is set. Returns the number of nets changed.
+proc repair_clock_nets_once {nets split} {
     set block [ord::get_db_block]
     set changed 0
     dict for {net_name over} $nets {
@@ -363,6 +363,9 @@ proc repair_clock_nets_once {nets} {
         if {$larger ne ""} {
             replace_cell [$driver_inst getName] $larger
             incr changed
+            continue
+        }
+        if {!$split} {
             continue
         }
         lassign [$driver getAvgXY] ok dx dy
@@ -394,13 +397,16 @@ proc repair_clock_nets_once {nets} {
     return $changed
 }
 
-# On placement estimates, round by round until no load is over the aim
+# On placement estimates, round by round until no load is over the aim.
+# A repeater here comes after the tree was balanced and made SRAM clocks up
+# to 0.44 ns late of their capture registers (runs U35, U35S2), so only the
+# drivers are sized.
 proc repair_clock_net_slews {aim rounds} {
     set changed 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set nets [clock_slew_nets $aim]
         puts [format "clock net round %d: %d nets with loads over %.3f ns" $round [dict size $nets] $aim]
-        set count [repair_clock_nets_once $nets]
+        set count [repair_clock_nets_once $nets 0]
         if {!$count} {
             break
         }
