@@ -663,16 +663,17 @@ Cell                            Count  Use in a fix
 ``sky130_fd_sc_hd__inv_2``      1      inverter
 ``sky130_fd_sc_hd__mux2_1``     1      multiplexer
 ``sky130_fd_sc_hd__buf_2``      1      buffer on a long net or a macro pin
+``sky130_fd_sc_hd__clkbuf_2``   1      clock of a spare flop from a leaf net
 ``sky130_fd_sc_hd__conb_1``     1      ties every input low and the reset high
 ==============================  =====  ==========================================
 
-A cluster is 12 cells and 96.3 um2. Each macro has a cluster of its own
+A cluster is 13 cells and 102.6 um2. Each macro has a cluster of its own
 beside its port-0 control pins (``clk0``, ``csb0`` and ``web0``), so that
 all eight wrappers can take the same change. The other 27 clusters follow
 the logic. Each region gets a share of them in proportion to its cells at
 global routing of the 35% layout, rounded by the largest remainder, as the
-table gives. The 35 clusters hold 420 cells (1.0% of the 41,874 cells at
-global routing) and 3,372 um2, which adds 0.3 points to the starting
+table gives. The 35 clusters hold 455 cells (1.1% of the 41,874 cells at
+global routing) and 3,591 um2, which adds 0.3 points to the starting
 utilization. They are there for fixes and are not logic added to reach a
 size.
 
@@ -681,12 +682,12 @@ Region                          Cells at    Share  Clusters  Spare cells
                                 global
                                 routing
 ==============================  ==========  =====  ========  ===========
-band                            17,090      40.8%  11        132
-court                           14,878      35.5%  10        120
-channel B                       4,439       10.6%  3         36
-channel A                       3,778       9.0%   3         36
-gaps 1/2 and 2/3                1,689       4.0%   8         96
-total                           41,874             35        420
+band                            17,090      40.8%  11        143
+court                           14,878      35.5%  10        130
+channel B                       4,439       10.6%  3         39
+channel A                       3,778       9.0%   3         39
+gaps 1/2 and 2/3                1,689       4.0%   8         104
+total                           41,874             35        455
 ==============================  ==========  =====  ========  ===========
 
 The court's clusters are planned on a grid of five by two over the court,
@@ -702,8 +703,13 @@ The tie cell's low output drives every input of its cluster, the flops'
 ``dfrtp``. Every output is left open. Every spare except the flops is set
 dont_touch, and no later stage may resize or remove a spare. The flops
 stay free, since the tree builder stops on a dont_touch flop.
-Their clock is a tie, so the tree never reaches them. Each spare is named
-``spare_REGION_CLUSTER_KIND_N``, such as ``spare_court_3_nand2_1``, with
+Their clock is a tie, so the tree never reaches them. A fix that uses a
+spare flop takes its clock from the nearest leaf net of the tree through
+the cluster's ``clkbuf_2``, and the leaf's slew and the flop's hold must be
+judged again with the fix. Each spare is named
+``spare_REGION_CLUSTER_KIND_N``, such as ``spare_court_3_nand2_1``, where
+``N`` counts the cells of one kind in the cluster and is no drive strength,
+with
 the regions ``court``, ``band``, ``channel_a``, ``channel_b`` and
 ``sram_p0`` to ``sram_w3``, so that a query such as
 ``get_cells spare_band_*`` finds the spares of a region.
@@ -712,8 +718,9 @@ The floorplan check counts the spares of the placed design by region. A
 cell east of the east column is in the band, a cell between two rows of
 macros in channel A or B, a cell in the middle slot in the court, and any
 other cell beside the nearest macro. The check fails when a region holds no
-spare, when a spare stands outside the region of its name, or when the
-spares are fewer than 0.5% of the placed cells. The CI target
+spare, when a spare stands outside the region of its name, when a cluster
+lacks a cell of the table above or the layout lacks a planned cluster, or
+when the spares are fewer than 0.9% of the placed cells. The CI target
 ``check-floorplan-spares-bad`` takes channel B's spares out of a copy of
 the placed design, and the check must fail on that region.
 
@@ -726,7 +733,7 @@ in sign-off's parasitics. The tree builder aims only at the register pins.
 With its aim of 0.19 ns there, it left the inputs of its own buffers at up
 to 0.36 ns on placement estimates, and on release 1.4's layout sign-off's
 parasitics read nine clock pins over the limit at ss, up to 0.494 ns at the
-leaves of the lane payload's gated clock (run T1). The band hung off nets of
+leaves of the lane payload's gated clock (run CT1). The band hung off nets of
 1,000 to 1,800 um, each driven by one inverter of size 16.
 
 The reach of each driver follows from the wires as sign-off extracts them.
@@ -766,7 +773,7 @@ A clock gate (``sdlclkp_4``) therefore drives one buffer beside it and never
 a leaf net of its own, and a branch into the band of more than about
 1,200 um needs a repeater on the way. A tree builder aim of 0.12 ns at the
 register pins keeps its buffer inputs under 0.24 ns, but added 1.5 ns of
-latency and cost 0.9 ns of setup at global routing (run T35S2), so the aim
+latency and cost 0.9 ns of setup at global routing (run CS35S2), so the aim
 stays at 0.19 ns and the nets that overreach are mended after the tree, at
 two points of the flow:
 

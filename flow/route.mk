@@ -155,23 +155,27 @@ check-clock-transition: scripts/clock_transition.tcl
 	done; \
 	exit $$failed
 
-# Exit 1 with the long branch named is the expected failure on each case, and
-# anything else means the check did not run.
+# The cases come from make_cases.py beside them. A branch at 0.455 ns must
+# fail and one at 0.361 ns pass, in both modes; a clock net without
+# parasitics must fail, and a missing SRAM view stop the check. Any other
+# outcome means the check did not run.
 check-clock-transition-bad:
 	@mkdir -p $(FLOW_DIR)/logs
-	@for case in long_branch no_branch; do \
-	    status=0; \
-	    NETLIST=$(CLOCK_CASE)/reach.v SPEF=$(CLOCK_CASE)/$$case.spef CORNER=ss_100C_1v60 MODES=func \
-	    SDC_DIR=$(CLOCK_CASE) MACRO_CLOCK_PINS=0 REPORT=$(FLOW_DIR)/logs/clock_transition_$$case.txt \
-	        sta -no_splash -exit scripts/clock_transition.tcl > $(FLOW_DIR)/logs/clock_transition_$$case.log 2>&1 \
-	        || status=$$?; \
-	    case $$case in \
-	        long_branch) expected='^FAIL func +sink/CLK' ;; \
-	        no_branch)   expected='^FAIL func: 1 clock nets without wire parasitics' ;; \
-	    esac; \
-	    if [ $$status -ne 1 ] || ! grep -Eq "$$expected" $(FLOW_DIR)/logs/clock_transition_$$case.txt; then \
-	        cat $(FLOW_DIR)/logs/clock_transition_$$case.log; \
-	        echo "check-clock-transition-bad: $$case ended with $$status, not 1 with its failure"; exit 1; \
+	@for case in over_limit:1:'^FAIL shift +sink/CLK' under_limit:0:'^shift .* worst 0\.36' \
+	        no_branch:1:'^FAIL func: 1 clock nets without wire parasitics' \
+	        no_port:1:'^FAIL shift: 1 clock nets without wire parasitics' \
+	        no_sram_view:2:'^FAIL clock transition: SRAM_LIB is not set'; do \
+	    name=$${case%%:*}; rest=$${case#*:}; expected_status=$${rest%%:*}; expected=$${rest#*:}; \
+	    spef=$(CLOCK_CASE)/$$name.spef; macros=0; \
+	    if [ $$name = no_sram_view ]; then spef=$(CLOCK_CASE)/under_limit.spef; macros=1; fi; \
+	    log=$(FLOW_DIR)/logs/clock_transition_$$name.log; report=$(FLOW_DIR)/logs/clock_transition_$$name.txt; \
+	    rm -f $$report; status=0; \
+	    NETLIST=$(CLOCK_CASE)/branch.v SPEF=$$spef CORNER=ss_100C_1v60 SDC_DIR=$(CLOCK_CASE) \
+	    MACRO_CLOCK_PINS=$$macros SRAM_LIB= REPORT=$$report \
+	        sta -no_splash -exit scripts/clock_transition.tcl > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne $$expected_status ] || ! grep -Eqh "$$expected" $$log $$(ls $$report 2>/dev/null); then \
+	        cat $$log; \
+	        echo "check-clock-transition-bad: $$name ended with $$status, not $$expected_status with $$expected"; exit 1; \
 	    fi; \
-	    echo "check-clock-transition-bad: $$case failed, as it must"; \
+	    echo "check-clock-transition-bad: $$name ended with $$status, as it must"; \
 	done

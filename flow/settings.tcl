@@ -583,6 +583,7 @@ set spare_cluster {
     sky130_fd_sc_hd__inv_2     1
     sky130_fd_sc_hd__mux2_1    1
     sky130_fd_sc_hd__buf_2     1
+    sky130_fd_sc_hd__clkbuf_2  1
 }
 # region  clusters (sram for each macro)
 set spare_regions {
@@ -595,7 +596,7 @@ set spare_regions {
 # macro pins that a macro's own cluster stands beside
 set spare_sram_pins        {clk0 csb0 web0}
 # share of the placed cells under which the floorplan check fails
-set spare_share_floor      0.005
+set spare_share_floor      0.009
 
 # ---- Placement ---------------------------------------------------------------
 
@@ -642,11 +643,8 @@ set scene_modes            {func shift}
 set clock_ports            {clk pclk}
 set clock_max_skew         0.20
 # Slew aim of the tree builder at the register clock pins at the slow
-# corner. It aims the inputs of its own buffers at about twice that, so they
-# read up to 0.36 ns on placement estimates and 0.54 ns routed (run R38). An
-# aim of 0.12 ns kept them under 0.24 ns but added 1.5 ns of latency and
-# cost 0.9 ns of setup at global routing (run T35S2).
-set clock_sink_slew        [setting_from_env CLOCK_SINK_SLEW 0.19]
+# corner, which it doubles at the inputs of its own buffers
+set clock_sink_slew        [setting_from_env CLOCK_SINK_SLEW 0.16]
 set clock_cluster_size     24
 # The SRAM clock pins lie across the halo from the rows, where a shared leaf
 # net gave them 0.18 ns at the typical corner, so each gets a driver of its own.
@@ -657,7 +655,7 @@ set clock_trunk_widths     {met3 2 met4 2}
 # SRAM clock pin against its read capture registers, late side first (ns)
 set sram_clock_window      {0.30 1.00}
 # Slew aim at every clock net load pin at the slow corner on placement
-# estimates, and the sizes and repeater that meet it (plan section 9.2)
+# estimates, and the sizes and repeater that meet it
 set clock_net_aim          [setting_from_env CLOCK_NET_AIM 0.30]
 set clock_net_rounds       6
 set clock_driver_sizes     {1 2 4 6 8 12 16}
@@ -720,13 +718,12 @@ set extraction_options     {-max_res 50 -coupling_threshold 0.1 -cc_model 10 -co
 # 0.5 ns, sign-off read up to 8.4% more slew (run X2).
 set data_slew_limit        0.8
 # The constraints' clock transition limit, and the share (percent) that the
-# flow's extraction may read over it. The flow read two trunk nets of run
-# R13 at 0.413 and 0.408 ns where sign-off read 0.390 and 0.391 (run X2),
-# so sign-off's electrical check judges the limit itself.
+# flow's extraction may read over it in the routed repair's count. The
+# clock transition check judges the limit on sign-off's parasitics.
 set clock_slew_limit       0.4
 set clock_slew_tolerance   6
 # Aim of the routed repair at every clock pin on the flow's extraction,
-# which reads clock pins 3 to 6% over sign-off's (runs R35, R38)
+# which reads clock pins 3 to 7% over sign-off's
 set clock_eco_aim          [setting_from_env CLOCK_ECO_AIM 0.38]
 set eco_slew_margin        10
 # Share of each capacitance limit (percent) that the routed repair keeps in

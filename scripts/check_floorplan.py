@@ -823,6 +823,29 @@ class Checker:
             self.fail(f"{len(strays)} spare cells stand outside the region of their name, such as {name} "
                       f"(named for {text}) in {found}")
 
+        # every cluster holds the planned cells and its tie
+        content = {master: int(values[0]) for master, values in self.settings.table("spare_cluster").items()}
+        content[self.settings.text("tie_cell")] = 1
+        clusters = {}
+        for name in spares:
+            match = re.fullmatch(r"(spare_\w+?_\d+)_[a-z0-9]+_\d+", name)
+            if match:
+                masters = clusters.setdefault(match.group(1), {})
+                master = self.design.components[name]["master"]
+                masters[master] = masters.get(master, 0) + 1
+        short = sorted(cluster for cluster, masters in clusters.items() if masters != content)
+        if short:
+            cluster = short[0]
+            missing = {master: count - clusters[cluster].get(master, 0) for master, count in content.items()
+                       if clusters[cluster].get(master, 0) != count}
+            self.fail(f"{len(short)} spare clusters differ from the planned content, such as {cluster} "
+                      f"({', '.join(f'{master} {count:+d} short' for master, count in missing.items())})")
+        planned = sum(int(values[0]) * (len(slots) if name == "sram" else 1)
+                      for name, values in self.settings.table("spare_regions").items())
+        self.note(f"spare clusters {len(clusters)} of {planned} planned")
+        if len(clusters) != planned:
+            self.fail(f"{len(clusters)} spare clusters stand in the layout, not the {planned} planned")
+
         for name, count in counts.items():
             self.note(f"spare cells  {name:<12} {count:5d}")
             if not count:

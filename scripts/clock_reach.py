@@ -15,6 +15,8 @@ SEGMENTS = 20
 
 LOAD_PINS = {
     "clkbuf_16": ("clkbuf_16", "A", "X"),
+    "buf_16": ("buf_16", "A", "X"),
+    "inv_16": ("inv_16", "A", "Y"),
     "dfxtp_1": ("dfxtp_1", "CLK", "Q"),
 }
 
@@ -32,7 +34,7 @@ def netlist(driver, load, count):
     return "\n".join(lines) + "\n", pin, driver_out
 
 
-def spef(length, r_per_um, c_per_um, count, load_pin, driver_pin):
+def spef(length, r_per_um, c_per_um, fixed_ohms, count, load_pin, driver_pin):
     segment_r = r_per_um * length / SEGMENTS
     segment_c = c_per_um * length / SEGMENTS
     lines = ['*SPEF "IEEE 1481-1998"', '*DESIGN "reach"', '*DATE "0"', '*VENDOR "0"', '*PROGRAM "0"',
@@ -49,7 +51,7 @@ def spef(length, r_per_um, c_per_um, count, load_pin, driver_pin):
         number += 1
     lines.append("*RES")
     number = 1
-    lines.append("%d driver:%s branch:0 0.001" % (number, driver_pin))
+    lines.append("%d driver:%s branch:0 %.4f" % (number, driver_pin, max(fixed_ohms, 0.001)))
     for node in range(SEGMENTS):
         number += 1
         lines.append("%d branch:%d branch:%d %.4f" % (number, node, node + 1, segment_r))
@@ -60,12 +62,13 @@ def spef(length, r_per_um, c_per_um, count, load_pin, driver_pin):
     return "\n".join(lines) + "\n"
 
 
-def far_slew(folder, liberty, driver, load, count, length, r_per_um, c_per_um, input_slew):
+def far_slew(folder, liberty, driver, load, count, length, wire, input_slew):
+    r_per_um, c_per_um, fixed_ohms = wire
     text, load_pin, driver_pin = netlist(driver, load, count)
     with open(os.path.join(folder, "reach.v"), "w") as file:
         file.write(text)
     with open(os.path.join(folder, "reach.spef"), "w") as file:
-        file.write(spef(length, r_per_um, c_per_um, count, load_pin, driver_pin))
+        file.write(spef(length, r_per_um, c_per_um, fixed_ohms, count, load_pin, driver_pin))
     script = """
 read_liberty %s
 read_verilog %s/reach.v
@@ -89,13 +92,13 @@ puts "SLEW [get_property [get_pins load%d/%s] slew_max]"
     return float(found.group(1))
 
 
-def reach(folder, liberty, driver, load, count, aim, r_per_um, c_per_um, input_slew):
+def reach(folder, liberty, driver, load, count, aim, wire, input_slew):
     low, high = 0, 4000
-    if far_slew(folder, liberty, driver, load, count, 1, r_per_um, c_per_um, input_slew) > aim:
+    if far_slew(folder, liberty, driver, load, count, 1, wire, input_slew) > aim:
         return 0
     while high - low > 10:
         middle = (low + high) // 2
-        if far_slew(folder, liberty, driver, load, count, middle, r_per_um, c_per_um, input_slew) <= aim:
+        if far_slew(folder, liberty, driver, load, count, middle, wire, input_slew) <= aim:
             low = middle
         else:
             high = middle
@@ -108,7 +111,8 @@ def main():
     parser.add_argument("--aim", type=float, required=True, help="slew at the far load, ns")
     parser.add_argument("--input-slew", type=float, default=0.2, help="slew at the driver input, ns")
     parser.add_argument("--wire", action="append", required=True,
-                        help="NAME:OHM_PER_UM:PF_PER_UM, one for each kind of wire")
+                        help="NAME:OHM_PER_UM:PF_PER_UM:OHMS, one for each kind of wire, with the "
+                             "resistance of its vias and pin access at the driver")
     parser.add_argument("--driver", action="append", required=True)
     parser.add_argument("--loads", default="1,4,8,16")
     parser.add_argument("--load-cell", default="clkbuf_16", choices=sorted(LOAD_PINS))
@@ -120,10 +124,11 @@ def main():
     print("%-12s %-12s %s" % ("wire", "driver", " ".join("%6s" % ("x%d" % count) for count in counts)))
     with tempfile.TemporaryDirectory() as folder:
         for wire in arguments.wire:
-            name, ohms, farads = wire.split(":")
+            name, ohms_per_um, picofarads_per_um, fixed_ohms = wire.split(":")
+            values = (float(ohms_per_um), float(picofarads_per_um), float(fixed_ohms))
             for driver in arguments.driver:
                 lengths = [reach(folder, arguments.liberty, driver, arguments.load_cell, count, arguments.aim,
-                                 float(ohms), float(farads), arguments.input_slew) for count in counts]
+                                 values, arguments.input_slew) for count in counts]
                 print("%-12s %-12s %s" % (name, driver, " ".join("%6d" % length for length in lengths)))
 
 

@@ -30,11 +30,20 @@ foreach file [concat $netlist $spef $sram_lib] {
 # ---- Design ------------------------------------------------------------------
 
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
-if {$sram_lib ne ""} {
+# Without its view a macro is a black box whose clock pin loads nothing.
+if {$macro_clock_pins > 0} {
+    if {$sram_lib eq ""} {
+        puts "FAIL clock transition: SRAM_LIB is not set"
+        exit 2
+    }
     read_liberty $sram_lib
 }
 read_verilog $netlist
 link_design $top
+if {$macro_clock_pins > 0 && ![llength [get_lib_cells -quiet */sky130_sram*]]} {
+    puts "FAIL clock transition: no SRAM cell in $sram_lib"
+    exit 2
+}
 set_cmd_units -time ns
 
 set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
@@ -105,7 +114,9 @@ foreach mode $modes {
 
     # A clock net without parasitics would read as an ideal wire and pass.
     foreach net [dict values $seen_nets] {
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+            [get_ports -quiet -of_objects $net -filter "direction == input"]]
+        foreach driver $drivers {
             if {[dict exists $unannotated [get_full_name $driver]]} {
                 incr unannotated_clock
             }

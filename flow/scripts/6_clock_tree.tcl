@@ -40,9 +40,8 @@ assign_trunk_rule
 
 # ---- Clock net slews ---------------------------------------------------------
 
-# The tree builder aims its slew at the register pins only, and left the
-# inputs of its own buffers up to 0.36 ns on placement estimates (0.54 ns
-# routed, run R38), so every clock net is held to the reach of its driver.
+# The tree builder aims its slew at the register pins only, so the drivers
+# of its own buffers are sized again for every clock pin.
 set ::clock_tree_built 1
 read_scene_constraints
 estimate_parasitics -placement

@@ -81,9 +81,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
     global_route -start_incremental
+    set clock_changes 0
     if {[dict size $clock_nets]} {
-        puts "clock nets repaired: [repair_clock_nets_once $clock_nets 1]"
+        set clock_changes [repair_clock_nets_once $clock_nets 1]
+        puts "clock nets repaired: $clock_changes"
         assign_trunk_rule
+    }
+    if {!$violations && !$clock_changes && $round > 1} {
+        global_route -end_incremental
+        break
     }
     if {$round == 1} {
         if {[llength $tie_buffers]} {
@@ -103,6 +109,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # R10), so each round repairs setup too, with the modes' case analysis.
     restore_scan_port_cases
     repair_timing -setup -setup_margin $eco_setup_margin
+    # A clock net mended in this round moves the arrival at its loads.
+    if {$clock_changes} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     free_scan_ports
     set_cell_padding
     detailed_placement
@@ -170,11 +180,16 @@ restore_scan_port_cases
 
 report_scene_timing 8_eco "Timing after the routed repair: extracted parasitics, clocks propagated"
 report_clock_slews 8_eco
-report_sram_clocks 8_eco
+report_clock_pins 8_eco $clock_eco_aim
+set sram_misses [report_sram_clocks 8_eco]
+if {[llength $sram_misses]} {
+    puts "SRAM clocks out of their window after the routed repair:\n[join $sram_misses \n]"
+}
 
-# Pins still over a limit after the last round are listed in the violators
-# report and left to sign-off's electrical check, which judges them on its
-# own extraction; a route with markers or antenna violations stops here.
+# Data pins still over a limit after the last round are listed in the
+# violators report and left to sign-off's electrical check, and clock pins
+# to the clock transition check on sign-off's parasitics. A route with
+# markers or antenna violations stops here.
 if {$markers || $antennas} {
     write_db $flow_dir/8_route_eco_failed.odb
     error "the routed repair left $markers router markers and $antennas antenna violations"

@@ -849,6 +849,7 @@ if {$faults_after > $faults_before} {
 extract_scene_parasitics 8_trunk_repair
 report_scene_timing 8_trunk "Timing after the trunk repair: extracted parasitics, clocks propagated"
 report_clock_slews 8_trunk
+report_clock_pins 8_trunk $clock_eco_aim
 # An SRAM clock pin already outside its window before the stage is judged
 # by setup and hold at sign-off, so the stage fails only on a new miss.
 set keys_before [lmap miss $sram_misses_before {lindex [split $miss :] 0}]

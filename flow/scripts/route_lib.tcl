@@ -332,6 +332,39 @@ proc larger_driver {master} {
     return ""
 }
 
+# Clock load pins over the aim, as a report; returns their number
+proc report_clock_pins {stage aim} {
+    set over [lsort -real -decreasing -index 1 [lmap item [clock_load_slews] {
+        expr {[lindex $item 1] > $aim ? $item : [continue]}
+    }]]
+    set file [open $::flow_dir/reports/${stage}_clock_pins.txt w]
+    puts $file [format "Clock load pins over %.3f ns on the flow's extraction: %d" $aim [llength $over]]
+    foreach item $over {
+        puts $file [format "%-60s %.4f" {*}$item]
+    }
+    close $file
+    puts [format "clock load pins over %.3f ns: %d" $aim [llength $over]]
+    return [llength $over]
+}
+
+# A point on a macro or its halo moves to the nearest side outside them.
+proc clear_of_macros {x y} {
+    lassign $::macro_halo halo_x halo_y
+    foreach inst [insts_of_master "^$::sram_master\$"] {
+        set box [$inst getBBox]
+        set x1 [expr {[microns [$box xMin]] - $halo_x - 1.0}]
+        set y1 [expr {[microns [$box yMin]] - $halo_y - 1.0}]
+        set x2 [expr {[microns [$box xMax]] + $halo_x + 1.0}]
+        set y2 [expr {[microns [$box yMax]] + $halo_y + 1.0}]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set sides [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                           [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+            lassign [lindex [lsort -real -index 0 $sides] 0] -> x y
+        }
+    }
+    return [list $x $y]
+}
+
 # Clock nets with a load pin over the aim, each with those pins
 proc clock_slew_nets {aim} {
     set nets [dict create]
@@ -388,8 +421,9 @@ proc repair_clock_nets_once {nets split} {
             set sx [expr {$sx + [lindex $load 2]}]
             set sy [expr {$sy + [lindex $load 3]}]
         }
-        set bx [expr {($dx + $sx / [llength $far]) / 2.0}]
-        set by [expr {($dy + $sy / [llength $far]) / 2.0}]
+        set mx [expr {($dx + $sx / [llength $far]) / 2.0}]
+        set my [expr {($dy + $sy / [llength $far]) / 2.0}]
+        lassign [clear_of_macros $mx $my] bx by
         insert_buffer -buffer_cell $::clock_repeater -load_pins [get_pins [lmap load $far {lindex $load 0}]] \
             -location [list $bx $by] -buffer_name clock_repeater -net_name clock_repeater
         incr changed
@@ -399,7 +433,7 @@ proc repair_clock_nets_once {nets split} {
 
 # On placement estimates, round by round until no load is over the aim.
 # A repeater here comes after the tree was balanced and made SRAM clocks up
-# to 0.44 ns late of their capture registers (runs U35, U35S2), so only the
+# to 0.44 ns late of their capture registers (runs CR35, CR35S2), so only the
 # drivers are sized.
 proc repair_clock_net_slews {aim rounds} {
     set changed 0
