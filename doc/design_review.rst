@@ -342,3 +342,73 @@ DR-57   Plan sections 6, 8.4, 10.2, 12 and 13 and the    low       The plan and 
         wrapper's comments disagreed with the RTL and              RTL and the 34% layout.
         with section 8.1.
 ======  ===============================================  ========  ==============================================  ================================================
+
+8. Review of the clock plan and the spare cells
+===============================================
+
+The clock plan of plan section 9.2 with its scripts, the clock transition
+check and the spare cells of plan section 9.1 were reviewed by a reader who
+had the requirements, the plan and the changed scripts. The reader ran the
+check on run R38's layout, the reach script with other loads and a tie
+repair on a copy of the spare layout. The cases below were found.
+
+======  ===============================================  ========  ==============================================  ================================================
+Ref     Failing case                                     Severity  Fix                                             Cover
+======  ===============================================  ========  ==============================================  ================================================
+DR-58   The branch into the band is left to the tree     high      Plan section 9.2 states the 0.1 ns rule and     ``make clock-regions`` on the built layout
+        builder and mended afterwards, and the band                derives the reach, and ``make clock-regions``   (release record)
+        received ``clk`` 0.195 ns after the court.                 reports the band against it. No branch is
+                                                                   built from the tables. The band stays late
+                                                                   (release notes, open items).
+DR-59   A clock net mended in the routed repair moves    high      A round that mends a clock net repairs hold     Sign-off hold of the record run; the routed
+        the arrival at its loads, and the round                    too. The routed repair reports the SRAM         repair's SRAM clock report
+        repairs setup only. An SRAM window miss made               windows, and the trunk repair fails on a new
+        there passed unreported.                                   miss.
+DR-60   The reach tables took clock buffers and          high      The tables are computed again with the tree's   Plan section 9.2; the clock transition check of
+        ``clkbuf_16`` loads at 0.3 ns, while the tree              own cells, ``inv_16`` and ``buf_16`` loads and  the record run
+        is built from ``buf_16`` and ``inv_16`` at                 0.38 ns at the driver input.
+        up to 0.38 ns.
+DR-61   The resistance per um held only for nets over    medium    Each wire is a fixed part at the driver for     Plan section 9.2
+        1 mm, since vias and pin access add about                  its vias and pin access and a part per um
+        350 ohm to any trunk net.                                  (300 ohm and 0.18 ohm/um on a trunk, 100 ohm
+                                                                   and 2.2 ohm/um on a leaf).
+DR-62   A placement aim of 0.30 ns times the 1.45 of     medium    The tree builder aims at 0.16 ns, the stage     Clock transition check of runs CM35S2 and the
+        routing is over the limit, so the routed                   after the tree only sizes drivers, and the      record run
+        repair carries the fix.                                    routed repair mends the rest. The text says
+                                                                   so.
+DR-63   A clock port's net is skipped without a          medium    The rounds end when no net is left that can be  Routed repair log; clock transition check
+        failure, and a net that cannot be mended                   mended, and the port net is reported. Its pin
+        keeps every routed round going.                            reads 0.355 ns at ss in sign-off's parasitics
+                                                                   (run CM35S2), set by the constraints' driving
+                                                                   cell.
+DR-64   Nothing reads clock pins after the routed        medium    The routed repair and the trunk repair report   Stage reports ``8_eco_clock_pins.txt`` and
+        repair, and two comments said sign-off judged              every clock pin over the aim, the comments are  ``8_trunk_clock_pins.txt``; the check step of
+        the clock limit.                                           corrected, and the clock transition check is a  ``make signoff``
+                                                                   step of ``make signoff``.
+DR-65   A repeater halfway to its loads can land on a    medium    The point moves clear of the macros and their   Trial on run CA1's tree (largest move 15.8 um);
+        macro, and legalizing moved cells up to                    halos before the buffer is placed. A leaf that  the trunk listing of the record run
+        196 um.                                                    becomes a trunk is routed to the rule by the
+                                                                   trunk repair.
+DR-66   The check passed a clock port net without        medium    Input ports count as drivers, the SRAM view is  CI cases ``no_port`` and ``no_sram_view``
+        parasitics and a layout without the SRAM view.             required, and each mode is read in a session
+                                                                   of its own.
+DR-67   The failing case read 4.69 ns, so it did not     low       A branch at 0.455 ns must fail and one at       CI cases ``over_limit`` and ``under_limit``
+        show the 0.4 ns limit.                                     0.361 ns pass, in both modes.
+DR-68   The figures came from the routed repair's        medium    Run CT1 is the final layout of release 1.4 (9   Run record of this release
+        database, the run name clashed with an older               pins, 0.494 ns), and the trials are recorded.
+        one, and the trials were not recorded.
+DR-69   A spare flop has no planned clock connection.    medium    Each cluster has a ``clkbuf_2`` for its flops,  Floorplan check of the cluster content. No trial
+                                                                   taken from the nearest leaf net. A fix must     ECO was made.
+                                                                   judge that leaf's slew and the flop's hold.
+DR-70   The check counted regions, so half the spares    medium    Each cluster is held to the planned content     Floorplan check, which fails on the
+        could go unseen.                                           and count, and the floor is 0.9%. Ties and      12-cell clusters of the first spare layout
+                                                                   dont_touch are not checked.
+DR-71   The spares had not been through routing or       medium    The record run is built with them.              Record run of this release
+        sign-off.
+DR-72   ``spare_court_0_buf_1`` reads as a ``buf_1``.    low       The plan says that the last number counts the   Plan section 9.1
+                                                                   cells of a kind. The names stay.
+DR-73   A settings comment pointed to the plan.          low       Removed.                                        Review
+DR-74   The same figures stood in the settings, the      low       The figures stand in plan section 9.2 only.     Review
+        clock tree stage and the plan.
+DR-75   A value in pF per um was named ``farads``.       low       Renamed.                                        Review
+======  ===============================================  ========  ==============================================  ================================================

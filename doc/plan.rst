@@ -729,67 +729,89 @@ the placed design, and the check must fail on that region.
 
 Every pin of every clock net, the gated clocks, their leaves and the SRAM
 clock pins included, must see a transition of 0.4 ns or less at every corner
-in sign-off's parasitics. The tree builder aims only at the register pins.
-With its aim of 0.19 ns there, it left the inputs of its own buffers at up
-to 0.36 ns on placement estimates, and on release 1.4's layout sign-off's
-parasitics read nine clock pins over the limit at ss, up to 0.494 ns at the
-leaves of the lane payload's gated clock (run CT1). The band hung off nets of
-1,000 to 1,800 um, each driven by one inverter of size 16.
+in sign-off's parasitics, and the band must receive ``clk`` within 0.1 ns of
+the court at ss. The tree builder aims only at the register pins and about
+doubles that aim at the inputs of its own buffers. With an aim of 0.19 ns it
+left those inputs at up to 0.36 ns on placement estimates, and on release
+1.4's layout sign-off's parasitics read nine clock pins over the limit at ss,
+up to 0.494 ns at the leaves of the lane payload's gated clock (run CT1).
+The band hung off nets of 1,000 to 1,800 um, each driven by one inverter of
+size 16, and received ``clk`` 0.195 ns after the court.
 
 The reach of each driver follows from the wires as sign-off extracts them.
-On that layout a trunk net at double width on met3 and met4, with its vias
-and pin access, reads 0.18 to 0.22 fF/um and 0.28 to 0.39 ohm/um at ss, and
-a leaf net on met1 and met2 reads 0.16 to 0.22 fF/um and 1.6 to 2.6 ohm/um.
-The tables below give the longest wire that each driver takes to its far
-load within 0.36 ns at ss, from an input transition of 0.3 ns, with
-0.35 ohm/um and 0.21 fF/um for a trunk and 2.0 ohm/um and 0.20 fF/um for a
-leaf and every load lumped at the far end. The 0.04 ns below the limit cover
-the difference between the flow's extraction and sign-off's, which read
-clock pins 3 to 6% apart (runs R35 and R38). ``scripts/clock_reach.py``
-computes them with the timer on a generated net.
+On that layout a clock net reads 0.16 to 0.22 fF/um. Its resistance has a
+part that does not grow with length, from the vias and pin access at its
+ends, so a trunk net at double width on met3 and met4 is taken as 300 ohm
+and 0.18 ohm/um and a leaf net on met1 and met2 as 100 ohm and 2.2 ohm/um,
+which bounds the trunks of 300 um to 1.8 mm and the leaves of 200 to 400 um
+read at ss. The tables give the longest wire that each driver takes to its
+far load within 0.36 ns at ss, from 0.38 ns at the driver input, with every
+load lumped at the far end. The 0.04 ns below the limit cover the flow's
+extraction, which reads clock pins 3 to 7% apart from sign-off's.
+``scripts/clock_reach.py`` computes them with the timer on a generated net.
+The tree is built from buffers and inverters of sizes 12 and 16, and the
+first table takes inverters of size 16 as loads, the second buffers.
 
-============  ======  ======  ======  ======
-Trunk driver  1 load  2 loads 4 loads 8 loads
-============  ======  ======  ======  ======
-clkbuf_4      319     281     202     54
-clkbuf_8      593     554     484     335
-clkbuf_16     1,023   984     913     765
-clkinv_16     1,398   1,367   1,304   1,171
-sdlclkp_4     312     273     202     54
-============  ======  ======  ======  ======
+============  ======  =======  =======  =======
+Trunk driver  1 load  2 loads  4 loads  8 loads
+============  ======  =======  =======  =======
+buf_12        702     546      148      0
+buf_16        804     640      234      0
+inv_16        882     718      398      0
+clkinv_16     1,077   929      640      0
+sdlclkp_4     163     0        0        0
+============  ======  =======  =======  =======
 
-The trunk loads are clock buffers of size 16. The leaf loads are flops.
+============  ======  =======  =======  =======
+Trunk driver  1 load  2 loads  4 loads  8 loads
+============  ======  =======  =======  =======
+buf_12        804     742      609      351
+buf_16        906     835      710      452
+inv_16        976     913      781      531
+clkinv_16     1,171   1,109    992      757
+sdlclkp_4     265     194      69       0
+============  ======  =======  =======  =======
 
-============  =========  ==========  ==========  ==========
-Leaf driver   8 flops    16 flops    24 flops    32 flops
-============  =========  ==========  ==========  ==========
-clkbuf_4      296        226         163         93
-clkbuf_8      531        468         406         343
-clkbuf_16     750        687         625         569
-clkinv_16     835        773         718         663
-============  =========  ==========  ==========  ==========
+The leaf loads are flops.
 
-A clock gate (``sdlclkp_4``) therefore drives one buffer beside it and never
-a leaf net of its own, and a branch into the band of more than about
-1,200 um needs a repeater on the way. A tree builder aim of 0.12 ns at the
-register pins keeps its buffer inputs under 0.24 ns, but added 1.5 ns of
-latency and cost 0.9 ns of setup at global routing (run CS35S2), so the aim
-stays at 0.19 ns and the nets that overreach are mended after the tree, at
-two points of the flow:
+============  =======  ========  ========  ========
+Leaf driver   8 flops  16 flops  24 flops  32 flops
+============  =======  ========  ========  ========
+buf_8         546      484       421       359
+buf_12        663      601       546       484
+buf_16        702      640       585       523
+inv_16        694      632       569       515
+clkinv_16     742      687       632       577
+============  =======  ========  ========  ========
 
-* after the tree, on placement estimates, every clock net whose loads read
-  over 0.30 ns at ss gets the next size of its driver, or, at size 16 or
+A clock gate (``sdlclkp_4``) therefore drives one buffer beside it, no
+driver of the tree takes more than four inverters of size 16, and a branch
+into the band of more than about 1,000 um needs a repeater on the way. The
+flow meets this at three points:
+
+* the tree builder aims at 0.16 ns at the register pins. At 0.19 ns its
+  buffer inputs read up to 0.36 ns before routing, and at 0.12 ns up to
+  0.24 ns but with 1.5 ns more latency and 0.9 ns less setup at global
+  routing (run CS35S2);
+* after the tree, on placement estimates, a clock net whose loads read over
+  0.30 ns at ss gets a larger driver, up to size 16. Repeaters added there,
+  after the tree was balanced, left the SRAM clocks of P1 and W1 up to
+  0.44 ns late of their capture registers (runs CR35 and CR35S2);
+* in each round of the routed repair, a clock net whose loads read over
+  0.38 ns on the flow's extraction gets a larger driver or, at size 16 or
   behind a clock gate, a repeater (``clkbuf_16``) halfway to the centre of
-  its farther half of loads, until no net reads over it. The aim lies under
-  0.4 ns by the 1.3 to 1.45 that routing added to these nets on release
-  1.4's layout;
-* in the routed repair, every clock net whose loads read over 0.38 ns on
-  the flow's extraction is mended in the same way in each round, with the
-  design repair, and routed again.
+  its farther half of loads, clear of the macros, and the round repairs
+  hold as well as setup.
 
-The clock transition check of section 11 reads every clock pin in sign-off's
-parasitics at each corner, since sign-off's own electrical group judges clock
-pins only against the 0.8 ns data limit (``signoff/pending``).
+With the aim of 0.16 ns the routed repair mended five clock nets of run
+CM35S2, and sign-off's parasitics read every clock pin at 0.355 ns or less
+at ss. The worst is the input of the root buffer, driven from the ``clk``
+port by the constraints' driving cell. The band still receives ``clk``
+0.172 ns after the court at ss: the tree builder balances on placement
+estimates, and routing adds more to the band's long branches than to the
+court's. The clock transition check of section 11 reads every clock pin in
+sign-off's parasitics at each corner, since sign-off's own electrical group
+judges clock pins only against the 0.8 ns data limit (``signoff/pending``).
 
 10. Timing budgets
 ==================

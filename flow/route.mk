@@ -129,8 +129,8 @@ check-trunks-bad:
 
 # The constraints hold every clock pin to 0.4 ns, and sign-off's electrical
 # group judges no clock pin against it (signoff/pending), so the timer reads
-# every clock pin's transition in sign-off's own parasitics, one corner a
-# session. The sign-off run must come first.
+# every clock pin's transition in sign-off's own parasitics, one mode and
+# corner a session. The sign-off run must come first.
 SIGNOFF_OUT        ?= build/signoff/scd
 CLOCK_TRANSITION   := $(FLOW_DIR)/reports/clock_transition
 CLOCK_CASE         := tests/cases/clock_transition_bad
@@ -144,14 +144,16 @@ check-clock-transition: scripts/clock_transition.tcl
 	@mkdir -p $(CLOCK_TRANSITION)
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do \
-	    status=0; \
-	    NETLIST=$(FLOW_DIR)/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
-	    SRAM_LIB=$(SRAM_VIEW) REPORT=$(CLOCK_TRANSITION)/$$corner.txt \
-	        sta -no_splash -exit scripts/clock_transition.tcl > $(CLOCK_TRANSITION)/$$corner.log 2>&1 || status=$$?; \
-	    grep -E '^(func|shift) |^FAIL' $(CLOCK_TRANSITION)/$$corner.txt 2>/dev/null | head -n 12; \
-	    grep -E '^CLOCK TRANSITION|^FAIL clock transition' $(CLOCK_TRANSITION)/$$corner.log \
-	        || { tail -n 5 $(CLOCK_TRANSITION)/$$corner.log; echo "clock transition at $$corner: no verdict"; }; \
-	    if [ $$status -ne 0 ]; then failed=1; fi; \
+	    for mode in func shift; do \
+	        status=0; run=$(CLOCK_TRANSITION)/$${mode}_$$corner; \
+	        NETLIST=$(FLOW_DIR)/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner MODES=$$mode \
+	        SRAM_LIB=$(SRAM_VIEW) REPORT=$$run.txt \
+	            sta -no_splash -exit scripts/clock_transition.tcl > $$run.log 2>&1 || status=$$?; \
+	        grep -E '^(func|shift) |^FAIL' $$run.txt 2>/dev/null | head -n 12; \
+	        grep -E '^CLOCK TRANSITION|^FAIL clock transition' $$run.log \
+	            || { tail -n 5 $$run.log; echo "clock transition $$mode at $$corner: no verdict"; }; \
+	        if [ $$status -ne 0 ]; then failed=1; fi; \
+	    done; \
 	done; \
 	exit $$failed
 
