@@ -297,3 +297,38 @@ abstract and the models in the timer, the netlist in the simulator and the
 GDS in KLayout, and compares the
 models' port slacks with flat timing under the same budgets (figures in
 the Olomao-SCD implementation plan, section 13.4).
+
+9. Spare cells
+==============
+
+The base layout holds 35 clusters of spare cells for fixes in the metal
+layers alone, one beside the port-0 control pins of each of the eight
+memory wrappers and the rest spread over the court, the bank-queue band and
+channels A and B with the logic. A cluster holds the cells below, with
+every input on its own tie cell and every output open.
+
+=============================  =====
+Cell                           Count
+=============================  =====
+``sky130_fd_sc_hd__dfrtp_1``   1
+``sky130_fd_sc_hd__dfxtp_1``   1
+``sky130_fd_sc_hd__nand2_1``   2
+``sky130_fd_sc_hd__nor2_1``    2
+``sky130_fd_sc_hd__and2_1``    1
+``sky130_fd_sc_hd__or2_1``     1
+``sky130_fd_sc_hd__inv_2``     1
+``sky130_fd_sc_hd__mux2_1``    1
+``sky130_fd_sc_hd__buf_2``     1
+``sky130_fd_sc_hd__clkbuf_2``  1
+``sky130_fd_sc_hd__conb_1``    1
+=============================  =====
+
+A spare is named ``spare_REGION_CLUSTER_KIND_N``, where the region is
+``court``, ``band``, ``channel_a``, ``channel_b`` or ``sram_p0`` to
+``sram_w3`` and ``N`` counts the cells of one kind in the cluster, so
+``get_cells spare_sram_w1_*`` finds the cluster beside W1. The tie's low
+output holds the inputs and the flops' clock, and its high output the
+``dfrtp`` reset. A fix that uses a spare flop takes its clock from the
+nearest leaf net of the tree through the cluster's ``clkbuf_2``, and the
+leaf's transition against the 0.4 ns limit and the flop's hold must be
+judged again (Olomao-SCD implementation plan, section 9.1).
