@@ -17,7 +17,7 @@ step equivalence make equivalence EQ_NETLIST=build/flow/4_place_global.v
 step four-state  make xcheck xcheck-bad
 step macro-pins  make pins-rtl pins-netlist
 step disable     make disable-race disable-race-bad
-step resets      make reset-core reset-apb reset-core-bad reset-apb-bad
+step resets      make reset-core reset-apb reset-core-bad reset-apb-bad reset-core-read-pending
 step mutants     make mutant-port-select mutant-port1-tie mutant-scan-select
 step scan-shift  make scan-sim scan-sim-bad
 step early       signoff run signoff/scd.toml --early build/flow/4_place_global.def --out build/ci/signoff-early
