@@ -132,7 +132,12 @@ First seed               at 35% with the final APB row the first placement
 Clock buffer slew        the flow's extraction reads clock buffer inputs up to
                          0.54 ns against the 0.4 ns clock limit, at a leaf of
                          the lane payload's gated clock; sign-off's electrical
-                         group passes (``runs/r18_port0_court.rst``).
+                         group passes (``runs/r18_port0_court.rst``). Read
+                         after the release in sign-off's own parasitics, nine
+                         clock pins are over the limit at ss, up to 0.494 ns,
+                         since that group judges clock pins against the
+                         0.8 ns data limit only (run CT1,
+                         ``runs/r19_clock_reach.rst``).
 Channel plan             the plan's bars are missed at 35% by the north row
                          (101%), the edge of column 2 + gaps (86%) and the
                          control logic's region (84% dense), where the layout

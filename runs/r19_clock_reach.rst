@@ -102,6 +102,14 @@ CN35S2    as CN35                                         2     +0.498 ns       
 CM35      as CN35 with the aim at 0.16 ns                 1     +0.734 ns        ..                   ..
 CM35S2    as CM35                                         2     +0.235 ns        +0.199 / +0.049 ns   0.355 ns
                                                                                  (sign-off)
+CK35      commit 93aa918: as CM35 with hold repair in     1     -0.145 ns        +0.058 / +0.165 ns   ..
+          the routed rounds, repeaters clear of macros,                          (flow); 6 trunks
+          a clock buffer in each spare cluster                                   narrowed after 17
+                                                                                 rounds
+CK35S2    as CK35                                         2     +0.390 ns        +0.084 / +0.147 ns   ..
+                                                                                 (flow); 8 trunks
+                                                                                 narrowed after 4
+                                                                                 rounds
 ========  ==============================================  ====  ===============  ===================  ===================
 
 The tree stage of CR35 and CR35S2 stops on an SRAM clock more than 0.30 ns
@@ -133,3 +141,45 @@ when they are kept from optimization, so the stage now passes over cells
 kept from optimization. Equivalence of the placed netlist, the four-state
 and scan shift benches of the placed netlist and the early sign-off run
 passed with the first 420 spares in place.
+
+5. The final configuration and the record run
+=============================================
+
+Runs CK35 and CK35S2 build commit 93aa918, the configuration that the
+review left, on both seeds. Both closed the routed repair with no clock
+pin over 0.38 ns on the flow's extraction and with setup and hold met:
++0.058 ns and +0.165 ns at ff on the first seed, whose routed repair
+started from 300 slew and load violations and closed the mouth of channel
+A after one retry, and +0.084 ns and +0.147 ns on the second. The first
+seed no longer misses setup as in run R37. Neither finished the trunk
+repair in the time of this release. The sharper aim gives the tree 179 to
+194 trunk nets against 101 in run R38 and a mean latency of about 4.4 ns
+at ss, and a round of the trunk repair took about 10 minutes. The first
+seed went from 15 narrowed nets to 2 by the ninth round and back to 6
+after the seventeenth, and the second from 24 to 8 by the fourth:
+
+::
+
+    narrowed nets by round, CK35    15 8 4 5 5 4 4 4 3 2 2 2 2 3 7 7 6 6
+    narrowed nets by round, CK35S2  24 9 12 8 8
+
+Run CM35S2, with 182 trunk nets, had ended the trunk repair with every
+trunk at the rule after nine rounds. Run R40, ``make signoff
+SIGNOFF_ARGS=--record`` of commit b62b71d from a clean checkout and an
+empty build folder, followed run CK35S2 and was in the fourth round of the
+trunk repair when the release work stopped, so no record run, release run
+or tag was made for release 1.5.
+
+6. Unchecked and open
+=====================
+
+* The record run, the release run and the tag of release 1.5 (section 5).
+* The trunk repair on a tree of about 190 trunk nets: fewer levels (the
+  aim at 0.19 ns with the routed repair mending more nets, run CN35 was
+  stopped before it) or a rule only above the leaf drivers would be the
+  next attempts, and the second needs the plan's trunk rule changed.
+* The band receives ``clk`` 0.172 ns after the court in run CM35S2, against
+  0.1 ns. No branch was built from the reach tables (design review DR-58).
+* The spares were not taken through sign-off, and no trial metal-only fix
+  was made (DR-69, DR-71).
+* Mutant 22 survives the core reset bench (verification plan, section 9).

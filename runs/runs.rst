@@ -237,6 +237,18 @@ K37     (tree)     trunk repair    -0.421    ..          +0.117  ..        0    
 R38     3551397    sign-off        +0.605    0.00        +0.112  ..        0      462,703 um2   ``r18_port0_court.rst``
 I5      3551397    IR drop         ..        ..          ..      ..        ..     ..            ``r18_port0_court.rst``
 R39     6d325f0    release         +0.605    0.00        +0.112  ..        0      462,703 um2   ``r18_port0_court.rst``
+CT1     7d77b58    sign-off        +0.605    0.00        +0.112  ..        0      ..            ``r19_clock_reach.rst``
+CS35    (tree)     global route    -1.370    ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+CS35S2  (tree)     detail route    -0.188    -0.188      +0.107  ..        ..     ..            ``r19_clock_reach.rst``
+CR35    15d943a    clock tree      ..        ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+CR35S2  15d943a    clock tree      ..        ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+CN35    787b89d    routed repair   -0.702    ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+CN35S2  787b89d    routed repair   +0.498    ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+CM35    787b89d    routed repair   +0.734    ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+CM35S2  787b89d    sign-off        +0.199    0.00        +0.049  ..        0      ..            ``r19_clock_reach.rst``
+CK35    93aa918    trunk repair    +0.058    0.00        +0.165  ..        0      ..            ``r19_clock_reach.rst``
+CK35S2  93aa918    trunk repair    +0.084    0.00        +0.147  ..        0      ..            ``r19_clock_reach.rst``
+R40     b62b71d    trunk repair    ..        ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -387,4 +399,17 @@ run CZ35S2's final DEF byte for byte, run I5 is sign-off's power and IR
 groups on run R38's build with the met5 straps fed at their ends only
 (0.24%, 4.36 mV), and run R39 is the sign-off command's release run on
 commit 6d325f0, which adds run R38's records, with run R38's build.
+
+Run CT1 is release 1.4's layout built again from commit 7d77b58 on the
+second seed, whose sign-off slack equals run R38's, with the clock
+transition check on sign-off's parasitics. Runs CS35 to CK35S2 are the
+layout runs of the clock plan (``r19_clock_reach.rst``): CS with the tree's
+aim at 0.12 ns, CR with repeaters after the tree, CN with the drivers sized
+after the tree and the clock nets mended in the routed repair, CM as CN
+with the aim at 0.16 ns (set in the environment on commit 787b89d), and CK
+the configuration after the review. Their WNS and hold are after the
+routed repair, or sign-off's for CM35S2; CN35, CN35S2 and CM35 were stopped
+in the routed repair, and CK35 and CK35S2 in the trunk repair. Run R40 is
+``make signoff SIGNOFF_ARGS=--record`` of commit b62b71d from a clean
+checkout, stopped in the trunk repair.
 
