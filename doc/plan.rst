@@ -809,7 +809,12 @@ at ss. The worst is the input of the root buffer, driven from the ``clk``
 port by the constraints' driving cell. The band still receives ``clk``
 0.172 ns after the court at ss: the tree builder balances on placement
 estimates, and routing adds more to the band's long branches than to the
-court's. The clock transition check of section 11 reads every clock pin in
+court's. The aim of 0.16 ns deepens the tree to 179 to 194 trunk nets,
+against 101 at 0.19 ns. Run CM35S2's trunk repair brought 182 of them to
+the rule in nine rounds, but the configuration as committed left six and
+eight trunks narrowed on the two seeds after 17 and 4 rounds of about 10
+minutes each (runs CK35 and CK35S2), so the trunk rule is not yet shown on
+it. The clock transition check of section 11 reads every clock pin in
 sign-off's parasitics at each corner, since sign-off's own electrical group
 judges clock pins only against the 0.8 ns data limit (``signoff/pending``).
 
