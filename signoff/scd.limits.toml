@@ -66,10 +66,10 @@ output_ns = [0.0, 18.0]
 driver    = "sky130_fd_sc_hd__buf_2"
 load_ff   = 10
 
-# sustained run-length workload at the planned expansion width of 8
+# sustained run-length workload: W updates a cycle at the planned expansion width of 8
 [[goal]]
 figure = "bench_updates_per_cycle"
-min    = 7.6
+min    = 8.0
 
 # spike acceptance to first update, no contention
 [[goal]]

@@ -123,10 +123,10 @@
       single  = 1'b1;
       for (int s = first; s < i; s++) single &= one_group(s);
       kind    = single ? ", one group a list" : "";
-      $display("spikes %0d to %0d (source %0d first): %0d updates in %0d cycles, %0.2f a cycle%s",
+      $display("spikes %0d to %0d (source %0d first): %0d updates in %0d cycles, %0.4f a cycle%s",
                first, i - 1, spike_word[first][9:0], updates, cycles, rate, kind);
-      if (rate < 0.95 * real'(lanes))
-        fail($sformatf("spikes %0d to %0d (source %0d first) give %0.2f updates a cycle, below 0.95 of %0d lanes",
+      if (updates < longint'(lanes) * cycles)
+        fail($sformatf("spikes %0d to %0d (source %0d first) give %0.4f updates a cycle, below the %0d lanes",
                        first, i - 1, spike_word[first][9:0], rate, lanes));
       if (single && cycles > longint'(i - first))
         fail($sformatf("spikes %0d to %0d (source %0d first) of one group each take %0d cycles, more than one a spike",
@@ -155,11 +155,11 @@
     if (spike_next != spike_word.size()) fail("workload ended before its last spike");
     rate = real'(transfer_count) / real'(transfer_last - transfer_first + 1);
     $display("%0d updates in %0d cycles at %0d lanes", transfer_count, transfer_last - transfer_first + 1, lanes);
-    $display("FIGURE updates_per_cycle %0.2f", rate);
-    if (rate < 0.95 * real'(lanes))
-      fail($sformatf("%0.2f updates a cycle is below 0.95 of %0d lanes", rate, lanes));
+    $display("FIGURE updates_per_cycle %0.4f", rate);
+    if (longint'(transfer_count) < longint'(lanes) * (transfer_last - transfer_first + 1))
+      fail($sformatf("%0.4f updates a cycle is below the %0d lanes", rate, lanes));
     if (rate > real'(lanes))
-      fail($sformatf("%0.2f updates a cycle is above the %0d lanes of STATUS.lanes", rate, lanes));
+      fail($sformatf("%0.4f updates a cycle is above the %0d lanes of STATUS.lanes", rate, lanes));
     section_rates();
   endtask
 
