@@ -83,7 +83,9 @@ Clock      Frequency   Period    Domain
 Every APB transfer is passed to the ``clk`` domain and back, and the
 handshake needs at least three rising edges of ``clk`` in every ``pclk``
 period, so ``clk`` must run at least three times as fast as ``pclk``. While
-``clk`` is stopped an APB transfer does not complete.
+``clk`` is stopped, a transfer that the core has not answered waits, and one
+that meets a core reset ends with ``apb_pslverr`` (Olomao-SCD interface
+specification, section 9.1).
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. The table gives what each does alone

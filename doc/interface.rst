@@ -158,7 +158,9 @@ edge. The sender may change or withdraw an offer at any edge at which it was not
 taken. ``spk_ready`` comes from a register. It is low while the core logic is in
 reset and while the block is disabled. When enabled, the block takes a spike at
 every edge for as long as its internal buffers have room, so a stream of spikes
-can be accepted at one per cycle.
+can be accepted at one per cycle. A write to CTRL.enable reaches the core more
+than two ``pclk`` cycles before it completes, and ``spk_ready`` follows it
+within 2 cycles after that, rising only while the buffers have room.
 
 Spikes are processed in acceptance order. The lookup uses the descriptor of
 ``spk_src``, and every update of the spike carries ``spk_ts``.
@@ -173,8 +175,11 @@ Each of the 16 bank ports is a valid/ready link behind its own 16-entry queue.
 An update is transferred at a rising edge of ``clk`` at which ``bank_valid[b]``
 and ``bank_ready[b]`` are both high. While ``bank_valid[b]`` is high and the
 update has not been taken, ``bank_index``, ``bank_weight`` and ``bank_ts`` of
-that bank are held. ``bank_valid`` is low while the core logic is in reset.
-The payload bits of a bank whose ``bank_valid`` is low carry no meaning.
+that bank are held. ``bank_valid[b]`` stays high until its update is taken,
+except at a core reset. ``bank_valid`` is low while the core logic is in reset.
+The update offered on a bank port is one of the 16 in its queue, and an update
+is offered on its port from the edge that writes it into an empty queue. The
+payload bits of a bank whose ``bank_valid`` is low carry no meaning.
 
 6.2 Order
 ---------
@@ -201,7 +206,8 @@ targets the same bank, and the queue of its bank held fewer than 16 updates at
 the start of the cycle. Granted lanes are written into their queues. When any
 lane with an update still to issue is not granted, the group stalls and the
 remaining lanes are checked again in the next cycle, so that each update is
-written exactly once. A bank whose ``bank_ready`` is held low therefore stops
+written exactly once. Each cycle of a stall delays every later group by that
+one cycle. A bank whose ``bank_ready`` is held low therefore stops
 the whole decoder once its queue is full.
 
 6.4 Throughput and latency
@@ -233,7 +239,9 @@ bank port, when the block was idle and every ``bank_ready`` is high. It is at
 most 10 cycles for every list whose first two words emit a target, whatever
 its encoding and segment lengths. For a bitmap list that is a list whose first
 map word has a bit set. Words that emit nothing are read two a cycle like any
-other, so a list that begins with empty words takes longer.
+other. A list whose first target comes from word m, counted from 0 with the
+mask of a bitmap list as word 0, has a latency of at most 10 + m/2 cycles,
+rounded down.
 
 7. Registers
 ============
@@ -317,7 +325,9 @@ The port is an APB4 slave without ``pprot``. A transfer has a setup phase and an
 access phase, and the access phase lasts until ``apb_pready`` is high. Every
 transfer is passed to the core clock domain and back, so a transfer takes
 several ``pclk`` cycles. Without a reset, every transfer completes within 16
-``pclk`` cycles of its setup phase. The handshake needs at least three rising
+``pclk`` cycles of its setup phase, counted in rising edges of ``pclk`` from
+the edge that samples the setup phase to the edge that samples
+``apb_pready`` high. The handshake needs at least three rising
 edges of ``clk`` in every ``pclk`` period, which the 80 MHz and 25 MHz clocks
 give. ``apb_prdata`` carries the read data in the
 cycle in which ``apb_pready`` is high for a read that ends without an error, and
@@ -353,8 +363,10 @@ after ``rst_n`` rises are carried out normally, although the first of them can
 wait up to 8 ``pclk`` cycles longer than usual while an acknowledge of an
 aborted request dies away. A transfer that is open when ``rst_n`` falls, or
 that starts while the core is in reset or less than 5 ``pclk`` cycles after
-``rst_n`` rises, completes within 24 ``pclk`` cycles of the later of its setup
-phase and the fall of ``rst_n``.
+``rst_n`` rises, completes within 24 ``pclk`` cycles, counted in rising edges
+of ``pclk`` from the later of the edge that samples its setup phase and the
+first ``pclk`` edge after ``rst_n`` falls, to the edge that samples
+``apb_pready`` high.
 
 9.2 APB reset
 -------------
@@ -369,7 +381,8 @@ no effect, and no other word changes. A write that takes effect does so before
 the first transfer after ``presetn`` rises is carried out. That first
 transfer, even one whose setup phase is in the first ``pclk`` cycle, is
 carried out normally, although it can wait up to 8 ``pclk`` cycles longer than
-usual.
+usual, unless it starts less than 5 ``pclk`` cycles after ``rst_n`` rises,
+when section 9.1 gives its outcome.
 
 10. Requests that meet
 ======================
