@@ -51,8 +51,8 @@ DR-10   At 0.40 mm2 of cells the 45% core is 2,250 x     high      Outline and c
         1,406 um and the drawn array is 3.1 um too                 synthesized area, the pin map and the grid
         tall; two R0 rows cannot both keep the SRAM                rule; a failure to fit is reported as a
         edge grid rule.                                            floorplan miss without changing utilization.
-DR-11   W = 7 gives at most 7 updates a cycle, below     medium    The throughput goal is 0.95 W at the chosen     Sizing record in runs/
-        7.6.                                                       width.
+DR-11   W = 7 gives at most 7 updates a cycle, below     medium    The throughput goal is W updates a cycle at     Sizing record in runs/, and the bench's
+        the 8 that W = 8 gives.                                    the chosen width, and W is 8.                   workload run, which fails below W
 DR-12   An SDC without the end-of-life derate and with   medium    The constraints apply the grade change at each  Constraint target check, seen to fail on an SDC
         10% on the SRAMs passes the sign-off derate                corner, and a project check holds them to the   without the end-of-life derate
         bars.                                                      specification.

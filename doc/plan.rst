@@ -269,8 +269,8 @@ two synchronizer stages that the receiver waits before it samples the fields.
 The first synthesis at W = 8 counts the cells, and W is then set within 4 to 8
 to come nearest the estimate of 36,000 cells. The bank queues (3,584 storage
 bits) and the SRAM capture registers do not scale with W, while the expander,
-aligner and crossbar do. The throughput goal is 0.95 W at the chosen width
-(7.6 updates a cycle at W = 8). The count at each width tried is recorded in
+aligner and crossbar do. The throughput goal is W updates a cycle at the
+chosen width, as the requirements state (8 at W = 8). The count at each width tried is recorded in
 runs/. Every width from 4 to 8 stays below the estimate (28,893 to 32,393
 cells on the first full RTL), so W is 8. The RTL that meets the latency and
 throughput targets synthesizes to 33,647 cells and 339,793 um2.
