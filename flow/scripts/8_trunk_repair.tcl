@@ -654,8 +654,12 @@ while {1} {
         }
         incr round
 
+        # Every narrowed net of the round is routed again in one pass of the
+        # router. With a pass for each net, rounds of 15 to 24 nets on a tree
+        # of about 190 trunk nets took about 10 minutes (runs CK35 and CK35S2).
+        set temporary {}
+        set first {}
         dict for {name segments} $narrowed {
-            set temporary {}
             set areas {}
             foreach segment $segments {
                 lassign $segment index layer ruled x1 y1 x2 y2
@@ -678,10 +682,9 @@ while {1} {
                 lappend areas [list [expr {$ax1 - $window}] [expr {$ay1 - $window}] \
                     [expr {$ax2 + $window}] [expr {$ay2 + $window}]]
             }
-            set count [llength $temporary]
             set removed [remove_paths_near [$block findNet $name] $areas]
             puts "trunk repair round $round: $name routed again in [llength $areas] places,\
-                $removed paths taken off, $count temporary obstructions"
+                $removed paths taken off"
 
             # Where an earlier round left the net as it is now, the wires of the
             # other nets there are taken off too, and the router draws with
@@ -694,7 +697,6 @@ while {1} {
             # and over the slew limit. The other trunks keep their wires: taken
             # off with the rest, a sibling trunk came back narrowed beside the
             # supply straps (run K7), and two data pins went over the slew limit (run K16).
-            set first {}
             if {[dict exists $seen $name] && [narrowed_key $segments] in [dict get $seen $name]} {
                 set neighbours 0
                 foreach net [$block getNets] {
@@ -716,13 +718,13 @@ while {1} {
                 set first [list -or_seed $round]
                 puts "trunk repair round $round: wires of $neighbours nets near $name taken off"
             }
-
-            hold_trunk_layers
-            set drc_report $flow_dir/reports/8_trunk_drc.rpt
-            route_detail $drc_report {*}$first
-            foreach obstruction $temporary {
-                odb::dbObstruction_destroy $obstruction
-            }
+        }
+        puts "trunk repair round $round: [llength $temporary] temporary obstructions"
+        hold_trunk_layers
+        set drc_report $flow_dir/reports/8_trunk_drc.rpt
+        route_detail $drc_report {*}$first
+        foreach obstruction $temporary {
+            odb::dbObstruction_destroy $obstruction
         }
         # Data wires taken off near a trunk can come back drawn far round the
         # crowded edge channels: in run R27's layout, repaired with the nets near
