@@ -88,8 +88,8 @@ set_output_delay {*}$pclk_arrival -min 0.0                                 $pclk
 # Resets
 # ---------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only its synchronizer and the core-reset
-# flag. Its wire is bounded by one clk period and has no hold check.
+# rst_n is asynchronous and reaches only its synchronizer. Its wire is
+# bounded by one clk period and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 
@@ -132,3 +132,12 @@ set_false_path -hold -from [get_clocks clk] -to [marked_registers pclk *_sync.st
 # synchronizer stages after it, so one pclk period leaves a period spare.
 set_max_delay -ignore_clock_latency -from [marked_registers clk *.response_*] -to [get_clocks pclk] $pclk_period
 set_false_path -hold -from [marked_registers clk *.response_*] -to [get_clocks pclk]
+
+# The core's synchronized reset sets the core-reset flag of the APB side, and
+# two pclk stages follow the flag's release. Recovery and removal against pclk
+# mean nothing on this crossing, so one clk period bounds the wire instead and
+# it has no hold check.
+set core_reset_out  [marked_registers clk *u_core_reset.stage2*]
+set core_reset_flag [marked_registers pclk *u_apb.core_reset_flag*]
+set_max_delay -ignore_clock_latency -from $core_reset_out -to $core_reset_flag $clk_period
+set_false_path -hold -from $core_reset_out -to $core_reset_flag

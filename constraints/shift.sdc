@@ -92,7 +92,8 @@ set_output_delay {*}$pclk_arrival -min 0.0                                 $pclk
 # ---------------------------------------------------------------------------
 
 # rst_n is asynchronous and, with the synchronizer bypassed, drives the core
-# registers directly. Its wires are bounded by one period and have no hold check.
+# registers and the APB side's core-reset flag directly. Its wires are bounded
+# by one period and have no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 

@@ -83,7 +83,8 @@ Clock      Frequency   Period    Domain
 Every APB transfer is passed to the ``clk`` domain and back, and the
 handshake needs at least three rising edges of ``clk`` in every ``pclk``
 period, so ``clk`` must run at least three times as fast as ``pclk``. While
-``clk`` is stopped an APB transfer does not complete.
+``clk`` is stopped, a transfer that the core has not answered waits, unless
+the core is in reset, when it ends with ``apb_pslverr``.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. The table gives what each does alone
@@ -102,7 +103,10 @@ alone. Assertion needs no clock, and release takes two edges of the clock
 in the table. ``pclk`` must also run for the APB side to see the end of a
 core reset. Software must wait 5 ``pclk`` cycles after ``rst_n`` rises
 before its first APB transfer, because earlier transfers can end with
-``apb_pslverr``. The first transfer after ``presetn`` rises is carried out
+``apb_pslverr``. A core reset ends only at the synchronizer's second
+``clk`` edge, so if ``clk`` is stopped when ``rst_n`` rises, every transfer
+ends with ``apb_pslverr`` until ``clk`` runs, and the wait counts from the
+first ``clk`` edge. The first transfer after ``presetn`` rises is carried out
 normally. With ``scan_mode`` high both synchronizers are bypassed and the
 pins drive the resets directly, so ``scan_mode`` must be held at 0 in
 functional use.
@@ -174,29 +178,39 @@ under the same power (run I5), which leaves the chip level 2.76% (50 mV).
 6. Clock domain crossings
 =========================
 
-The only signals that cross between ``pclk`` and ``clk`` are the two
-resets, the request and acknowledge of the APB handshake and the request
-and response fields. Every synchronizer has two stages. Each crossing is
-bounded by a maximum delay of one period of the receiving clock, with
-``-ignore_clock_latency`` and a false path for hold, as the table shows.
+The reset pins enter through their synchronizers, and the signals that
+cross between ``pclk`` and ``clk`` are the core's synchronized reset, the
+request and acknowledge of the APB handshake and the request and response
+fields. Every synchronizer has two stages. Each crossing is bounded by a
+maximum delay with ``-ignore_clock_latency`` and a false path for hold, as
+the table shows.
 
-=====================  ========  ===================================  ======
-Source                 To        Structure                            Max ns
-=====================  ========  ===================================  ======
-``rst_n``              ``clk``   reset synchronizer ``u_core_reset``  12.5
-``rst_n``              ``pclk``  flag ``u_apb.core_reset_flag``,      12.5
-                                 then ``u_apb.u_core_reset_sync``
-``presetn``            ``pclk``  reset synchronizer ``u_apb_reset``   40.0
-``u_apb.req``          ``clk``   ``u_ctrl.u_req_sync``, resets to 1   12.5
-``u_ctrl.ack``         ``pclk``  ``u_apb.u_ack_sync``, resets to 1    40.0
-``u_apb.request_*``    ``clk``   held while ``req`` is high           12.5
-``u_ctrl.response_*``  ``pclk``  held while ``ack`` is high           40.0
-=====================  ========  ===================================  ======
+=========================  ========  ===================================  ======
+Source                     To        Structure                            Max ns
+=========================  ========  ===================================  ======
+``rst_n``                  ``clk``   reset synchronizer ``u_core_reset``  12.5
+``presetn``                ``pclk``  reset synchronizer ``u_apb_reset``   40.0
+``u_core_reset.stage2``    ``pclk``  sets ``u_apb.core_reset_flag``,      12.5
+                                     then ``u_apb.u_core_reset_sync``
+``u_apb.req``              ``clk``   ``u_ctrl.u_req_sync``, resets to 1   12.5
+``u_ctrl.ack``             ``pclk``  ``u_apb.u_ack_sync``, resets to 1    40.0
+``u_apb.request_*``        ``clk``   held while ``req`` is high           12.5
+``u_ctrl.response_*``      ``pclk``  held while ``ack`` is high           40.0
+=========================  ========  ===================================  ======
 
 The receiving side samples the fields two synchronizer stages after ``req``
-or ``ack``, so one period leaves a period spare. The crossings need no
-chip-level constraint, but ``rst_n`` and ``presetn`` must be treated there
-as asynchronous inputs.
+or ``ack``, so one period leaves a period spare. The core's synchronized
+reset sets the APB side's core-reset flag at once and releases it at a
+``pclk`` edge, which the two stages of ``u_apb.u_core_reset_sync`` follow.
+Its wire is held to one ``clk`` period, so that with ``clk`` running the
+flag is released at most 50 ns after ``rst_n`` rises (up to three ``clk``
+periods in the synchronizer, one of them for a metastable first stage, and
+one for the wire). The 5-cycle wait of section 3 allows up to 80 ns, since
+the APB side aborts transfers until the fourth ``pclk`` edge after the one
+that releases the flag. In scan mode the synchronizer is bypassed and
+``rst_n`` sets the flag directly. The crossings need no chip-level
+constraint, but ``rst_n`` and ``presetn`` must be treated there as
+asynchronous inputs.
 
 7. SRAM timing
 ==============

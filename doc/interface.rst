@@ -356,6 +356,11 @@ that starts while the core is in reset or less than 5 ``pclk`` cycles after
 ``rst_n`` rises, completes within 24 ``pclk`` cycles of the later of its setup
 phase and the fall of ``rst_n``.
 
+While ``clk`` is stopped after ``rst_n`` rises, the core stays in reset, so
+every transfer ends with ``apb_pslverr`` within that bound and has no effect,
+also when ``clk`` never starts again. The cycle counts after the rise of
+``rst_n`` then run from the first rising edge of ``clk`` instead.
+
 9.2 APB reset
 -------------
 

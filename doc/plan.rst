@@ -226,8 +226,10 @@ core request edge           the core acts on a rising edge of its synchronized `
                             the previous value resets to 1
 response data and error     registers without reset, loaded before ``ack`` rises
 ``ack`` synchronizer        resets to 1 on the APB side
-core-reset flag             ``pclk`` register set asynchronously by ``rst_n``, then
-                            synchronized; ends open transfers with an error
+core-reset flag             ``pclk`` register set asynchronously by the core's
+                            synchronized reset, then synchronized; ends open
+                            transfers, and every transfer while the core is in
+                            reset, with an error
 quiet period                8 ``pclk`` cycles after the flag clears and after an APB
                             reset, in which a new transfer waits before it raises
                             ``req``
@@ -240,7 +242,9 @@ After an APB reset it also covers a core that takes up to 16 ``clk`` edges to
 answer a request that it had already accepted. Transfers that meet the core
 reset itself end at once with an error. These rules were checked with a Murphi
 model of the handshake (section 11), which also shows that the handshake needs
-at least three ``clk`` edges in every ``pclk`` period.
+at least three ``clk`` edges in every ``pclk`` period. The model sets the flag
+from the pin and keeps ``clk`` running, so a core reset that a stopped ``clk``
+prolongs is covered by simulation alone.
 
 A table read returns its word over two 32-bit readback chains, one along
 channel A (W0, W2, L0, P0) and one along channel B (L1, W1, W3, P1), each
@@ -258,10 +262,15 @@ one word is on a chain at a time. The chains replace eight 32-bit words into
 the control block, so that 32 wires a chain run along each channel
 (section 8.4).
 
-The only signals that cross the domains are ``req``, ``ack``, the core-reset
-flag and the request and response fields. Every crossing is bounded by a
-maximum delay of one period of the receiving clock, which is well inside the
-two synchronizer stages that the receiver waits before it samples the fields.
+The only signals that cross the domains are ``req``, ``ack``, the core's
+synchronized reset and the request and response fields. Each handshake crossing
+is bounded by a maximum delay of one period of the receiving clock, which is
+well inside the two synchronizer stages that the receiver waits before it
+samples the fields. The core reset into the flag is held to one ``clk`` period,
+so that the APB side sees the end of a core reset within the wait that software
+keeps after ``rst_n`` rises. The flag follows the synchronized reset rather
+than the pin because a stopped ``clk`` holds the core in reset after ``rst_n``
+rises, and a request raised then would never be answered.
 
 7. Sizing
 =========

@@ -449,9 +449,12 @@ Bench                  Sweep and check                                         B
 =====================  ======================================================  ===============================
 
 On the RTL both benches pass in about a second each. With its broken input
-the core reset bench fails in 59 of the 128 rounds, among them all 32 whose
-first read starts after the second ``pclk`` edge, since the APB side then
-sees the reset end one cycle early and carries the read out. The APB reset
+the core reset bench fails in 37 of the 128 rounds, among them 16 of the 32
+whose first read starts after the second ``pclk`` edge, since the APB side
+then sees the reset end one cycle early and carries the read out. In the
+other 16 of those rounds ``rst_n`` rose so shortly before a ``pclk`` edge
+that the core's synchronizer releases the flag only after that edge, which
+hides the missing stage. The APB reset
 bench fails in 36 of the 64 rounds, every round in which ``presetn`` falls
 while ``apb_pready`` is high. The first error of each is given below.
 

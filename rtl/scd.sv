@@ -104,7 +104,7 @@ module scd
     scd_apb u_apb (
         .pclk           (pclk),
         .presetn        (apb_rst_n),
-        .core_rst_n     (rst_n),
+        .core_rst_n     (core_rst_n),
         .apb_psel       (apb_psel),
         .apb_penable    (apb_penable),
         .apb_pwrite     (apb_pwrite),

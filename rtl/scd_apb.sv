@@ -40,8 +40,8 @@ module scd_apb (
     logic       abort;
     logic       quiet;
 
-    // Set by any pulse on the raw core reset and cleared at the next pclk
-    // edge once the pin is high again.
+    // Follows the core's synchronized reset, not the pin, so that no request
+    // is raised while a stopped clk still holds the core in reset.
     always_ff @(posedge pclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_reset_flag <= 1'b1;

@@ -65,7 +65,13 @@ reason = "accesses are word aligned, so the APB decode ignores the two low addre
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb.core_reset_flag"]
-reason = "released through the core reset synchronizer, and in the pclk domain it sets the core-reset flag that u_apb.u_core_reset_sync follows"
+reason = "released through the core reset synchronizer; only scan mode, which bypasses it, lets the pin set u_apb.core_reset_flag directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+to     = ["u_apb.core_reset_flag"]
+reason = "the core's synchronized reset sets the core-reset flag in the pclk domain at once, and the flag's release at a pclk edge is followed by the two stages of u_apb.u_core_reset_sync"
 
 [[crossing]]
 scheme = "reset"
