@@ -324,12 +324,15 @@ DR-52   The APB row (107.6 um) is wider than gap 1/2     medium    The row stand
         (57.04 um at 34%), so 28 pins a side stand over            with five empty places round each clock and     tightest area was at the row (745.2, 1,421.4
         P0 and W2, whose nets must turn in the 6.66 um             its reset, 57.5 um wide against 55.2 um of      um); the trunk listing, which failed on ``pclk``
         north edge channel.                                        gap on the 35% outline.                         at every track without the empty places (CY35)
-DR-53   A core reset inside the macro's setup window     low       None. The strobes keep their asynchronous       Scan shift bench (``make scan-sim``), which
-        clears the chip select and write enable                    clear, which the scan exit needs (DR-54). With  failed on the synchronous clear with four table
-        asynchronously, which could leave a partial                the clocks stopped after shift, only the reset  words written after scan (CI on commit 0013a5b)
-        write.                                                     clears a shifted strobe before the first edge.
-                                                                   A synchronous clear was tried and let the
-                                                                   first edge write shifted data.
+DR-53   A core reset inside the macro's setup window     low       The address mux has a port select register of   Table write reset bench
+        clears the chip select and write enable                    its own, loaded with the strobe and set by the  (``make table-write-reset``), which steps the
+        asynchronously. The address mux followed the               core reset, so it holds the table access        fall of ``rst_n`` through a P0 write and fails
+        same strobe, so port 0's address moved to the              through the reset, and the address, data and    when ``addr0``, ``din0`` or ``wmask0`` move
+        datapath read address at that moment (P0 word              mask stay until the capture edge. The strobes   before the capture edge. Scan shift bench
+        0x015 to 0x1EA after a lookup of source 0x3D4),            keep their asynchronous clear, which the scan   (``make scan-sim``), which failed on the
+        and the macro could write the data to another              exit needs (DR-54). A synchronous clear was     synchronous clear (CI on commit 0013a5b).
+        word.                                                      tried and let the first edge after shift write
+                                                                   shifted data.
 DR-54   When ``scan_mode`` falls with ``rst_n`` high,    low       The interface specification, section 11, now    Scan shift bench: every word of all eight
         shifted data in the access registers can                   requires ``clk`` to stay stopped after shift    macros unchanged after scan and reset
         write a table word at the first edge.                      until ``rst_n`` is asserted, as the scan shift

@@ -55,12 +55,13 @@ Eight macros sit behind one wrapper, ``scd_sram``, and each is used on port 0
 alone. A table is read and written over APB only while the block is disabled
 and idle (interface specification, section 7.3), and the datapath reads it only
 while the block is enabled, so the two never need the macro in the same cycle.
-The wrapper selects port 0's address and chip select between the datapath read
-and the table access by the table mode (disabled and idle), which it registers
-beside the macro, so that the address pins see one mux. Port 1 is tied off
-(chip select inactive, clock low, address 0). Its chip select is wired to a tie
-cell of its own, and its clock, address and read data are left unconnected in
-the layout.
+The wrapper gives port 0 to the table access in the cycle after its access
+register loads, and to the datapath read at all other times. The address mux is
+steered by a port select register beside the macro, which loads with the access
+strobe, so that the address pins see one mux behind a register. Port 1 is tied
+off (chip select inactive, clock low, address 0). Its chip select is wired to a
+tie cell of its own, and its clock, address and read data are left unconnected
+in the layout.
 
 With both ports in use, every macro needed routing on all four sides: port 0's
 write bus on its bottom edge and its control on its west edge (in R0), and
@@ -91,11 +92,15 @@ budget (section 10.2) holds with them at sign-off.
 The registers that drive the port-0 address, data and mask pins for a table
 access have no reset, so that a core reset can drop a write but never move it
 to another word. The port select resets to the table access, which it already
-holds whenever a write can be under way. A table read takes one cycle more
-than before, through the access register, and a write is acknowledged as
-before, once the macro has captured it. The wrapper holds port 0's chip select
-inactive while ``scan_mode`` is high, so that scan shift and capture never read
-or write a table.
+holds whenever a write can be under way. The chip select and write enable come
+from the access strobes, which a core reset clears at once for the scan exit
+(interface specification, section 11), so a reset inside the macro's setup
+window can drop the write or turn it into a read of the same word, while the
+address, data and mask stay. A table read takes one cycle more than before,
+through the access register, and a write is acknowledged as before, once the
+macro has captured it. The wrapper holds port 0's chip select inactive while
+``scan_mode`` is high, so that scan shift and capture never read or write a
+table.
 
 Two consecutive list addresses, and four consecutive weight words, always lie
 in different macros. The sequencer therefore reads two list words a cycle and
@@ -651,14 +656,15 @@ corridors from this stage and the halo bands of section 8.2.
 ---------------
 
 Spare cells stand in the base layout, so that a fault found after tape-out
-can be fixed in the metal layers alone. The partial table write that design
-review DR-53 leaves open, where a core reset meets the macro's setup window,
-is the kind of fault meant. Its fix is a change to the access strobes of one
-memory wrapper and takes a register or two, one of them with the
-asynchronous clear that the strobes keep, a few two-input gates to merge the
-change into the chip select and write enable, an inverter, a multiplexer on
-a select and a buffer to drive the macro pin. A cluster holds that set once,
-with a tie cell of its own, as the table gives.
+can be fixed in the metal layers alone. A fault in the port-0 control of one
+memory wrapper is the kind meant, such as the table write that a core reset
+in the macro's setup window could move to another word in release 1.4's
+layout (design review DR-53). Such a fix takes a register or two, one of
+them with an asynchronous clear, which with its data and output inverted
+also stands for a register that a reset sets, a few two-input gates to
+merge the change into the chip select and write enable, an inverter, a
+multiplexer on a select and a buffer to drive the macro pin. A cluster
+holds that set once, with a tie cell of its own, as the table gives.
 
 ==============================  =====  ==========================================
 Cell                            Count  Use in a fix

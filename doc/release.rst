@@ -149,9 +149,14 @@ Read-data buffers        design repair adds buffers on some SRAM read-data
 Mutant 22                ``read_pending`` never reset survives the sign-off
                          draw; it is argued equivalent, not proved
                          (verification plan, section 8).
-Core reset in a write    a core reset asserted within the macro's setup
-                         window during a table write can still disturb that
-                         write (design review DR-53), as in release 1.3.
+Core reset in a write    a core reset asserted within the macro's setup window
+                         during a table write can write its data to the word at the
+                         datapath read address instead, since port 0's address mux
+                         follows the strobe that the reset clears (design review
+                         DR-53). Release 1.3 held the address in a register and
+                         could not move a write to another word. The RTL after this
+                         release holds the port select on the table access through
+                         the reset.
 IR drop estimate         the sign-off figure feeds the grid along every met5
                          strap and takes each SRAM at 5 mW. Fed only at both
                          ends of each strap, the block drops 0.24% (4.36 mV) (run

@@ -23,6 +23,7 @@ module scd_sram (
 
     logic        table_strobe;
     logic        table_write;
+    logic        table_port;
     logic [8:0]  table_addr_pin;
     logic [31:0] write_data_pin;
     logic [3:0]  write_mask_pin;
@@ -48,8 +49,20 @@ module scd_sram (
         end
     end
 
-    // The address, data and mask registers have no reset. A core reset can
-    // then drop a write but cannot move it to another word.
+    // The port select loads with the strobe, but a core reset sets it. It
+    // already selects the table access whenever a write can be under way, so
+    // a reset inside the macro's setup window moves the chip select and write
+    // enable but never the address.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_port <= 1'b1;
+        end else begin
+            table_port <= write | readback_select;
+        end
+    end
+
+    // No reset here. With the port select above, a core reset can drop a
+    // write but cannot move it to another word.
     always_ff @(posedge clk) begin
         if (write | readback_select) begin
             table_addr_pin <= write_addr;
@@ -95,17 +108,18 @@ module scd_sram (
     // -----------------------------------------------------------------------
 
     // Port 0 serves the table access in the cycle after its strobe loads and
-    // the datapath read at all other times. The control block starts an
-    // access only while the block is disabled and idle, so the two never
-    // meet, and the address pins see one mux behind a register. Both chip
-    // selects are held inactive in scan mode to keep shift and capture away
-    // from the table, and port 1 is tied off.
+    // the datapath read at all other times, and stays on the table access
+    // through a core reset. The control block starts an access only while
+    // the block is disabled and idle, so the two never meet, and the address
+    // pins see one mux behind a register. Both chip selects are held inactive
+    // in scan mode to keep shift and capture away from the table, and port 1
+    // is tied off.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
         .csb0   (~(table_strobe | read) | scan_mode),
         .web0   (~table_write),
         .wmask0 (write_mask_pin),
-        .addr0  (table_strobe ? table_addr_pin : read_addr),
+        .addr0  (table_port ? table_addr_pin : read_addr),
         .din0   (write_data_pin),
         .dout0  (read_port),
         .clk1   (1'b0),
