@@ -368,6 +368,11 @@ of ``pclk`` from the later of the edge that samples its setup phase and the
 first ``pclk`` edge after ``rst_n`` falls, to the edge that samples
 ``apb_pready`` high.
 
+While ``clk`` is stopped after ``rst_n`` rises, the core stays in reset, so
+every transfer ends with ``apb_pslverr`` within that bound and has no effect,
+also when ``clk`` never starts again. The cycle counts after the rise of
+``rst_n`` then run from the first rising edge of ``clk`` instead.
+
 9.2 APB reset
 -------------
 

@@ -55,12 +55,13 @@ Eight macros sit behind one wrapper, ``scd_sram``, and each is used on port 0
 alone. A table is read and written over APB only while the block is disabled
 and idle (interface specification, section 7.3), and the datapath reads it only
 while the block is enabled, so the two never need the macro in the same cycle.
-The wrapper selects port 0's address and chip select between the datapath read
-and the table access by the table mode (disabled and idle), which it registers
-beside the macro, so that the address pins see one mux. Port 1 is tied off
-(chip select inactive, clock low, address 0). Its chip select is wired to a tie
-cell of its own, and its clock, address and read data are left unconnected in
-the layout.
+The wrapper gives port 0 to the table access in the cycle after its access
+register loads, and to the datapath read at all other times. The address mux is
+steered by a port select register beside the macro, which loads with the access
+strobe, so that the address pins see one mux behind a register. Port 1 is tied
+off (chip select inactive, clock low, address 0). Its chip select is wired to a
+tie cell of its own, and its clock, address and read data are left unconnected
+in the layout.
 
 With both ports in use, every macro needed routing on all four sides: port 0's
 write bus on its bottom edge and its control on its west edge (in R0), and
@@ -91,11 +92,15 @@ budget (section 10.2) holds with them at sign-off.
 The registers that drive the port-0 address, data and mask pins for a table
 access have no reset, so that a core reset can drop a write but never move it
 to another word. The port select resets to the table access, which it already
-holds whenever a write can be under way. A table read takes one cycle more
-than before, through the access register, and a write is acknowledged as
-before, once the macro has captured it. The wrapper holds port 0's chip select
-inactive while ``scan_mode`` is high, so that scan shift and capture never read
-or write a table.
+holds whenever a write can be under way. The chip select and write enable come
+from the access strobes, which a core reset clears at once for the scan exit
+(interface specification, section 11), so a reset inside the macro's setup
+window can drop the write or turn it into a read of the same word, while the
+address, data and mask stay. A table read takes one cycle more than before,
+through the access register, and a write is acknowledged as before, once the
+macro has captured it. The wrapper holds port 0's chip select inactive while
+``scan_mode`` is high, so that scan shift and capture never read or write a
+table.
 
 Two consecutive list addresses, and four consecutive weight words, always lie
 in different macros. The sequencer therefore reads two list words a cycle and
@@ -226,8 +231,10 @@ core request edge           the core acts on a rising edge of its synchronized `
                             the previous value resets to 1
 response data and error     registers without reset, loaded before ``ack`` rises
 ``ack`` synchronizer        resets to 1 on the APB side
-core-reset flag             ``pclk`` register set asynchronously by ``rst_n``, then
-                            synchronized; ends open transfers with an error
+core-reset flag             ``pclk`` register set asynchronously by the core's
+                            synchronized reset, then synchronized; ends open
+                            transfers, and every transfer while the core is in
+                            reset, with an error
 quiet period                8 ``pclk`` cycles after the flag clears and after an APB
                             reset, in which a new transfer waits before it raises
                             ``req``
@@ -240,7 +247,9 @@ After an APB reset it also covers a core that takes up to 16 ``clk`` edges to
 answer a request that it had already accepted. Transfers that meet the core
 reset itself end at once with an error. These rules were checked with a Murphi
 model of the handshake (section 11), which also shows that the handshake needs
-at least three ``clk`` edges in every ``pclk`` period.
+at least three ``clk`` edges in every ``pclk`` period. The model sets the flag
+from the pin and keeps ``clk`` running, so a core reset that a stopped ``clk``
+prolongs is covered by simulation alone.
 
 A table read returns its word over two 32-bit readback chains, one along
 channel A (W0, W2, L0, P0) and one along channel B (L1, W1, W3, P1), each
@@ -258,10 +267,15 @@ one word is on a chain at a time. The chains replace eight 32-bit words into
 the control block, so that 32 wires a chain run along each channel
 (section 8.4).
 
-The only signals that cross the domains are ``req``, ``ack``, the core-reset
-flag and the request and response fields. Every crossing is bounded by a
-maximum delay of one period of the receiving clock, which is well inside the
-two synchronizer stages that the receiver waits before it samples the fields.
+The only signals that cross the domains are ``req``, ``ack``, the core's
+synchronized reset and the request and response fields. Each handshake crossing
+is bounded by a maximum delay of one period of the receiving clock, which is
+well inside the two synchronizer stages that the receiver waits before it
+samples the fields. The core reset into the flag is held to one ``clk`` period,
+so that the APB side sees the end of a core reset within the wait that software
+keeps after ``rst_n`` rises. The flag follows the synchronized reset rather
+than the pin because a stopped ``clk`` holds the core in reset after ``rst_n``
+rises, and a request raised then would never be answered.
 
 7. Sizing
 =========
@@ -642,14 +656,15 @@ corridors from this stage and the halo bands of section 8.2.
 ---------------
 
 Spare cells stand in the base layout, so that a fault found after tape-out
-can be fixed in the metal layers alone. The partial table write that design
-review DR-53 leaves open, where a core reset meets the macro's setup window,
-is the kind of fault meant. Its fix is a change to the access strobes of one
-memory wrapper and takes a register or two, one of them with the
-asynchronous clear that the strobes keep, a few two-input gates to merge the
-change into the chip select and write enable, an inverter, a multiplexer on
-a select and a buffer to drive the macro pin. A cluster holds that set once,
-with a tie cell of its own, as the table gives.
+can be fixed in the metal layers alone. A fault in the port-0 control of one
+memory wrapper is the kind meant, such as the table write that a core reset
+in the macro's setup window could move to another word in release 1.4's
+layout (design review DR-53). Such a fix takes a register or two, one of
+them with an asynchronous clear, which with its data and output inverted
+also stands for a register that a reset sets, a few two-input gates to
+merge the change into the chip select and write enable, an inverter, a
+multiplexer on a select and a buffer to drive the macro pin. A cluster
+holds that set once, with a tie cell of its own, as the table gives.
 
 ==============================  =====  ==========================================
 Cell                            Count  Use in a fix
