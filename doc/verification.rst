@@ -480,3 +480,94 @@ reset pulse while 32 or more are outstanding, and it depends on the phase of
 the traffic (``runs/r18_port0_court.rst``, run B1). ``scd_reset_apb_tb``
 checks the same rule independent of that phase. The locked bench is
 unchanged for this release, so its check stays as it is.
+
+10. Stream rate, stopped clock and table write
+==============================================
+
+Three more benches of the project's own run in CI in the simulator
+(``make rate-stream clock-stop table-write-reset``), each with a broken copy
+of the RTL that it must reject (``make rate-stream-bad clock-stop-bad
+table-write-reset-bad``). Each runs in about a second.
+
+``scd_rate_tb`` measures the sustained rate of the interface specification,
+section 6.4, at W = 8 on the four run-length lists below. Every segment
+starts in the bank after the last target of the segment before, every two
+consecutive words hold at least 8 targets, every list holds a multiple of 8
+targets, and no weight base is a multiple of 8. Each word is given as its
+first target and count.
+
+======  ===========  =========  ==============================================
+Source  Weight base  List base  Words
+======  ===========  =========  ==============================================
+195     6,247        39         (253, 50), (159, 6)
+306     15,044       56         (937, 40)
+232     1,980        42         (508, 1), (77, 7), (484, 1), (645, 7),
+                                (588, 1), (157, 7), (468, 1), (293, 7)
+84      1,876        20         (798, 4), (402, 4), (310, 4), (730, 4),
+                                (158, 4), (258, 4)
+======  ===========  =========  ==============================================
+
+The benches check the interface specification, sections 6.4 and 9.1, and
+the rule that no port accepts a transfer while the logic behind it is in
+reset, as listed below.
+
+=============================  ======================================================  ===============================
+Bench                          Sweep and check                                         Broken input
+=============================  ======================================================  ===============================
+``scd_rate_tb``                With the block enabled and idle and every               the head read of a later spike
+                               ``bank_ready`` high, a spike is offered at every        overriding the tail reads of
+                               edge, sources 195, 306, 195, 232, 84 and 306 three      the list that takes over the
+                               times over. Every update must match its target,         weight fetch
+                               weight and timestep, the 744 updates must take
+                               exactly 93 cycles from the first transfer to the
+                               last, and every cycle in between must carry 8.
+                               SPIKES, UPDATES, COLLISIONS and FULLSTALLS then read
+                               18, 744, 0 and 0.
+``scd_clock_stop_tb``          1,620 cases in which ``clk`` stops low, ``rst_n`` is    the APB side's core-reset flag
+                               low for 1 to 4 ``pclk`` cycles, a CTRL read, STATUS     taken from the ``rst_n`` pin
+                               read or CTRL write starts 5 to 9 cycles after the       instead of the core's own reset
+                               rise, and ``clk`` restarts at 80 MHz 4 to 30 cycles
+                               after that. The transfer must complete within 24
+                               ``pclk`` cycles of the restart, either carried out
+                               or with ``apb_pslverr``, and is never carried out
+                               before the restart. A read without error returns its
+                               register, and CTRL reads 1 after a write carried out
+                               and 0 after one that ended with ``apb_pslverr``. A
+                               CTRL and a STATUS read 5 cycles after the core
+                               leaves reset must be carried out. A transfer still
+                               open 64 cycles after the restart is reported as hung,
+                               and both resets then clear the bus for the next case.
+``scd_table_write_reset_tb``   With the block disabled and idle after a lookup of      port 0's address selected by the
+                               source 0x3D4, which leaves P0's datapath address at     table strobe, which the core
+                               0x1EA, the descriptor of source 0x02A (P0 word 0x015)   reset clears at once
+                               is written while ``rst_n`` falls in 0.25 ns steps from
+                               the setup phase to the end of the transfer, as timed
+                               by a write without reset, with ``pclk`` at one phase
+                               of ``clk`` (957 rounds). At P0's pins, ``addr0``,
+                               ``din0`` and ``wmask0`` must hold from the ``clk0``
+                               edge after which ``csb0`` and ``web0`` are both low
+                               until the next rising edge. The word then reads back
+                               new after a write without error and old or new after
+                               ``apb_pslverr``, and every other P0 word, read in the
+                               macro model, is unchanged. Every loaded word is read
+                               back at the end.
+=============================  ======================================================  ===============================
+
+The write is presented at P0's pins for one 12.5 ns period, so 50 rounds of
+the table write bench assert ``rst_n`` inside it, the last 0.15 ns before the
+capture edge, and the bench fails when none does. The macro model registers
+its inputs at the edge, so it cannot show a write to a word that was not
+addressed, and the pins are judged instead.
+
+On its broken input each bench fails with the first errors below. The rate
+bench counts 96 cycles for the 744 updates (7.75 a cycle), with no update in
+three cycles, and the clock stop bench finds 1,548 of the 1,620 transfers
+hung. The 72 that complete are those in which ``clk`` restarts before the APB
+side raises its request.
+
+.. code-block:: text
+
+   ERROR at 27968.750 ns: stream cycle 3 at 26756.250 ns carries 0 updates, expected 8, after 24 updates of spike 0 (source 195)
+   ERROR at 27968.750 ns: 744 updates took 96 cycles from the first transfer to the last, expected 93
+   ERROR at 7908.310 ns: case 3 (rst_n low 1 pclk cycles, CTRL read 5 cycles after the rise, clk restarted 7 cycles later): apb_pready still 0 64 pclk cycles after clk restarted
+   ERROR at 691156.350 ns: round 334 (rst_n fell 83.50 ns after the setup phase): addr0 left the write address 015 for 1ea with csb0 1 web0 1, 12.40 ns before the capture edge
