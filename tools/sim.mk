@@ -225,3 +225,55 @@ scan-sim-bad: $(PLACED) $(SCAN_SIM_DIR)/chains.f
 	    --fault $(SCAN_BAD_FAULT) --out $(SCAN_SIM_DIR)/bad/4_place_global.v
 	$(call sim_run,$(SCAN_SIM_DIR)/bad/sim.log,--top scd_scan_tb $(SIM_CELLS) $(SRAM_MODEL) $(SCAN_SIM_DIR)/bad/4_place_global.v $(TB_INCLUDES) tb/scd_scan_tb.sv -f $(SCAN_SIM_DIR)/chains.f)
 	$(call expect_fail,$(SCAN_SIM_DIR)/bad/sim.log,^ERROR.*chain [0-9]*: the pattern comes out after)
+
+# ---------------------------------------------------------------------------
+# Stream rate, clock stop and table write under reset
+# ---------------------------------------------------------------------------
+
+.PHONY: rate-stream rate-stream-bad clock-stop clock-stop-bad table-write-reset table-write-reset-bad
+
+RATE_DIR              ?= build/rate
+CLOCK_STOP_DIR        ?= build/clock-stop
+TABLE_RESET_DIR       ?= build/table-write-reset
+RATE_BENCH             = tb/scd_rate_tb.sv
+CLOCK_STOP_BENCH       = tb/scd_clock_stop_tb.sv
+TABLE_RESET_BENCH      = tb/scd_table_write_reset_tb.sv
+RATE_BAD_PATCH         = tests/cases/rate_head_override.patch
+CLOCK_STOP_BAD_PATCH   = tests/cases/apb_core_reset_from_pin.patch
+TABLE_RESET_BAD_PATCH  = tests/cases/table_address_follows_strobe.patch
+
+rate-stream:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RATE_DIR)/rtl/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH))
+	$(call expect_pass,$(RATE_DIR)/rtl/sim.log,RATE PASS)
+
+# A head read of a later spike overrides the tail reads of the list that
+# takes over the weight fetch, so its fourth group waits a cycle.
+rate-stream-bad:
+	$(call patched_rtl,$(RATE_DIR)/bad,$(RATE_BAD_PATCH))
+	$(call sim_run,$(RATE_DIR)/bad/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RATE_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH))
+	$(call expect_fail,$(RATE_DIR)/bad/sim.log,^ERROR at .*: 744 updates took [0-9]* cycles from the first transfer to the last. expected 93)
+
+clock-stop:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(CLOCK_STOP_DIR)/rtl/sim.log,--top scd_clock_stop_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(CLOCK_STOP_BENCH))
+	$(call expect_pass,$(CLOCK_STOP_DIR)/rtl/sim.log,CLOCK STOP PASS)
+
+# The APB side takes the end of the core reset from the rst_n pin, so a
+# request raised while clk is stopped is never seen by the core.
+clock-stop-bad:
+	$(call patched_rtl,$(CLOCK_STOP_DIR)/bad,$(CLOCK_STOP_BAD_PATCH))
+	$(call sim_run,$(CLOCK_STOP_DIR)/bad/sim.log,--top scd_clock_stop_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(CLOCK_STOP_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) $(CLOCK_STOP_BENCH))
+	$(call expect_fail,$(CLOCK_STOP_DIR)/bad/sim.log,^ERROR at .*: case [0-9]* .*: apb_pready still 0 64 pclk cycles after clk restarted)
+
+table-write-reset:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(TABLE_RESET_DIR)/rtl/sim.log,--top scd_table_write_reset_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(TABLE_RESET_BENCH))
+	$(call expect_pass,$(TABLE_RESET_DIR)/rtl/sim.log,TABLE WRITE RESET PASS)
+
+# Port 0's address follows the table strobe, which the core reset clears at
+# once, so addr0 moves to the datapath address while a write is presented.
+table-write-reset-bad:
+	$(call patched_rtl,$(TABLE_RESET_DIR)/bad,$(TABLE_RESET_BAD_PATCH))
+	$(call sim_run,$(TABLE_RESET_DIR)/bad/sim.log,--top scd_table_write_reset_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(TABLE_RESET_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) $(TABLE_RESET_BENCH))
+	$(call expect_fail,$(TABLE_RESET_DIR)/bad/sim.log,^ERROR at .*: round [0-9]* .*: addr0 left the write address)
