@@ -80,8 +80,6 @@ module scd_weight_align
     // in the next cycle, which keeps the popcount off the path from the list
     // macros.
     logic [11:0]         entry_targets  [COUNT_DEPTH];
-    logic                entry_wide     [COUNT_DEPTH];
-    logic                entry_wider    [COUNT_DEPTH];
     logic                entry_pending  [COUNT_DEPTH];
     logic                entry_first    [COUNT_DEPTH];
     logic                entry_last     [COUNT_DEPTH];
@@ -167,8 +165,7 @@ module scd_weight_align
         end
     end
 
-    // entry write, with the targets of both words added and the two
-    // thresholds of a list start compared on the way in
+    // entry write, with the targets of both words added
     logic [10:0]         pair_targets0;
     logic [10:0]         pair_targets1;
 
@@ -178,8 +175,6 @@ module scd_weight_align
     always_ff @(posedge clk) begin
         if (pair_valid) begin
             entry_targets[entry_write[1:0]]  <= 12'(pair_targets0) + 12'(pair_targets1);
-            entry_wide[entry_write[1:0]]     <= (pair_targets0 >= 11'd13) | (pair_targets1 >= 11'd13);
-            entry_wider[entry_write[1:0]]    <= (pair_targets0 >= 11'd17) | (pair_targets1 >= 11'd17);
             entry_first[entry_write[1:0]]    <= pair_first;
             entry_last[entry_write[1:0]]     <= pair_last;
             entry_tag[entry_write[1:0]]      <= pair_tag;
@@ -188,8 +183,6 @@ module scd_weight_align
         end
         if (sum_valid) begin
             entry_targets[sum_slot] <= 12'(sum_targets);
-            entry_wide[sum_slot]    <= 1'b1;
-            entry_wider[sum_slot]   <= 1'b1;
         end
     end
 
@@ -203,13 +196,15 @@ module scd_weight_align
     // the counts come no earlier than the expander gets the words. A list
     // takes over the sequencer in the cycle in which the one before it is
     // fully counted and read, and reads its first words beyond the head in
-    // that same cycle. Words read beyond the end of a list are dropped at
-    // the aligner.
+    // that same cycle. The entry counted in a cycle already steers that
+    // cycle's reads. Words read beyond the end of a list are dropped at the
+    // aligner.
+    localparam logic signed [17:0] AHEAD1 = 18'sd8 - 18'sd8 * SPECULATE;
+    localparam logic signed [17:0] AHEAD2 = 18'sd16 - 18'sd8 * SPECULATE;
+
     logic                fetch_active;
     logic                fetch_complete;
-    logic [16:0]         fetch_end;
-    logic [13:0]         fetch_need;
-    logic [13:0]         fetch_word;
+    logic signed [17:0]  fetch_left;
     logic [10:0]         fetch_addr;
     logic [TAG_BITS-1:0] fetch_tag;
 
@@ -217,11 +212,12 @@ module scd_weight_align
     logic                fetch_done;
     logic                absorb;
     logic                switching;
-    logic [16:0]         end_base;
-    logic [16:0]         end_next;
-    logic [13:0]         limit;
-    logic                continue1;
-    logic                continue2;
+    logic signed [17:0]  left_start;
+    logic signed [17:0]  left_more;
+    logic signed [17:0]  left_now;
+    logic                complete_now;
+    logic                needed1;
+    logic                needed2;
     logic                want1;
     logic                want2;
     logic [10:0]         issue_addr;
@@ -238,9 +234,6 @@ module scd_weight_align
     logic [1:0]          freed;
     logic                issue1;
     logic                issue2;
-    logic [13:0]         word_base;
-    logic [13:0]         word_base1;
-    logic [13:0]         word_base2;
     logic [TAIL_BITS:0]  tail_count;
     logic [TAIL_BITS:0]  tail_issued;
     logic [TAIL_BITS:0]  tail_read;
@@ -248,36 +241,31 @@ module scd_weight_align
 
     assign entry_valid = (entry_count != 3'd0) & ~entry_pending[entry_slot];
     assign entry_slot  = entry_read[1:0];
-    assign fetch_done  = ~fetch_active | (fetch_complete & (fetch_word >= fetch_need));
+    assign fetch_done  = ~fetch_active | (fetch_complete & (fetch_left < 18'sd8));
     assign absorb      = entry_valid & (~entry_first[entry_slot] | fetch_done);
     assign switching   = absorb & entry_first[entry_slot];
 
-    // The end is kept 7 above the last weight index, so that the words
-    // needed are the end divided by 8. The entry's offset carries the 7.
-    assign end_base = entry_first[entry_slot] ? 17'(entry_low[entry_slot]) : fetch_end;
-    assign end_next = end_base + 17'(entry_targets[entry_slot]);
+    // The weights counted from the next word to read on are kept 7 above,
+    // so that the words still needed are this count divided by 8. It goes
+    // below zero while words are read ahead of the count.
+    assign left_start   = $signed(18'(entry_low[entry_slot])) + $signed(18'(entry_targets[entry_slot])) - 18'sd8 * HEAD_WORDS;
+    assign left_more    = fetch_left + $signed(18'(entry_targets[entry_slot]));
+    assign left_now     = switching ? left_start : absorb ? left_more : fetch_left;
+    assign complete_now = absorb ? entry_last[entry_slot] : fetch_complete;
 
     // words still to read
-    assign limit     = fetch_complete ? fetch_need : fetch_need + 14'(SPECULATE);
-    assign continue1 = fetch_active & (fetch_word < limit);
-    assign continue2 = fetch_word + 14'd1 < limit;
+    assign needed1 = left_now >= 18'sd8;
+    assign needed2 = left_now >= 18'sd16;
+    assign want1   = (fetch_active | switching) & (needed1 | (~complete_now & (left_now >= AHEAD1)));
+    assign want2   = needed2 | (~complete_now & (left_now >= AHEAD2));
 
-    // A list that takes over reads on without its count, unless its first
-    // pair is also its last. Word 4 is then needed from 33 targets less the
-    // weight offset of the list, so it is read when either word holds 13 or
-    // more, and word 5 when either holds 17 or more. A map word pair reads
-    // both.
     always_comb begin
         if (switching) begin
-            want1       = ~entry_last[entry_slot] | entry_wide[entry_slot];
-            want2       = ~entry_last[entry_slot] | entry_wider[entry_slot];
             issue_addr  = pick_addr;
             issue_addr1 = pick_addr + 11'd1;
             issue_addr2 = pick_addr + 11'd2;
             issue_tag   = entry_tag[entry_slot];
         end else begin
-            want1       = continue1;
-            want2       = continue2;
             issue_addr  = fetch_addr;
             issue_addr1 = fetch_addr + 11'd1;
             issue_addr2 = fetch_addr + 11'd2;
@@ -285,12 +273,9 @@ module scd_weight_align
         end
     end
 
-    // The list head takes every bank, so a list start never waits. The head
-    // request arrives late from the descriptor macros, so everything else is
-    // prepared without it and it only overrides. The addresses after one and
-    // two reads are formed beside each source, so that the choice of list
-    // comes after the adders. Tail words read and not yet used or dropped
-    // are the difference of two registered counts.
+    // The addresses after one and two reads are formed beside each source,
+    // so that the choice of list comes after the adders. Tail words read and
+    // not yet used or dropped are the difference of two registered counts.
     assign pick_addr     = entry_addr[entry_slot];
     assign issue_bank1   = issue_addr[1:0];
     assign issue_bank2   = issue_addr1[1:0];
@@ -300,12 +285,70 @@ module scd_weight_align
     assign free1         = want1 & tail_room1;
     assign free2         = free1 & want2 & tail_room2;
     assign freed         = 2'(free1) + 2'(free2);
-    assign issue1        = free1 & ~head_valid;
-    assign issue2        = free2 & ~head_valid;
-    assign word_base     = switching ? 14'(HEAD_WORDS) : fetch_word;
-    assign word_base1    = switching ? 14'(HEAD_WORDS + 1) : fetch_word + 14'd1;
-    assign word_base2    = switching ? 14'(HEAD_WORDS + 2) : fetch_word + 14'd2;
 
+    // -----------------------------------------------------------------------
+    // Read order
+    // -----------------------------------------------------------------------
+
+    // A head takes every bank. A head that meets a tail read waits in a hold
+    // queue, and its list can still start on time from the capture register
+    // after one cycle of waiting. A word that the counted targets need goes
+    // ahead of held heads, because the group that uses it comes before the
+    // first group of any later list, but never ahead of the head of its own
+    // list. A word read ahead of the count goes first only while no head is
+    // held. Heads are numbered in the order of the list sequencer's tags.
+    logic                tail_first;
+    logic                own_head;
+    logic                head_go;
+    logic [13:0]         go_base;
+    logic [TAG_BITS-1:0] head_tag;
+    logic [1:0]          hold_valid;
+    logic [1:0]          hold_valid_next;
+    logic [1:0]          hold_count;
+    logic                hold_shift;
+    logic [13:0]         hold_base [2];
+
+    assign own_head   = head_tag == issue_tag;
+    assign tail_first = free1 & (~hold_valid[0] | (needed1 & ~own_head));
+    assign issue1     = tail_first;
+    assign issue2     = free2 & tail_first;
+    assign head_go    = ~tail_first & (hold_valid[0] | head_valid);
+    assign go_base    = hold_valid[0] ? hold_base[0] : head_base;
+
+    // held heads, oldest first, with a new one behind them
+    assign hold_shift      = head_go & hold_valid[0];
+    assign hold_count      = 2'(hold_valid[0]) + 2'(hold_valid[1]);
+    assign hold_valid_next = hold_shift    ? {hold_valid[1] & head_valid, hold_valid[1] | head_valid}
+                           : hold_valid[0] ? {hold_valid[1] | head_valid, 1'b1}
+                           :                 {1'b0, head_valid & ~head_go};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= '0;
+            head_tag   <= '0;
+        end else begin
+            hold_valid <= hold_valid_next;
+            if (head_go) begin
+                head_tag <= head_tag + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (hold_shift) begin
+            hold_base[0] <= hold_valid[1] ? hold_base[1] : head_base;
+            hold_base[1] <= head_base;
+        end else begin
+            if (~hold_valid[0]) begin
+                hold_base[0] <= head_base;
+            end
+            if (~hold_valid[1]) begin
+                hold_base[1] <= head_base;
+            end
+        end
+    end
+
+    // fetch state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_read   <= '0;
@@ -322,15 +365,13 @@ module scd_weight_align
 
     always_ff @(posedge clk) begin
         if (absorb) begin
-            fetch_end      <= end_next;
-            fetch_need     <= end_next[16:3];
             fetch_complete <= entry_last[entry_slot];
         end
         if (switching) begin
             fetch_tag <= entry_tag[entry_slot];
         end
-        fetch_word <= (head_valid | ~free1) ? word_base : free2 ? word_base2 : word_base1;
-        fetch_addr <= (head_valid | ~free1) ? issue_addr : free2 ? issue_addr2 : issue_addr1;
+        fetch_left <= left_now - (~tail_first ? 18'sd0 : free2 ? 18'sd16 : 18'sd8);
+        fetch_addr <= ~tail_first ? issue_addr : free2 ? issue_addr2 : issue_addr1;
     end
 
     // -----------------------------------------------------------------------
@@ -346,15 +387,15 @@ module scd_weight_align
     logic [8:0]          addr_pin  [4];
 
     // Weight word w is word w[10:2] of bank w[1:0].
-    assign head_bank0 = head_base[4:3];
-    assign head_row   = head_base[13:5];
+    assign head_bank0 = go_base[4:3];
+    assign head_row   = go_base[13:5];
     assign issue_row1 = issue_addr[10:2];
     assign issue_row2 = issue_addr1[10:2];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            read_next[b] = head_valid | (free1 & (issue_bank1 == 2'(b))) | (free2 & (issue_bank2 == 2'(b)));
-            if (head_valid) begin
+            read_next[b] = head_go | (issue1 & (issue_bank1 == 2'(b))) | (issue2 & (issue_bank2 == 2'(b)));
+            if (head_go) begin
                 addr_next[b] = head_row + 9'(2'(b) < head_bank0);
             end else if (issue_bank1 == 2'(b)) begin
                 addr_next[b] = issue_row1;
@@ -409,7 +450,7 @@ module scd_weight_align
                 tail_stage_two[s]   <= 1'b0;
             end
         end else begin
-            head_stage_valid[0] <= head_valid;
+            head_stage_valid[0] <= head_go;
             tail_stage_valid[0] <= issue1;
             tail_stage_two[0]   <= issue2;
             for (int s = 1; s < 3; s++) begin
@@ -421,7 +462,7 @@ module scd_weight_align
     end
 
     always_ff @(posedge clk) begin
-        head_stage_low[0]  <= head_base[2:0];
+        head_stage_low[0]  <= go_base[2:0];
         head_stage_bank[0] <= head_bank0;
         tail_stage_bank[0] <= issue_bank1;
         tail_stage_tag[0]  <= issue_tag;
@@ -522,6 +563,8 @@ module scd_weight_align
     logic [2:0]          window_start_slot;
     logic [2:0]          head_count_up;
     logic [2:0]          head_count_down;
+    logic [2:0]          head_count_next;
+    logic                head_held_next;
     logic [3:0]          head_claimed;
     logic                head_ready_next;
     logic [2:0]          head_write;
@@ -529,6 +572,8 @@ module scd_weight_align
     logic                head_held;
     logic                head_pop;
     logic [2:0]          start_slot;
+    logic                start_queued;
+    logic                window_queued;
     logic                start_ok;
 
     logic [31:0]         tail_data [TAIL_DEPTH];
@@ -559,13 +604,16 @@ module scd_weight_align
     assign head_read1        = (head_read == 3'(HEAD_DEPTH - 1)) ? 3'd0 : head_read + 3'd1;
     assign head_next         = head_pop ? head_read1 : head_read;
     assign start_slot        = head_held ? head_read1 : head_read;
-    assign start_ok          = head_count > 3'(head_held);
+    assign start_queued      = head_count > 3'(head_held);
+    assign start_ok          = start_queued | head_stage_valid[2];
     assign window_head_read1 = (window_head_read == 3'(HEAD_DEPTH - 1)) ? 3'd0 : window_head_read + 3'd1;
     assign window_start_slot = head_held ? window_head_read1 : window_head_read;
 
     assign head_count_up   = head_count + 3'(head_stage_valid[2]);
     assign head_count_down = head_count_up - 3'd1;
-    assign head_claimed    = 4'(head_count) + head_in_flight;
+    assign head_count_next = head_pop ? head_count_down : head_count_up;
+    assign head_held_next  = head_held | (take & current_start);
+    assign head_claimed    = 4'(head_count) + head_in_flight + 4'(hold_count);
     assign head_ready_next = head_pop ? (~head_valid | (head_claimed < 4'(HEAD_DEPTH)))
                                       : (head_claimed + 4'(head_valid) < 4'(HEAD_DEPTH));
 
@@ -576,18 +624,18 @@ module scd_weight_align
             head_write       <= '0;
             head_count       <= '0;
             head_held        <= 1'b0;
+            window_queued    <= 1'b0;
             head_ready       <= 1'b1;
         end else begin
             head_read        <= head_next;
             window_head_read <= head_next;
-            head_ready       <= head_ready_next;
+            head_ready       <= head_ready_next & ~hold_valid_next[1];
             if (head_stage_valid[2]) begin
                 head_write <= (head_write == 3'(HEAD_DEPTH - 1)) ? 3'd0 : head_write + 3'd1;
             end
-            head_count <= head_pop ? head_count_down : head_count_up;
-            if (take & current_start) begin
-                head_held <= 1'b1;
-            end
+            head_count       <= head_count_next;
+            head_held        <= head_held_next;
+            window_queued    <= head_count_next > 3'(head_held_next);
         end
     end
 
@@ -623,12 +671,11 @@ module scd_weight_align
         end
     end
 
-    // The tail words read so far are counted apart from the queue pointers,
-    // and the late head request only stops the count.
+    // The tail words read so far are counted apart from the queue pointers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tail_issued <= '0;
-        end else if (~head_valid) begin
+        end else if (tail_first) begin
             tail_issued <= tail_issued + (TAIL_BITS+1)'(freed);
         end
     end
@@ -714,9 +761,10 @@ module scd_weight_align
     logic                same_ok;
     logic                same_span_ok;
 
-    assign start_offset = head_entry_low[start_slot % 3'(HEAD_DEPTH)];
+    assign start_offset = start_queued ? head_entry_low[start_slot % 3'(HEAD_DEPTH)] : head_stage_low[2];
     assign start_room   = 4'd8 - 4'(start_offset);
-    assign start_window = {head_data[window_start_slot % 3'(HEAD_DEPTH)][1], head_data[window_start_slot % 3'(HEAD_DEPTH)][0]};
+    assign start_window = window_queued ? {head_data[window_start_slot % 3'(HEAD_DEPTH)][1], head_data[window_start_slot % 3'(HEAD_DEPTH)][0]}
+                                       : {bank_data[head_stage_bank[2] + 2'd1], bank_data[head_stage_bank[2]]};
 
     assign in_head      = position < 3'(HEAD_WORDS - 1);
     assign at_head_end  = position == 3'(HEAD_WORDS - 1);
@@ -825,7 +873,9 @@ module scd_weight_align
         end
         lane_ts     <= current_ts;
         lane_window <= current_start ? start_window : same_window;
-        lane_offset <= current_start ? head_entry_low[window_start_slot % 3'(HEAD_DEPTH)] : window_offset;
+        lane_offset <= ~current_start ? window_offset
+                     : window_queued  ? head_entry_low[window_start_slot % 3'(HEAD_DEPTH)]
+                     :                  head_stage_low[2];
     end
 
     always_comb begin
@@ -834,7 +884,7 @@ module scd_weight_align
         end
     end
 
-    assign busy = (|lane_valid) | skid_full | (entry_count != 3'd0) | ~fetch_done
+    assign busy = (|lane_valid) | skid_full | (entry_count != 3'd0) | ~fetch_done | hold_valid[0]
                 | head_stage_valid[0] | head_stage_valid[1] | head_stage_valid[2]
                 | tail_stage_valid[0] | tail_stage_valid[1] | tail_stage_valid[2];
 
