@@ -184,11 +184,39 @@ Weights are stored in emission order, so the weights of a list are one
 sequential run of nibbles from the list's weight base. The first four weight
 words of every list are read as soon as its descriptor is known and kept in a
 head queue, in list order. The later words of a list are fetched in order, by
-the target counts that the aligner takes from the list words as they arrive.
-A new list takes over that fetch in the cycle in which the previous list is
-fully counted and fetched, so that lists follow each other without a bubble
-whatever the offset of their weight base. Words fetched beyond the end of a
-list are dropped.
+the target counts that the aligner takes from the list words as they arrive,
+and up to four words ahead of the count while the list is not fully counted.
+The list word counted in a cycle already steers that cycle's reads. A new list
+takes over the fetch in the cycle in which the previous list is fully counted
+and fetched. Words fetched beyond the end of a list are dropped, up to two a
+cycle, once the next list has started at the aligner.
+
+A head read takes all four banks, so in each cycle either a head or the tail
+fetch reads. The group that spans into word 4 of a list reaches the aligner
+three cycles after the list's first group, and a tail word reaches the tail
+queue four cycles after its read. A list that starts at the lowest latency
+therefore reads word 4 in the cycle in which it takes over the fetch, and
+every later word in time only if heads do not take the cycles it needs. The
+reads are ordered as follows:
+
+* A head that meets a tail read waits in a hold queue of two entries. Its
+  list still starts on time after one cycle of waiting, because the first
+  group of a list takes its head words straight from the capture register
+  when they have not yet reached the head queue.
+* A word needed by the targets counted so far goes ahead of held heads. Its
+  group comes before the first group of any later list, so the held heads
+  keep their time. The head of the list being fetched is the one exception.
+* A word read ahead of the count goes ahead of a new head only while no head
+  is held, so that no head waits a second cycle for a word that may not be
+  needed.
+* While two heads are held, the list sequencer starts no list.
+
+With this order no weight read of a collision-free run-length stream comes
+too late for its group, whatever the offset of the weight base, including
+the first list after idle and a list that takes over after a short list. A
+list can still wait one cycle at its fourth group when the list before it
+read four words beyond its end, because that list's last word and those four
+take three cycles to drop.
 
 5. Flow control, collisions and order
 =====================================
