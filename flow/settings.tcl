@@ -643,8 +643,11 @@ set scene_modes            {func shift}
 set clock_ports            {clk pclk}
 set clock_max_skew         0.20
 # Slew aim of the tree builder at the register clock pins at the slow
-# corner, which it doubles at the inputs of its own buffers
-set clock_sink_slew        [setting_from_env CLOCK_SINK_SLEW 0.16]
+# corner, which it doubles at the inputs of its own buffers. At 0.16 ns the
+# tree had about 190 trunk nets, and the trunk repair did not finish on
+# either seed (runs CK35 and CK35S2); at 0.19 ns it has 112, and the routed
+# repair brings every clock pin under the limit (run TN35S2).
+set clock_sink_slew        [setting_from_env CLOCK_SINK_SLEW 0.19]
 set clock_cluster_size     24
 # The SRAM clock pins lie across the halo from the rows, where a shared leaf
 # net gave them 0.18 ns at the typical corner, so each gets a driver of its own.
