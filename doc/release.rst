@@ -101,7 +101,8 @@ Static IR drop                 0.035% (0.634 mV), an estimate; 0.24% (4.36 mV)
 Power                          104.8 mW on the sustained workload
 Timing models                  under the same budgets at most 0.0011 ns
                                more slack than flat timing
-Throughput and latency         8.00 updates a cycle, 10 cycles
+Throughput and latency         7.9975 updates a cycle (78,024 in 9,756
+                               cycles), below W = 8; 10 cycles
 =============================  ==============================================
 
 
@@ -146,6 +147,16 @@ Channel plan             the plan's bars are missed at 35% by the north row
 Read-data buffers        design repair adds buffers on some SRAM read-data
                          nets between macro and capture register (design
                          review DR-36); the read paths hold at sign-off.
+Sustained rate           7.9975 updates a cycle on the bench's workload
+                         against the W = 8 of the requirements, and 7.7714 in
+                         its section of spikes 717 to 720 (544 updates in 70
+                         cycles). A head read of a later spike overrode every
+                         tail read of the weight fetch, so a list could read
+                         its fifth and sixth weight words too late for its
+                         group. The bench of this release failed only below
+                         0.95 W and printed the rate to two places, so the
+                         miss was reported as 8.00. The RTL after this release
+                         orders head and tail reads (plan section 4.4).
 Mutant 22                ``read_pending`` never reset survives the sign-off
                          draw; it is argued equivalent, not proved
                          (verification plan, section 8).

@@ -135,7 +135,8 @@ Run                       Cover                                                F
                           must be accepted at every edge after the first
                           16. Prints ``FIGURE updates_per_cycle`` for the
                           whole stream, fails when the stream or any
-                          section is below 0.95 W or a section of
+                          section delivers fewer than W updates a
+                          cycle (to four places) or a section of
                           one-group lists misses the bound of the
                           interface specification, section 6.4, and fails
                           above the W of STATUS.lanes.
@@ -246,7 +247,7 @@ Run                       Result  Figure
 ``test=wrap``             pass
 ========================  ======  ================================
 
-``test=workload`` streams 52 sections, and every section reaches 0.95 W on its
+``test=workload`` streams 52 sections, and every section reaches W on its
 own, including the lists whose weights start off a word boundary. Before the
 weight fetch was changed, the list of source 48 (alternating 9 and 1 targets,
 136 in all, weight base 7,722) gave 7.56 updates a cycle streamed on its own.
@@ -273,7 +274,7 @@ spike held before the expander. The section rates of ``test=workload`` catch
 a delayed first tail read of a list (mutant 18). The bound on sections of
 one-group lists in ``test=workload`` catches mutant 28, which counts an extra
 head read in flight in the weight aligner, so that its head queue admits one
-list fewer. With the mutant every section still reaches 0.95 W, but the 48
+list fewer. With the mutant the sections of one-group lists fall below W: the 48
 spikes of source 35 take 49 cycles and the 64 spikes of the last section take
 65 (7.84 and 7.88 updates a cycle), against one cycle a spike without it.
 
