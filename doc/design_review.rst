@@ -302,10 +302,11 @@ nets against 578 usable tracks). The cases below were found.
 Ref     Failing case                                     Severity  Fix                                             Cover
 ======  ===============================================  ========  ==============================================  ================================================
 DR-47   The block is idle with ``spk_valid`` high and    high      The wrapper selects port 0 by the table access  Directed bench ``make disable-race``, which
-        CTRL.enable is written to 0. The port select               itself: the access register's strobe steers     sweeps the disable over the spike offers and
-        followed the table mode (disabled and idle) on             the address mux, and the datapath has the port  fails on the table-mode select
-        a stale idle flag, so a spike accepted before              at all other times. The control block starts    (``make disable-race-bad``)
-        ``spk_ready`` fell lost its descriptor read.               an access only while disabled and idle.
+        CTRL.enable is written to 0. The port select               itself: a port select register loaded with the  sweeps the disable over the spike offers and
+        followed the table mode (disabled and idle) on             access strobe steers the address mux, and the   fails on the table-mode select
+        a stale idle flag, so a spike accepted before              datapath has the port at all other times. The   (``make disable-race-bad``)
+        ``spk_ready`` fell lost its descriptor read.               control block starts an access only while
+                                                                   disabled and idle.
 DR-48   Only port 1's chip select was wired. Its clock   high      Every port-1 input is wired to a tie cell of    Macro pin bench on the placed netlist
         and address floated, so the macro's registered             its own beside the macro, at the level that     (``make pins-netlist``): ``csb1`` high and
         chip select was undefined in silicon and 80                synthesis tied it to; the read data stays       ``clk1`` low after reset; sign-off equivalence
