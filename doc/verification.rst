@@ -493,7 +493,8 @@ of the RTL that it must reject (``make rate-stream-bad clock-stop-bad
 table-write-reset-bad``). Each runs in about a second.
 
 ``scd_rate_tb`` measures the sustained rate of the interface specification,
-section 6.4, at W = 8 on the four run-length lists below. Every segment
+section 6.4, at W = 8. Its default stream runs on the four run-length lists
+below, and the other streams are described at the end of this section. Every segment
 starts in the bank after the last target of the segment before, every two
 consecutive words hold at least 8 targets, every list holds a multiple of 8
 targets, and no weight base is a multiple of 8. Each word is given as its
@@ -574,3 +575,72 @@ side raises its request.
    ERROR at 27968.750 ns: 744 updates took 96 cycles from the first transfer to the last, expected 93
    ERROR at 7908.310 ns: case 3 (rst_n low 1 pclk cycles, CTRL read 5 cycles after the rise, clk restarted 7 cycles later): apb_pready still 0 64 pclk cycles after clk restarted
    ERROR at 691156.350 ns: round 334 (rst_n fell 83.50 ns after the setup phase): addr0 left the write address 015 for 1ea with csb0 1 web0 1, 12.40 ns before the capture edge
+
+The rate bench has three more streams, chosen with ``+stream=NAME``. Each is
+judged as the default stream is: every update must match its target, weight
+and timestep, the updates must take exactly one cycle for every 8 from the
+first transfer to the last, every cycle in between must carry 8, and the
+counters must read the spikes and updates of the stream with no collision
+and no full queue. The streams start with the block enabled and idle, and
+their lists are given below.
+
+==============  ======  ===========  =========  ==========================================
+Stream          Source  Weight base  List base  Words
+==============  ======  ===========  =========  ==========================================
+capture         17      0            100        (100, 4), (200, 4), (300, 8)
+capture         418     40           110        (517, 8)
+capture         645     72           120        (734, 8)
+capture-offset  17      1            100        (100, 4), (200, 4), (300, 4), (400, 4),
+                                                (500, 4), (600, 4)
+capture-offset  418     40           110        (517, 8)
+capture-offset  645     72           120        (734, 8)
+drop            831     3,354        582        (158, 12), (362, 4), (814, 16)
+drop            314     8,519        570        (383, 5), (36, 3), (327, 5), (268, 3),
+                                                (591, 5), (996, 5), (537, 6)
+drop            263     7,380        591        (317, 5), (658, 5), (759, 8), (351, 3),
+                                                (882, 5), (279, 3), (186, 3)
+==============  ======  ===========  =========  ==========================================
+
+Both capture streams offer source 17 once and then sources 418 and 645 in
+turn, four times each. In them the first group of a list is taken before
+its head words have reached the head queue, so its window comes straight
+from the weight capture register (plan section 4.4). A probe on the aligner
+counts these starts, and each capture stream fails when there is none. The
+probe names signals inside the aligner, so it is compiled only into the
+capture runs (``make rate-capture``), which run in CI. Their broken input
+inverts bit 15 of the low capture register word in that window
+(``make mutant-start-window``), which turns the weight of update 3 of every
+list that starts from the capture register from 2 to 10.
+
+The drop stream offers sources 831, 831, 314 and 263. The list of source 314
+reads four weight words beyond its end, the aligner drops at most two old
+words a cycle, and the fourth group of source 263 is the first that needs a
+word beyond its head. That group must not wait. The stream runs outside CI
+(``make rate-drop``).
+
+On the RTL of this release the streams give the figures below.
+
+==============  ======  =======  ======  ==============  =======
+Stream          Spikes  Updates  Cycles  Capture starts  Verdict
+==============  ======  =======  ======  ==============  =======
+given           18      744      93      not probed      pass
+capture         9       80       10      7               pass
+capture-offset  9       88       11      8               pass
+drop            4       128      17      not probed      fail
+==============  ======  =======  ======  ==============  =======
+
+The drop stream fails with one empty cycle at the fourth group of source 263
+(7.5294 updates a cycle).
+
+.. code-block:: text
+
+   ERROR at 21781.250 ns: stream cycle 15 at 21706.250 ns carries 0 updates, expected 8, after 24 updates of spike 3 (source 263)
+   ERROR at 21781.250 ns: 128 updates took 17 cycles from the first transfer to the last, expected 16
+
+With the broken input both capture streams keep the rate and fail on the
+weights, the first error of each being the following.
+
+.. code-block:: text
+
+   ERROR at 8193.750 ns: bank 1, spike 2 (source 645) update 3: expected index 46 weight 2 ts 13, seen index 46 weight 10 ts 13
+   ERROR at 11081.250 ns: bank 8, spike 1 (source 418) update 3: expected index 32 weight 2 ts 8, seen index 32 weight 10 ts 8

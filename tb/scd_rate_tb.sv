@@ -22,10 +22,7 @@ module scd_rate_tb;
   localparam int      BANKS        = 16;
   localparam int      MAX_ERRORS   = 20;
 
-  // Release width and the figures of the stream at that width
   localparam int      LANES        = 8;
-  localparam int      UPDATES      = 744;
-  localparam int      CYCLES       = UPDATES / LANES;
 
   localparam logic [15:0] A_CTRL       = 16'h4000;
   localparam logic [15:0] A_STATUS     = 16'h4004;
@@ -36,33 +33,6 @@ module scd_rate_tb;
   localparam logic [15:0] P_BASE       = 16'h0000;
   localparam logic [15:0] L_BASE       = 16'h1000;
   localparam logic [15:0] W_BASE       = 16'h2000;
-
-  // Lists: every segment starts in the bank after the last target of the
-  // one before, and every list holds a multiple of 8 targets.
-  localparam int SOURCE_COUNT = 4;
-  localparam int WORD_LIMIT   = 8;
-  localparam int SOURCES      [SOURCE_COUNT] = '{195, 306, 232, 84};
-  localparam int WEIGHT_BASE  [SOURCE_COUNT] = '{6247, 15044, 1980, 1876};
-  localparam int LIST_BASE    [SOURCE_COUNT] = '{39, 56, 42, 20};
-  localparam int LIST_LENGTH  [SOURCE_COUNT] = '{2, 1, 8, 6};
-  localparam int SEGMENT_FIRST [SOURCE_COUNT][WORD_LIMIT] = '{
-    '{253, 159,   0,   0,   0,   0,   0,   0},
-    '{937,   0,   0,   0,   0,   0,   0,   0},
-    '{508,  77, 484, 645, 588, 157, 468, 293},
-    '{798, 402, 310, 730, 158, 258,   0,   0}
-  };
-  localparam int SEGMENT_COUNT [SOURCE_COUNT][WORD_LIMIT] = '{
-    '{50, 6, 0, 0, 0, 0, 0, 0},
-    '{40, 0, 0, 0, 0, 0, 0, 0},
-    '{ 1, 7, 1, 7, 1, 7, 1, 7},
-    '{ 4, 4, 4, 4, 4, 4, 0, 0}
-  };
-
-  // Stream: the sequence of sources, three times over
-  localparam int SEQUENCE_LENGTH = 6;
-  localparam int REPEATS         = 3;
-  localparam int SPIKES          = SEQUENCE_LENGTH * REPEATS;
-  localparam int SEQUENCE [SEQUENCE_LENGTH] = '{0, 1, 0, 2, 3, 1};
 
   // =========================================================================
   // Clocks
@@ -145,6 +115,131 @@ module scd_rate_tb;
   endfunction
 
   // =========================================================================
+  // Streams
+  // =========================================================================
+
+  // Each list word is given as its first target and count. In every list a
+  // segment starts in the bank after the last target of the one before, and
+  // the list holds a multiple of 8 targets.
+  string stream_name   = "given";
+  bit    capture_trace = 1'b0;
+  int    list_source      [$];
+  int    list_weight_base [$];
+  int    list_base        [$];
+  int    list_length      [$];
+  int    list_word_start  [$];
+  int    word_first       [$];
+  int    word_count       [$];
+  int    spike_list       [$];
+  int    stream_updates   = 0;
+  bit    capture_required = 1'b0;
+
+  function automatic void add_list(input int source, input int weight_base, input int base);
+    list_source.push_back(source);
+    list_weight_base.push_back(weight_base);
+    list_base.push_back(base);
+    list_length.push_back(0);
+    list_word_start.push_back(word_first.size());
+  endfunction
+
+  function automatic void add_word(input int first, input int count);
+    word_first.push_back(first);
+    word_count.push_back(count);
+    list_length[list_length.size() - 1]++;
+  endfunction
+
+  function automatic bit select_stream(input string name);
+    case (name)
+      "given": begin
+        add_list(195, 6247, 39);
+        add_word(253, 50);
+        add_word(159, 6);
+        add_list(306, 15044, 56);
+        add_word(937, 40);
+        add_list(232, 1980, 42);
+        add_word(508, 1);
+        add_word(77, 7);
+        add_word(484, 1);
+        add_word(645, 7);
+        add_word(588, 1);
+        add_word(157, 7);
+        add_word(468, 1);
+        add_word(293, 7);
+        add_list(84, 1876, 20);
+        add_word(798, 4);
+        add_word(402, 4);
+        add_word(310, 4);
+        add_word(730, 4);
+        add_word(158, 4);
+        add_word(258, 4);
+        for (int r = 0; r < 3; r++) spike_list = {spike_list, 0, 1, 0, 2, 3, 1};
+        stream_updates = 744;
+      end
+
+      "capture": begin
+        add_list(17, 0, 100);
+        add_word(100, 4);
+        add_word(200, 4);
+        add_word(300, 8);
+        add_list(418, 40, 110);
+        add_word(517, 8);
+        add_list(645, 72, 120);
+        add_word(734, 8);
+        spike_list = '{0, 1, 2, 1, 2, 1, 2, 1, 2};
+        stream_updates = 80;
+        capture_required = 1'b1;
+      end
+
+      "capture-offset": begin
+        add_list(17, 1, 100);
+        add_word(100, 4);
+        add_word(200, 4);
+        add_word(300, 4);
+        add_word(400, 4);
+        add_word(500, 4);
+        add_word(600, 4);
+        add_list(418, 40, 110);
+        add_word(517, 8);
+        add_list(645, 72, 120);
+        add_word(734, 8);
+        spike_list = '{0, 1, 2, 1, 2, 1, 2, 1, 2};
+        stream_updates = 88;
+        capture_required = 1'b1;
+      end
+
+      // Source 263 keeps only the words up to its fourth group, and its last
+      // count is 3 so that the list holds 32 targets.
+      "drop": begin
+        add_list(831, 3354, 582);
+        add_word(158, 12);
+        add_word(362, 4);
+        add_word(814, 16);
+        add_list(314, 8519, 570);
+        add_word(383, 5);
+        add_word(36, 3);
+        add_word(327, 5);
+        add_word(268, 3);
+        add_word(591, 5);
+        add_word(996, 5);
+        add_word(537, 6);
+        add_list(263, 7380, 591);
+        add_word(317, 5);
+        add_word(658, 5);
+        add_word(759, 8);
+        add_word(351, 3);
+        add_word(882, 5);
+        add_word(279, 3);
+        add_word(186, 3);
+        spike_list = '{0, 0, 1, 2};
+        stream_updates = 128;
+      end
+
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // =========================================================================
   // Tables
   // =========================================================================
 
@@ -157,18 +252,20 @@ module scd_rate_tb;
   endfunction
 
   function automatic void build_tables();
-    for (int k = 0; k < SOURCE_COUNT; k++) begin
+    for (int k = 0; k < list_source.size(); k++) begin
       int targets = 0;
 
-      p_table[SOURCES[k]] = {1'b0, 1'b0, 6'(LIST_LENGTH[k]), 10'(LIST_BASE[k]), 14'(WEIGHT_BASE[k])};
+      p_table[list_source[k]] = {1'b0, 1'b0, 6'(list_length[k]), 10'(list_base[k]), 14'(list_weight_base[k])};
 
-      for (int w = 0; w < LIST_LENGTH[k]; w++) begin
-        l_table[LIST_BASE[k] + w] = {11'd0, 11'(SEGMENT_COUNT[k][w]), 10'(SEGMENT_FIRST[k][w])};
-        targets += SEGMENT_COUNT[k][w];
+      for (int w = 0; w < list_length[k]; w++) begin
+        int word = list_word_start[k] + w;
+
+        l_table[(list_base[k] + w) % 1024] = {11'd0, 11'(word_count[word]), 10'(word_first[word])};
+        targets += word_count[word];
       end
 
       for (int j = 0; j < targets; j++) begin
-        int          word = (WEIGHT_BASE[k] + j) / 8;
+        int          word = ((list_weight_base[k] + j) % 16384) / 8;
         logic [31:0] packed_weights;
 
         for (int n = 0; n < 8; n++) packed_weights[4 * n +: 4] = weight_value(8 * word + n);
@@ -230,7 +327,7 @@ module scd_rate_tb;
   int offer_next = 0;
 
   function automatic int offer_source(input int spike);
-    return SOURCES[SEQUENCE[spike % SEQUENCE_LENGTH]];
+    return spike < spike_list.size() ? list_source[spike_list[spike]] : 0;
   endfunction
 
   function automatic logic [3:0] offer_ts(input int spike);
@@ -251,7 +348,7 @@ module scd_rate_tb;
     if (spk_valid) begin
       spk_src   = 10'(offer_source(offer_next));
       spk_ts    = offer_ts(offer_next);
-      spk_valid = offer_next < SPIKES;
+      spk_valid = offer_next < spike_list.size();
     end
   end
 
@@ -300,6 +397,22 @@ module scd_rate_tb;
       cycle_now++;
     end
   end
+
+  // A list starts from the capture register when its first group is taken
+  // before its head words have reached the head queue. The probe names
+  // aligner signals, so it is compiled only where CAPTURE_PROBE is defined.
+  int capture_starts = 0;
+
+`ifdef CAPTURE_PROBE
+  always @(posedge clk) begin
+    if (counting && dut.u_weight_align.take === 1'b1 && dut.u_weight_align.current_start === 1'b1
+        && dut.u_weight_align.window_queued === 1'b0) begin
+      capture_starts++;
+      if (capture_trace) $display("rate: capture start in stream cycle %0d, group offset %0d",
+                                  cycle_now - first_cycle, dut.u_weight_align.start_offset);
+    end
+  end
+`endif
 
   function automatic void take_update(input int b);
     logic [5:0] index  = bank_index[6 * b +: 6];
@@ -415,11 +528,20 @@ module scd_rate_tb;
     end
     $display("rate: %0d cycles of the stream carry fewer than %0d updates", short_cycles, LANES);
 
-    if (updates_seen != UPDATES)
-      fail($sformatf("%0d updates arrived, expected %0d", updates_seen, UPDATES));
-    else if (span != CYCLES)
+    if (updates_seen != stream_updates)
+      fail($sformatf("%0d updates arrived, expected %0d", updates_seen, stream_updates));
+    else if (span != stream_updates / LANES)
       fail($sformatf("%0d updates took %0d cycles from the first transfer to the last, expected %0d",
-                     updates_seen, span, CYCLES));
+                     updates_seen, span, stream_updates / LANES));
+
+`ifdef CAPTURE_PROBE
+    $display("rate: %0d lists started from the capture register", capture_starts);
+    if (capture_required && capture_starts == 0)
+      fail("no list started from the capture register");
+`else
+    if (capture_required)
+      fail("the stream must be run with the capture probe (CAPTURE_PROBE)");
+`endif
   endfunction
 
   // =========================================================================
@@ -431,18 +553,23 @@ module scd_rate_tb;
     logic        ok;
     int          cycles;
 
-    build_tables();
-    for (int s = 0; s < SPIKES; s++) begin
-      int k;
-      int targets;
-
-      k       = SEQUENCE[s % SEQUENCE_LENGTH];
-      targets = 0;
-      for (int w = 0; w < LIST_LENGTH[k]; w++) targets += SEGMENT_COUNT[k][w];
-      updates_expected += targets;
+    void'($value$plusargs("stream=%s", stream_name));
+    capture_trace = $test$plusargs("capture_trace");
+    if (!select_stream(stream_name)) begin
+      $display("ERROR: no stream named %s", stream_name);
+      $error("RATE FAIL");
+      $finish;
     end
-    if (updates_expected != UPDATES)
-      fail($sformatf("the tables give %0d updates for the stream, expected %0d", updates_expected, UPDATES));
+    $display("rate: stream %s, %0d lists, %0d spikes", stream_name, list_source.size(), spike_list.size());
+
+    build_tables();
+    foreach (spike_list[s]) begin
+      int k = spike_list[s];
+
+      for (int w = 0; w < list_length[k]; w++) updates_expected += word_count[list_word_start[k] + w];
+    end
+    if (updates_expected != stream_updates)
+      fail($sformatf("the tables give %0d updates for the stream, expected %0d", updates_expected, stream_updates));
     updates_expected = 0;
 
     repeat (RESET_CYCLES) @(posedge pclk);
@@ -476,7 +603,7 @@ module scd_rate_tb;
     spk_ts    = offer_ts(0);
     spk_valid = 1'b1;
     cycles    = 0;
-    while ((offer_next < SPIKES || updates_seen < updates_expected) && cycles < STREAM_LIMIT) begin
+    while ((offer_next < spike_list.size() || updates_seen < updates_expected) && cycles < STREAM_LIMIT) begin
       @(posedge clk);
       cycles++;
     end
@@ -484,7 +611,7 @@ module scd_rate_tb;
     counting = 1'b0;
     if (cycles == STREAM_LIMIT)
       fail($sformatf("stream not finished after %0d cycles: %0d of %0d spikes accepted, %0d of %0d updates",
-                     STREAM_LIMIT, offer_next, SPIKES, updates_seen, updates_expected));
+                     STREAM_LIMIT, offer_next, spike_list.size(), updates_seen, updates_expected));
     for (int b = 0; b < BANKS; b++)
       while (expected[b].size() > 0) begin
         automatic update_t head = expected[b].pop_front();
@@ -495,8 +622,8 @@ module scd_rate_tb;
     judge_stream();
 
     // counters: no collision and no full queue on this stream
-    expect_register("SPIKES", A_SPIKES, SPIKES);
-    expect_register("UPDATES", A_UPDATES, UPDATES);
+    expect_register("SPIKES", A_SPIKES, spike_list.size());
+    expect_register("UPDATES", A_UPDATES, stream_updates);
     expect_register("COLLISIONS", A_COLLISIONS, 0);
     expect_register("FULLSTALLS", A_FULLSTALLS, 0);
 
