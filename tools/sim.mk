@@ -231,6 +231,7 @@ scan-sim-bad: $(PLACED) $(SCAN_SIM_DIR)/chains.f
 # ---------------------------------------------------------------------------
 
 .PHONY: rate-stream rate-stream-bad clock-stop clock-stop-bad table-write-reset table-write-reset-bad
+.PHONY: rate-capture rate-drop mutant-start-window
 
 RATE_DIR              ?= build/rate
 CLOCK_STOP_DIR        ?= build/clock-stop
@@ -241,6 +242,7 @@ TABLE_RESET_BENCH      = tb/scd_table_write_reset_tb.sv
 RATE_BAD_PATCH         = tests/cases/rate_head_override.patch
 CLOCK_STOP_BAD_PATCH   = tests/cases/apb_core_reset_from_pin.patch
 TABLE_RESET_BAD_PATCH  = tests/cases/table_address_follows_strobe.patch
+START_WINDOW_PATCH     = tests/cases/start_window_bit_inverted.patch
 
 rate-stream:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
@@ -253,6 +255,30 @@ rate-stream-bad:
 	$(call patched_rtl,$(RATE_DIR)/bad,$(RATE_BAD_PATCH))
 	$(call sim_run,$(RATE_DIR)/bad/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RATE_DIR)/bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH))
 	$(call expect_fail,$(RATE_DIR)/bad/sim.log,^ERROR at .*: 744 updates took [0-9]* cycles from the first transfer to the last. expected 93)
+
+# Lists that start from the capture register, at weight offsets 0 and 1
+rate-capture:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RATE_DIR)/capture/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=capture -DCAPTURE_PROBE)
+	$(call sim_run,$(RATE_DIR)/capture-offset/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=capture-offset -DCAPTURE_PROBE)
+	$(call expect_pass,$(RATE_DIR)/capture/sim.log,RATE PASS)
+	$(call expect_pass,$(RATE_DIR)/capture-offset/sim.log,RATE PASS)
+
+# Sign-off's mutant 6. Bit 15 of the low capture register word is inverted
+# in the window of a list that starts from the capture register.
+mutant-start-window:
+	$(call patched_rtl,$(MUTANT_DIR)/start-window,$(START_WINDOW_PATCH))
+	$(call sim_run,$(MUTANT_DIR)/start-window/capture.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/start-window/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH) +stream=capture -DCAPTURE_PROBE)
+	$(call sim_run,$(MUTANT_DIR)/start-window/capture-offset.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(MUTANT_DIR)/start-window/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH) +stream=capture-offset -DCAPTURE_PROBE)
+	$(call expect_fail,$(MUTANT_DIR)/start-window/capture.log,^ERROR at .*: bank [0-9]*. spike [0-9]* .source [0-9]*. update 3: expected index [0-9]* weight [0-9]* ts [0-9]*. seen index [0-9]* weight)
+	$(call expect_fail,$(MUTANT_DIR)/start-window/capture-offset.log,^ERROR at .*: bank [0-9]*. spike [0-9]* .source [0-9]*. update 3: expected index [0-9]* weight [0-9]* ts [0-9]*. seen index [0-9]* weight)
+
+# A list whose fourth group needs tail words while the words that the list
+# before it read beyond its end are still being dropped. Not in CI.
+rate-drop:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RATE_DIR)/drop/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=drop)
+	$(call expect_pass,$(RATE_DIR)/drop/sim.log,RATE PASS)
 
 clock-stop:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
