@@ -216,10 +216,13 @@ the whole decoder once its queue is full.
 The sustained rate is W updates per cycle. It is reached with every
 ``bank_ready`` high on a stream of spikes whose lists are run-length lists in
 which no two targets of one group share a bank (for example segments that each
-start in the bank after the previous segment's last target) and in which every
-two consecutive words hold at least W targets. Only the last group of each list
-can then hold fewer than W updates. The decoder keeps up with this whatever the
-segment lengths, including alternating segments of 9 and 1 targets.
+start in the bank after the previous segment's last target), in which every two
+consecutive words hold at least W targets, and in which a list of n words holds
+at least W times n/2, rounded up, targets. Only the last group of each list can
+then hold fewer than W updates. The decoder keeps up with this whatever the
+segment lengths, including alternating segments of 9 and 1 targets. The list
+words are read two a cycle, so a list with fewer targets, such as three words of
+0, 8 and 0 targets, takes longer to read than to deliver.
 
 For the throughput figure, the workload is a back-to-back stream of such spikes
 whose lists each hold a multiple of W targets, and the rate is the number of
