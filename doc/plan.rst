@@ -193,7 +193,7 @@ the target counts that the aligner takes from the list words as they arrive,
 and up to four words ahead of the count while the list is not fully counted.
 The list word counted in a cycle already steers that cycle's reads. A new list
 takes over the fetch in the cycle in which the previous list is fully counted
-and fetched. Words fetched beyond the end of a list are dropped, up to two a
+and fetched. Words fetched beyond the end of a list are dropped, up to four a
 cycle, once the next list has started at the aligner.
 
 A head read takes all four banks, so in each cycle either a head or the tail
@@ -218,10 +218,10 @@ reads are ordered as follows:
 
 With this order no weight read of a collision-free run-length stream comes
 too late for its group, whatever the offset of the weight base, including
-the first list after idle and a list that takes over after a short list. A
-list can still wait one cycle at its fourth group when the list before it
-read four words beyond its end, because that list's last word and those four
-take three cycles to drop.
+the first list after idle and a list that takes over after a short list.
+Nor does a list wait for the words of earlier lists to be dropped. It first
+needs word 4 at its fourth group, and the cycles of its second and third
+groups drop up to eight words, which is the whole tail queue.
 
 5. Flow control, collisions and order
 =====================================

@@ -578,7 +578,6 @@ module scd_weight_align
 
     logic [31:0]         tail_data [TAIL_DEPTH];
     logic [TAG_BITS-1:0] tail_entry_tag [TAIL_DEPTH];
-    logic [TAIL_BITS:0]  tail_drop;
     logic [TAIL_BITS:0]  tail_read_next;
     logic [TAIL_BITS-1:0] window_tail_slot0;
     logic [TAIL_BITS-1:0] window_tail_slot1;
@@ -703,18 +702,20 @@ module scd_weight_align
     logic [2:0]          window_position;
     logic [TAG_BITS-1:0] active_tag;
 
-    // Tail words of earlier lists are dropped, up to two a cycle. Tags up to
+    // Tail words of earlier lists are dropped, up to four a cycle. Tags up to
     // half the tag range behind the list being aligned are earlier, and the
     // rest belong to it or to later lists. A list needs no tail word before
-    // its fourth group, which leaves time to drop what the previous list
-    // read beyond its end. Whether each tail word belongs to the list being
-    // aligned or to an earlier one is registered: a word is compared as it
-    // is written, and every word again when a list starts.
+    // its fourth group, and the two cycles after its first group drop up to
+    // eight words, which is the whole tail queue. Whether each tail word
+    // belongs to the list being aligned or to an earlier one is registered:
+    // a word is compared as it is written, and every word again when a list
+    // starts.
+    localparam int DROP_WORDS = 4;
+
     logic                tail_same [TAIL_DEPTH];
     logic                tail_old  [TAIL_DEPTH];
     logic                switch_list;
-    logic                drop0;
-    logic                drop1;
+    logic [DROP_WORDS-1:0] drop;
     logic                tail_match0;
     logic                tail_match1;
 
@@ -738,9 +739,25 @@ module scd_weight_align
         end
     end
 
-    assign drop0     = (tail_count != '0) & tail_old[tail_slot0];
-    assign drop1     = drop0 & (tail_count > 1) & tail_old[tail_slot1];
-    assign tail_drop = (TAIL_BITS+1)'(drop0) + (TAIL_BITS+1)'(drop1);
+    // old words at the front of the queue
+    always_comb begin
+        drop[0] = (tail_count != '0) & tail_old[tail_slot0];
+        for (int k = 1; k < DROP_WORDS; k++) begin
+            drop[k] = drop[k-1] & (tail_count > (TAIL_BITS+1)'(k)) & tail_old[tail_slot0 + TAIL_BITS'(k)];
+        end
+    end
+
+    // The dropped words are a run from the front, so the read pointer after
+    // them is picked from fixed increments rather than added, which keeps an
+    // adder off the path.
+    always_comb begin
+        tail_held = tail_read;
+        for (int k = 0; k < DROP_WORDS; k++) begin
+            if (drop[k]) begin
+                tail_held = tail_read + (TAIL_BITS+1)'(k + 1);
+            end
+        end
+    end
 
     assign tail_match0 = (tail_count != '0) & tail_same[tail_slot0];
     assign tail_match1 = (tail_count > 1) & tail_same[tail_slot1];
@@ -811,7 +828,6 @@ module scd_weight_align
 
     // Both read pointers are prepared so that the stall only picks one.
     assign tail_used  = ~current_start & beyond_head & reach;
-    assign tail_held  = tail_read + tail_drop;
     assign tail_taken = tail_held + (TAIL_BITS+1)'(tail_used);
 
     always_ff @(posedge clk or negedge rst_n) begin
