@@ -577,7 +577,7 @@ side raises its request.
    ERROR at 7908.310 ns: case 3 (rst_n low 1 pclk cycles, CTRL read 5 cycles after the rise, clk restarted 7 cycles later): apb_pready still 0 64 pclk cycles after clk restarted
    ERROR at 691156.350 ns: round 334 (rst_n fell 83.50 ns after the setup phase): addr0 left the write address 015 for 1ea with csb0 1 web0 1, 12.40 ns before the capture edge
 
-The rate bench has three more streams, chosen with ``+stream=NAME``. Each is
+The rate bench has seven more streams, chosen with ``+stream=NAME``. Each is
 judged as the default stream is: every update must match its target, weight
 and timestep, the updates must take exactly one cycle for every 8 from the
 first transfer to the last, every cycle in between must carry 8, and the
@@ -600,6 +600,7 @@ drop            314     8,519        570        (383, 5), (36, 3), (327, 5), (26
                                                 (591, 5), (996, 5), (537, 6)
 drop            263     7,380        591        (317, 5), (658, 5), (759, 8), (351, 3),
                                                 (882, 5), (279, 3), (186, 3)
+idle-overrun    701     5,113        510        (600, 32)
 ==============  ======  ===========  =========  ==========================================
 
 Both capture streams offer source 17 once and then sources 418 and 645 in
@@ -619,6 +620,64 @@ words a cycle, and the fourth group of source 263 is the first that needs a
 word beyond its head. That group must not wait. The stream runs outside CI
 (``make rate-drop``).
 
+The overrun, idle-overrun and odd-words streams use lists in which each
+segment starts 64 targets after the end of the segment before, and so in the
+bank after its last target. Their lists are given below by the first target
+of the first segment and the counts of all segments.
+
+=============  ======  ===========  =========  ============  ========================
+Stream         Source  Weight base  List base  First target  Counts
+=============  ======  ===========  =========  ============  ========================
+overrun        37      2,049        300        5             4, 4, 4, 4, 4, 12, 0
+overrun        158     2,089        307        102           4, 4, 4, 4, 4, 12, 0
+overrun        279     2,129        314        199           4, 4, 4, 4, 4, 12, 0
+overrun        400     2,169        321        296           4, 4, 4, 4, 4, 12, 0
+overrun        521     2,209        328        393           4, 4, 4, 4, 4, 12, 0
+overrun        642     2,249        335        490           4, 4, 4, 4, 4, 12, 0
+overrun        763     2,289        342        587           4, 4, 4, 4, 4, 12, 0
+overrun        884     2,329        349        684           4, 4, 4, 4, 4, 12, 0
+overrun        1005    2,369        356        781           4, 4, 4, 4, 4, 12, 0
+overrun        102     2,409        363        878           4, 4, 4, 4, 4, 12, 0
+idle-overrun   700     5,001        500        33            4, 4, 4, 4, 4, 12, 0
+odd-words      811     9,001        600        40            0, 8, 0
+odd-words      822     9,043        603        250           0, 8, 0
+odd-words      833     9,085        606        460           0, 8, 0
+odd-words      844     9,128        609        670           0, 8, 0
+odd-words-5    855     9,201        620        20            0, 8, 0, 8, 0
+odd-words-5    866     9,251        625        330           0, 8, 0, 8, 0
+odd-words-5    877     9,301        630        640           0, 8, 0, 8, 0
+odd-words-5    888     9,344        635        950           0, 8, 0, 8, 0
+=============  ======  ===========  =========  ============  ========================
+
+The overrun stream offers its ten sources once each, in the order above.
+Every list holds 32 targets from a weight base of 1 mod 8, so it needs five
+weight words, and its empty last word keeps it from being fully counted until
+the end. Each list therefore reads words beyond its end, which must be
+dropped before the fourth group of the next list. Its broken input is the
+one of the default stream, on which the overrun stream takes 45 cycles for
+its 320 updates (``make rate-overrun-bad``).
+
+The idle-overrun stream offers source 700, and source 701 only 100 cycles
+after the last update of source 700. Each of the two bursts is judged on its
+own, from its first transfer to its last. In the gap STATUS is read over APB
+and must read idle, and the read must end within the gap. After the stream
+the block is disabled, STATUS must again read idle, and every loaded table
+word is read back and compared. The broken input counts the aligner as busy
+while its tail queue holds words (``make rate-idle-overrun-bad``), so the
+words read beyond the end of the first list keep STATUS.idle at 0 and every
+table read after the stream ends with ``apb_pslverr``.
+
+The odd-words stream offers sources 811, 822, 833 and 844 four times over,
+and the odd-words-5 stream sources 855, 866, 877 and 888 twice over. Their
+lists meet the condition of the interface specification, section 6.4, as
+every two consecutive words hold 8 targets. Their figures below match a list
+sequencer that reads two words a cycle, empty words included. No broken
+input is needed for them while they fail on the RTL.
+
+The overrun streams run with ``make rate-overrun`` and ``make
+rate-idle-overrun``, the odd-words streams with ``make rate-odd-words``, and
+none of them runs in CI.
+
 On the RTL of this release the streams give the figures below.
 
 ==============  ======  =======  ======  ==============  =======
@@ -628,6 +687,10 @@ given           18      744      93      not probed      pass
 capture         9       80       10      7               pass
 capture-offset  9       88       11      8               pass
 drop            4       128      17      not probed      fail
+overrun         10      320      40      not probed      pass
+idle-overrun    2       64       4, 5    not probed      fail
+odd-words       16      128      31      not probed      fail
+odd-words-5     8       128      23      not probed      fail
 ==============  ======  =======  ======  ==============  =======
 
 The drop stream fails with one empty cycle at the fourth group of source 263
@@ -637,6 +700,30 @@ The drop stream fails with one empty cycle at the fourth group of source 263
 
    ERROR at 21781.250 ns: stream cycle 15 at 21706.250 ns carries 0 updates, expected 8, after 24 updates of spike 3 (source 263)
    ERROR at 21781.250 ns: 128 updates took 17 cycles from the first transfer to the last, expected 16
+
+The idle-overrun stream reads STATUS as 0x801 in the gap and reads every
+table word back, and its first burst takes 4 cycles. Its second burst takes
+5 cycles for 32 updates (6.4000 updates a cycle), with no update after the
+third group of source 701. The words that source 700 read beyond its end
+stay in the tail queue through the gap and are dropped only once source 701
+has started.
+
+.. code-block:: text
+
+   ERROR at 14318.750 ns: stream cycle 116 at 14243.750 ns carries 0 updates, expected 8, after 24 updates of spike 1 (source 701)
+   ERROR at 14318.750 ns: burst 2: 32 updates took 5 cycles from its first transfer to its last, expected 4
+
+The odd-words streams give one list every two cycles on three-word lists
+(4.1290 updates a cycle, 15 empty cycles) and two groups every three cycles
+on five-word lists (5.5652 updates a cycle, 7 empty cycles). The first errors
+of each are the following.
+
+.. code-block:: text
+
+   ERROR at 14993.750 ns: stream cycle 1 at 14568.750 ns carries 0 updates, expected 8, after 8 updates of spike 0 (source 811)
+   ERROR at 14993.750 ns: 128 updates took 31 cycles from the first transfer to the last, expected 16
+   ERROR at 21856.250 ns: stream cycle 2 at 21543.750 ns carries 0 updates, expected 8, after 16 updates of spike 0 (source 855)
+   ERROR at 21856.250 ns: 128 updates took 23 cycles from the first transfer to the last, expected 16
 
 With the broken input both capture streams keep the rate and fail on the
 weights, the first error of each being the following.

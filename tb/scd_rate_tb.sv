@@ -133,6 +133,9 @@ module scd_rate_tb;
   int    spike_list       [$];
   int    stream_updates   = 0;
   bit    capture_required = 1'b0;
+  int    gap_after        = -1;
+  int    gap_cycles       = 0;
+  bit    table_check      = 1'b0;
 
   function automatic void add_list(input int source, input int weight_base, input int base);
     list_source.push_back(source);
@@ -146,6 +149,17 @@ module scd_rate_tb;
     word_first.push_back(first);
     word_count.push_back(count);
     list_length[list_length.size() - 1]++;
+  endfunction
+
+  // Each segment starts 64 targets after the end of the one before, so in
+  // the bank after its last target.
+  function automatic void add_chain(input int first, input int counts []);
+    int next = first;
+
+    foreach (counts[i]) begin
+      add_word(next % 1024, counts[i]);
+      next += counts[i] + 64;
+    end
   endfunction
 
   function automatic bit select_stream(input string name);
@@ -231,6 +245,71 @@ module scd_rate_tb;
         add_word(279, 3);
         add_word(186, 3);
         spike_list = '{0, 0, 1, 2};
+        stream_updates = 128;
+      end
+
+      "overrun": begin
+        add_list(37, 2049, 300);
+        add_chain(5, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(158, 2089, 307);
+        add_chain(102, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(279, 2129, 314);
+        add_chain(199, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(400, 2169, 321);
+        add_chain(296, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(521, 2209, 328);
+        add_chain(393, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(642, 2249, 335);
+        add_chain(490, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(763, 2289, 342);
+        add_chain(587, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(884, 2329, 349);
+        add_chain(684, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(1005, 2369, 356);
+        add_chain(781, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(102, 2409, 363);
+        add_chain(878, '{4, 4, 4, 4, 4, 12, 0});
+        spike_list = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+        stream_updates = 320;
+      end
+
+      // The second list follows 100 idle cycles after the last update of
+      // the first, and the tables are read back disabled at the end.
+      "idle-overrun": begin
+        add_list(700, 5001, 500);
+        add_chain(33, '{4, 4, 4, 4, 4, 12, 0});
+        add_list(701, 5113, 510);
+        add_word(600, 32);
+        spike_list = '{0, 1};
+        stream_updates = 64;
+        gap_after = 0;
+        gap_cycles = 100;
+        table_check = 1'b1;
+      end
+
+      "odd-words": begin
+        add_list(811, 9001, 600);
+        add_chain(40, '{0, 8, 0});
+        add_list(822, 9043, 603);
+        add_chain(250, '{0, 8, 0});
+        add_list(833, 9085, 606);
+        add_chain(460, '{0, 8, 0});
+        add_list(844, 9128, 609);
+        add_chain(670, '{0, 8, 0});
+        for (int r = 0; r < 4; r++) spike_list = {spike_list, 0, 1, 2, 3};
+        stream_updates = 128;
+      end
+
+      "odd-words-5": begin
+        add_list(855, 9201, 620);
+        add_chain(20, '{0, 8, 0, 8, 0});
+        add_list(866, 9251, 625);
+        add_chain(330, '{0, 8, 0, 8, 0});
+        add_list(877, 9301, 630);
+        add_chain(640, '{0, 8, 0, 8, 0});
+        add_list(888, 9344, 635);
+        add_chain(950, '{0, 8, 0, 8, 0});
+        for (int r = 0; r < 2; r++) spike_list = {spike_list, 0, 1, 2, 3};
         stream_updates = 128;
       end
 
@@ -325,6 +404,11 @@ module scd_rate_tb;
   // =========================================================================
 
   int offer_next = 0;
+  bit gap_over   = 1'b0;
+
+  function automatic bit offer_open(input int spike);
+    return spike < spike_list.size() && (gap_after < 0 || spike != gap_after + 1 || gap_over);
+  endfunction
 
   function automatic int offer_source(input int spike);
     return spike < spike_list.size() ? list_source[spike_list[spike]] : 0;
@@ -348,7 +432,7 @@ module scd_rate_tb;
     if (spk_valid) begin
       spk_src   = 10'(offer_source(offer_next));
       spk_ts    = offer_ts(offer_next);
-      spk_valid = offer_next < spike_list.size();
+      spk_valid = offer_open(offer_next);
     end
   end
 
@@ -369,6 +453,13 @@ module scd_rate_tb;
   realtime cycle_time    [$];
   int      last_spike    = -1;
   int      last_order    = -1;
+  int      burst_first   [2] = '{-1, -1};
+  int      burst_last    [2] = '{-1, -1};
+  int      burst_seen    [2] = '{0, 0};
+
+  function automatic int burst_of(input int spike);
+    return (gap_after >= 0 && spike > gap_after) ? 1 : 0;
+  endfunction
 
   always @(posedge clk) begin
     int taken;
@@ -426,6 +517,9 @@ module scd_rate_tb;
       return;
     end
     head = expected[b].pop_front();
+    burst_seen[burst_of(head.spike)]++;
+    if (burst_first[burst_of(head.spike)] < 0) burst_first[burst_of(head.spike)] = cycle_now;
+    burst_last[burst_of(head.spike)] = cycle_now;
     if (index !== head.index || weight !== head.weight || ts !== head.ts)
       fail($sformatf("bank %0d, spike %0d (source %0d) update %0d: expected index %0d weight %0d ts %0d, seen index %0d weight %0d ts %0d",
                      b, head.spike, head.source, head.order, head.index, head.weight, head.ts, index, weight, ts));
@@ -481,6 +575,15 @@ module scd_rate_tb;
     foreach (p_table[s]) apb_write(P_BASE + 16'(4 * s), p_table[s]);
     foreach (l_table[a]) apb_write(L_BASE + 16'(4 * a), l_table[a]);
     foreach (w_table[w]) apb_write(W_BASE + 16'(4 * w), w_table[w]);
+    read_tables();
+
+    $display("rate: loaded %0d descriptors, %0d list words, %0d weight words",
+             p_table.num(), l_table.num(), w_table.num());
+  endtask
+
+  task automatic read_tables();
+    logic [31:0] rdata;
+    logic        ok;
 
     foreach (p_table[s]) begin
       apb_read(P_BASE + 16'(4 * s), rdata, ok);
@@ -497,9 +600,6 @@ module scd_rate_tb;
       if (ok && rdata !== w_table[w])
         fail($sformatf("weight word %0d reads %08h, written %08h", w, rdata, w_table[w]));
     end
-
-    $display("rate: loaded %0d descriptors, %0d list words, %0d weight words",
-             p_table.num(), l_table.num(), w_table.num());
   endtask
 
   // =========================================================================
@@ -508,29 +608,51 @@ module scd_rate_tb;
 
   function automatic void judge_stream();
     int    span = last_cycle - first_cycle + 1;
+    int    bursts = gap_after >= 0 ? 2 : 1;
     int    short_cycles = 0;
     string where;
 
-    $display("rate: %0d spikes accepted, %0d updates in %0d cycles from the first transfer to the last (%0.4f a cycle)",
-             offer_next, updates_seen, span, span > 0 ? real'(updates_seen) / span : 0.0);
+    if (bursts == 1)
+      $display("rate: %0d spikes accepted, %0d updates in %0d cycles from the first transfer to the last (%0.4f a cycle)",
+               offer_next, updates_seen, span, span > 0 ? real'(updates_seen) / span : 0.0);
+    else
+      $display("rate: %0d spikes accepted, %0d updates in %0d bursts", offer_next, updates_seen, bursts);
 
-    // every cycle between the first transfer and the last
-    for (int c = 0; c < span; c++) begin
-      if (cycle_updates[c] == LANES) continue;
-      short_cycles++;
-      if (cycle_spike[c] < 0)
-        where = "before any update";
-      else
-        where = $sformatf("after %0d updates of spike %0d (source %0d)", cycle_order[c] + 1,
-                          cycle_spike[c], offer_source(cycle_spike[c]));
-      fail($sformatf("stream cycle %0d at %0.3f ns carries %0d updates, expected %0d, %s",
-                     c, cycle_time[c], cycle_updates[c], LANES, where));
+    for (int k = 0; k < bursts; k++) begin
+      int burst_span = burst_first[k] < 0 ? 0 : burst_last[k] - burst_first[k] + 1;
+      int burst_wanted = 0;
+
+      foreach (spike_list[s])
+        if (burst_of(s) == k)
+          for (int w = 0; w < list_length[spike_list[s]]; w++)
+            burst_wanted += word_count[list_word_start[spike_list[s]] + w];
+
+      if (bursts > 1)
+        $display("rate: burst %0d: %0d updates in %0d cycles from its first transfer to its last (%0.4f a cycle)",
+                 k + 1, burst_seen[k], burst_span, burst_span > 0 ? real'(burst_seen[k]) / burst_span : 0.0);
+
+      // every cycle between the first transfer of the burst and the last
+      for (int c = burst_first[k] - first_cycle; c < burst_first[k] - first_cycle + burst_span; c++) begin
+        if (cycle_updates[c] == LANES) continue;
+        short_cycles++;
+        if (cycle_spike[c] < 0)
+          where = "before any update";
+        else
+          where = $sformatf("after %0d updates of spike %0d (source %0d)", cycle_order[c] + 1,
+                            cycle_spike[c], offer_source(cycle_spike[c]));
+        fail($sformatf("stream cycle %0d at %0.3f ns carries %0d updates, expected %0d, %s",
+                       c, cycle_time[c], cycle_updates[c], LANES, where));
+      end
+
+      if (bursts > 1 && burst_seen[k] == burst_wanted && burst_span != burst_wanted / LANES)
+        fail($sformatf("burst %0d: %0d updates took %0d cycles from its first transfer to its last, expected %0d",
+                       k + 1, burst_seen[k], burst_span, burst_wanted / LANES));
     end
     $display("rate: %0d cycles of the stream carry fewer than %0d updates", short_cycles, LANES);
 
     if (updates_seen != stream_updates)
       fail($sformatf("%0d updates arrived, expected %0d", updates_seen, stream_updates));
-    else if (span != stream_updates / LANES)
+    else if (bursts == 1 && span != stream_updates / LANES)
       fail($sformatf("%0d updates took %0d cycles from the first transfer to the last, expected %0d",
                      updates_seen, span, stream_updates / LANES));
 
@@ -603,6 +725,32 @@ module scd_rate_tb;
     spk_ts    = offer_ts(0);
     spk_valid = 1'b1;
     cycles    = 0;
+    if (gap_after >= 0) begin
+      while ((offer_next <= gap_after || updates_seen < updates_expected) && cycles < STREAM_LIMIT) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        cycles++;
+      end
+
+      // idle gap
+      apb_read(A_STATUS, status, ok);
+      if (ok && status[0] !== 1'b1)
+        fail($sformatf("STATUS reads %08h in the idle gap, %0d cycles after the last update", status,
+                       cycle_now - 1 - last_cycle));
+      if (cycle_now - 1 - last_cycle >= gap_cycles)
+        fail($sformatf("the STATUS read in the idle gap ended %0d cycles after the last update, in a gap of %0d",
+                       cycle_now - 1 - last_cycle, gap_cycles));
+      while (cycle_now - 1 - last_cycle < gap_cycles) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+      $display("rate: next spike offered %0d cycles after the last update, STATUS read %08h in the gap",
+               cycle_now - 1 - last_cycle, status);
+      gap_over  = 1'b1;
+      spk_src   = 10'(offer_source(offer_next));
+      spk_ts    = offer_ts(offer_next);
+      spk_valid = offer_open(offer_next);
+    end
     while ((offer_next < spike_list.size() || updates_seen < updates_expected) && cycles < STREAM_LIMIT) begin
       @(posedge clk);
       cycles++;
@@ -626,6 +774,17 @@ module scd_rate_tb;
     expect_register("UPDATES", A_UPDATES, stream_updates);
     expect_register("COLLISIONS", A_COLLISIONS, 0);
     expect_register("FULLSTALLS", A_FULLSTALLS, 0);
+
+    // tables read back disabled and idle
+    if (table_check) begin
+      apb_write(A_CTRL, 32'h0000_0000);
+      apb_read(A_STATUS, status, ok);
+      if (ok && status[0] !== 1'b1)
+        fail($sformatf("STATUS reads %08h disabled after the stream, idle expected", status));
+      read_tables();
+      $display("rate: read back %0d descriptors, %0d list words, %0d weight words disabled after the stream",
+               p_table.num(), l_table.num(), w_table.num());
+    end
 
     if (errors != 0) begin
       $display("rate: %0d errors", errors);
