@@ -232,6 +232,7 @@ scan-sim-bad: $(PLACED) $(SCAN_SIM_DIR)/chains.f
 
 .PHONY: rate-stream rate-stream-bad clock-stop clock-stop-bad table-write-reset table-write-reset-bad
 .PHONY: rate-capture rate-drop mutant-start-window
+.PHONY: rate-overrun rate-overrun-bad rate-idle-overrun rate-idle-overrun-bad rate-odd-words
 
 RATE_DIR              ?= build/rate
 CLOCK_STOP_DIR        ?= build/clock-stop
@@ -243,6 +244,7 @@ RATE_BAD_PATCH         = tests/cases/rate_head_override.patch
 CLOCK_STOP_BAD_PATCH   = tests/cases/apb_core_reset_from_pin.patch
 TABLE_RESET_BAD_PATCH  = tests/cases/table_address_follows_strobe.patch
 START_WINDOW_PATCH     = tests/cases/start_window_bit_inverted.patch
+IDLE_TAIL_PATCH        = tests/cases/idle_waits_for_tail_words.patch
 
 rate-stream:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
@@ -279,6 +281,40 @@ rate-drop:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
 	$(call sim_run,$(RATE_DIR)/drop/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=drop)
 	$(call expect_pass,$(RATE_DIR)/drop/sim.log,RATE PASS)
+
+# Lists that read weight words beyond their end, back to back, then
+# after 100 idle cycles. Neither is in CI.
+rate-overrun:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RATE_DIR)/overrun/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=overrun)
+	$(call expect_pass,$(RATE_DIR)/overrun/sim.log,RATE PASS)
+
+rate-overrun-bad:
+	$(call patched_rtl,$(RATE_DIR)/overrun-bad,$(RATE_BAD_PATCH))
+	$(call sim_run,$(RATE_DIR)/overrun-bad/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RATE_DIR)/overrun-bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH) +stream=overrun)
+	$(call expect_fail,$(RATE_DIR)/overrun-bad/sim.log,^ERROR at .*: 320 updates took [0-9]* cycles from the first transfer to the last. expected 40)
+
+rate-idle-overrun:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RATE_DIR)/idle-overrun/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=idle-overrun)
+	$(call expect_pass,$(RATE_DIR)/idle-overrun/sim.log,RATE PASS)
+
+# The aligner stays busy while words read beyond the first list's end wait
+# in its tail queue, so STATUS.idle reads 0 in the gap and the table reads
+# after the stream end with pslverr.
+rate-idle-overrun-bad:
+	$(call patched_rtl,$(RATE_DIR)/idle-overrun-bad,$(IDLE_TAIL_PATCH))
+	$(call sim_run,$(RATE_DIR)/idle-overrun-bad/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RATE_DIR)/idle-overrun-bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH) +stream=idle-overrun)
+	$(call expect_fail,$(RATE_DIR)/idle-overrun-bad/sim.log,^ERROR at .*: STATUS reads [0-9a-f]* in the idle gap)
+	$(call expect_fail,$(RATE_DIR)/idle-overrun-bad/sim.log,^ERROR at .*: APB read at 2[0-9a-f]* ended with pready 1 pslverr 1)
+
+# Lists of three and five words with every other word empty. Not in CI.
+rate-odd-words:
+	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
+	$(call sim_run,$(RATE_DIR)/odd-words/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=odd-words)
+	$(call sim_run,$(RATE_DIR)/odd-words-5/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=odd-words-5)
+	$(call expect_pass,$(RATE_DIR)/odd-words/sim.log,RATE PASS)
+	$(call expect_pass,$(RATE_DIR)/odd-words-5/sim.log,RATE PASS)
 
 clock-stop:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
