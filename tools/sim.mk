@@ -231,7 +231,7 @@ scan-sim-bad: $(PLACED) $(SCAN_SIM_DIR)/chains.f
 # ---------------------------------------------------------------------------
 
 .PHONY: rate-stream rate-stream-bad clock-stop clock-stop-bad table-write-reset table-write-reset-bad
-.PHONY: rate-capture rate-drop mutant-start-window
+.PHONY: rate-capture rate-drop rate-drop-bad mutant-start-window
 .PHONY: rate-overrun rate-overrun-bad rate-idle-overrun rate-idle-overrun-bad rate-odd-words
 
 RATE_DIR              ?= build/rate
@@ -245,6 +245,8 @@ CLOCK_STOP_BAD_PATCH   = tests/cases/apb_core_reset_from_pin.patch
 TABLE_RESET_BAD_PATCH  = tests/cases/table_address_follows_strobe.patch
 START_WINDOW_PATCH     = tests/cases/start_window_bit_inverted.patch
 IDLE_TAIL_PATCH        = tests/cases/idle_waits_for_tail_words.patch
+DROP_BAD_PATCH         = tests/cases/drop_two_words.patch
+OVERRUN_BAD_PATCH      = tests/cases/weight_fetch_release_1_4.patch
 
 rate-stream:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
@@ -276,21 +278,28 @@ mutant-start-window:
 	$(call expect_fail,$(MUTANT_DIR)/start-window/capture-offset.log,^ERROR at .*: bank [0-9]*. spike [0-9]* .source [0-9]*. update 3: expected index [0-9]* weight [0-9]* ts [0-9]*. seen index [0-9]* weight)
 
 # A list whose fourth group needs tail words while the words that the list
-# before it read beyond its end are still being dropped. Not in CI.
+# before it read beyond its end are still being dropped
 rate-drop:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
 	$(call sim_run,$(RATE_DIR)/drop/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=drop)
 	$(call expect_pass,$(RATE_DIR)/drop/sim.log,RATE PASS)
 
+rate-drop-bad:
+	$(call patched_rtl,$(RATE_DIR)/drop-bad,$(DROP_BAD_PATCH))
+	$(call sim_run,$(RATE_DIR)/drop-bad/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RATE_DIR)/drop-bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH) +stream=drop)
+	$(call expect_fail,$(RATE_DIR)/drop-bad/sim.log,^ERROR at .*: 128 updates took [0-9]* cycles from the first transfer to the last. expected 16)
+
 # Lists that read weight words beyond their end, back to back, then
-# after 100 idle cycles. Neither is in CI.
+# after 100 idle cycles
 rate-overrun:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
 	$(call sim_run,$(RATE_DIR)/overrun/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=overrun)
 	$(call expect_pass,$(RATE_DIR)/overrun/sim.log,RATE PASS)
 
+# Release 1.4's weight aligner. The overrun lists lose cycles only with both
+# the head override and the two-word drop.
 rate-overrun-bad:
-	$(call patched_rtl,$(RATE_DIR)/overrun-bad,$(RATE_BAD_PATCH))
+	$(call patched_rtl,$(RATE_DIR)/overrun-bad,$(OVERRUN_BAD_PATCH))
 	$(call sim_run,$(RATE_DIR)/overrun-bad/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(addprefix $(RATE_DIR)/overrun-bad/,$(RTL_FILES)) $(TB_INCLUDES) $(RATE_BENCH) +stream=overrun)
 	$(call expect_fail,$(RATE_DIR)/overrun-bad/sim.log,^ERROR at .*: 320 updates took [0-9]* cycles from the first transfer to the last. expected 40)
 
@@ -308,7 +317,8 @@ rate-idle-overrun-bad:
 	$(call expect_fail,$(RATE_DIR)/idle-overrun-bad/sim.log,^ERROR at .*: STATUS reads [0-9a-f]* in the idle gap)
 	$(call expect_fail,$(RATE_DIR)/idle-overrun-bad/sim.log,^ERROR at .*: APB read at 2[0-9a-f]* ended with pready 1 pslverr 1)
 
-# Lists of three and five words with every other word empty. Not in CI.
+# Lists of three and five words with every other word empty, outside the
+# interface specification's condition on list length. Not in CI: it fails.
 rate-odd-words:
 	@test -n "$(RTL_FILES)" || { echo "sim.mk: no RTL files listed"; exit 1; }
 	$(call sim_run,$(RATE_DIR)/odd-words/sim.log,--top scd_rate_tb $(SIM_CELLS) $(SRAM_MODEL) $(RTL_FILES) $(TB_INCLUDES) $(RATE_BENCH) +stream=odd-words)
