@@ -615,10 +615,11 @@ inverts bit 15 of the low capture register word in that window
 list that starts from the capture register from 2 to 10.
 
 The drop stream offers sources 831, 831, 314 and 263. The list of source 314
-reads four weight words beyond its end, the aligner drops at most two old
-words a cycle, and the fourth group of source 263 is the first that needs a
-word beyond its head. That group must not wait. The stream runs outside CI
-(``make rate-drop``).
+reads four weight words beyond its end, and the fourth group of source 263 is
+the first that needs a word beyond its head. That group must not wait. The
+stream runs in CI (``make rate-drop``). Its broken input drops at most two
+old words a cycle, on which that group waits one cycle and the stream takes
+17 cycles (``make rate-drop-bad``).
 
 The overrun, idle-overrun and odd-words streams use lists in which each
 segment starts 64 targets after the end of the segment before, and so in the
@@ -653,9 +654,10 @@ The overrun stream offers its ten sources once each, in the order above.
 Every list holds 32 targets from a weight base of 1 mod 8, so it needs five
 weight words, and its empty last word keeps it from being fully counted until
 the end. Each list therefore reads words beyond its end, which must be
-dropped before the fourth group of the next list. Its broken input is the
-one of the default stream, on which the overrun stream takes 45 cycles for
-its 320 updates (``make rate-overrun-bad``).
+dropped before the fourth group of the next list. Its broken input is
+release 1.4's weight aligner, on which the overrun stream takes 45 cycles
+for its 320 updates (``make rate-overrun-bad``). With either the read order
+or the faster drop alone it keeps the rate.
 
 The idle-overrun stream offers source 700, and source 701 only 100 cycles
 after the last update of source 700. Each of the two bursts is judged on its
@@ -669,16 +671,18 @@ table read after the stream ends with ``apb_pslverr``.
 
 The odd-words stream offers sources 811, 822, 833 and 844 four times over,
 and the odd-words-5 stream sources 855, 866, 877 and 888 twice over. Their
-lists meet the condition of the interface specification, section 6.4, as
-every two consecutive words hold 8 targets. Their figures below match a list
-sequencer that reads two words a cycle, empty words included. No broken
-input is needed for them while they fail on the RTL.
+lists meet the two-word condition of the interface specification, section
+6.4, as every two consecutive words hold 8 targets, but not its condition on
+list length, which asks 16 targets of a three-word list and 24 of a
+five-word one. Their figures below match a list sequencer that reads two
+words a cycle, empty words included. They fail on the RTL and are listed as
+a miss of the requirements' rate on such lists.
 
-The overrun streams run with ``make rate-overrun`` and ``make
-rate-idle-overrun``, the odd-words streams with ``make rate-odd-words``, and
-none of them runs in CI.
+The overrun streams run in CI with ``make rate-overrun`` and ``make
+rate-idle-overrun``. The odd-words streams run with ``make rate-odd-words``,
+outside CI.
 
-On the RTL of this release the streams give the figures below.
+On the RTL of commit 2d6eb28 the streams give the figures below.
 
 ==============  ======  =======  ======  ==============  =======
 Stream          Spikes  Updates  Cycles  Capture starts  Verdict
@@ -686,32 +690,19 @@ Stream          Spikes  Updates  Cycles  Capture starts  Verdict
 given           18      744      93      not probed      pass
 capture         9       80       10      7               pass
 capture-offset  9       88       11      8               pass
-drop            4       128      17      not probed      fail
+drop            4       128      16      not probed      pass
 overrun         10      320      40      not probed      pass
-idle-overrun    2       64       4, 5    not probed      fail
+idle-overrun    2       64       4, 4    not probed      pass
 odd-words       16      128      31      not probed      fail
 odd-words-5     8       128      23      not probed      fail
 ==============  ======  =======  ======  ==============  =======
 
-The drop stream fails with one empty cycle at the fourth group of source 263
-(7.5294 updates a cycle).
-
-.. code-block:: text
-
-   ERROR at 21781.250 ns: stream cycle 15 at 21706.250 ns carries 0 updates, expected 8, after 24 updates of spike 3 (source 263)
-   ERROR at 21781.250 ns: 128 updates took 17 cycles from the first transfer to the last, expected 16
-
 The idle-overrun stream reads STATUS as 0x801 in the gap and reads every
-table word back, and its first burst takes 4 cycles. Its second burst takes
-5 cycles for 32 updates (6.4000 updates a cycle), with no update after the
-third group of source 701. The words that source 700 read beyond its end
-stay in the tail queue through the gap and are dropped only once source 701
-has started.
-
-.. code-block:: text
-
-   ERROR at 14318.750 ns: stream cycle 116 at 14243.750 ns carries 0 updates, expected 8, after 24 updates of spike 1 (source 701)
-   ERROR at 14318.750 ns: burst 2: 32 updates took 5 cycles from its first transfer to its last, expected 4
+table word back. Before the faster drop, the drop stream took 17 cycles
+(7.5294 updates a cycle), and the second burst of the idle-overrun stream 5
+cycles (6.4000), because the words that source 700 read beyond its end
+stayed in the tail queue through the gap and were dropped only once source
+701 had started.
 
 The odd-words streams give one list every two cycles on three-word lists
 (4.1290 updates a cycle, 15 empty cycles) and two groups every three cycles
