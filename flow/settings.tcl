@@ -748,8 +748,10 @@ set trunk_pin_reach        2.5
 # segments are taken off in the ninth, and the last trunk is routed at the
 # rule's width in the twelfth (run K17). Six rounds left 18.4 um narrowed,
 # and on the 30% layout with the queue band twelve left one net of 0.4 um
-# (run R34).
-set trunk_repair_rounds    16
+# (run R34). With every narrowed net routed in one pass a round takes under a
+# minute, and run RM1 still had two nets of 10.1 um going back and forth after
+# sixteen rounds.
+set trunk_repair_rounds    32
 # Margin (um) round a narrowed segment within which its net is routed again
 set trunk_repair_window    10.0
 # Worst slack (ns) that the trunk reroutes may cost in any scene
