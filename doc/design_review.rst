@@ -415,4 +415,31 @@ DR-73   A settings comment pointed to the plan.          low       Removed.     
 DR-74   The same figures stood in the settings, the      low       The figures stand in plan section 9.2 only.     Review
         clock tree stage and the plan.
 DR-75   A value in pF per um was named ``farads``.       low       Renamed.                                        Review
+DR-76   Lists of segments 4, 4, 4, 4, 4, 12, 0 at a      high      The aligner drops up to four words of earlier   Rate bench streams ``drop`` and ``overrun``
+        weight base of 1 mod 8 each read words beyond              lists a cycle, so no list waits on them (plan   (``make rate-drop rate-overrun``, in CI), which
+        their end. Dropped two a cycle from the cycle              section 4.4).                                   fail on the two-word drop and on release 1.4's
+        after the next list's first group, they delay                                                              aligner
+        its fourth group, and the back-to-back stream
+        loses a cycle a list.
+DR-77   The words read beyond a list's end stay in the   medium    The faster drop clears them before the next     Rate bench stream ``idle-overrun`` (``make
+        tail queue through idle, so the first list                 list's fourth group. STATUS.idle reads 1 in     rate-idle-overrun``, in CI), which fails on an
+        after a gap of 100 cycles waits a cycle at its             the gap, and table reads after it complete.     aligner kept busy by its tail queue
+        fourth group, and STATUS.idle might never rise.
+DR-78   Lists of 0, 8 and 0 targets meet the two-word    medium    None in the RTL, which would need a faster      Rate bench streams ``odd-words`` and
+        condition of the interface specification,                  list read. The interface specification,         ``odd-words-5`` (``make rate-odd-words``), which
+        section 6.4, but the list words are read two a             section 6.4, gives the condition on list        fail, outside CI
+        cycle, so each list takes two cycles: 4.1290               length, and the rate on such lists is listed
+        updates a cycle, and 5.5652 for lists of 0, 8,             as a miss.
+        0, 8 and 0.
+DR-79   The read-ahead limit of four words can be        low       The limit counts from the last word that the    Rate bench stream ``overrun``
+        counted from the next target's word or from the            counted targets need, so a list reads at most
+        last counted target's, and the first reading               four words beyond it.
+        reads five words beyond a list's end.
+DR-80   Neither the tail queue depth nor the head queue  low       The tail queue holds 8 words and the head       Bench run ``workload`` (long segments)
+        depth is given, and a segment of 2,047 targets             queue 6 entries. A tail read waits while the
+        makes 256 words needed at once.                            tail queue has no room.
+DR-81   The list word counted in a cycle steers that     low       Judged at layout: the path is timed with the    Sign-off slack of the record run
+        cycle's weight reads, a one-cycle path from the            rest of the court.
+        list capture registers to the weight address
+        register.
 ======  ===============================================  ========  ==============================================  ================================================
