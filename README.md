@@ -146,11 +146,12 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through global placement with its checks, the constraint
 target check, an equivalence proof of the placed netlist against the RTL,
 the four-state reset check, the macro pin bench and the scan shift
-simulation on that netlist, the disable bench, the reset benches and the table-port
-mutants on the RTL, the clock transition check on cases that must fail and
-pass, and the sign-off command's early check on the placed design. Each
-project check also runs on a broken input that it must reject. It takes
-about four minutes.
+simulation on that netlist, the disable bench, the reset benches, the rate
+bench's streams, the clock-stop and table-write-reset benches and the
+table-port and start-window mutants on the RTL, the clock transition check
+on cases that must fail and pass, and the sign-off command's early check on
+the placed design. Each project check also runs on a broken input that it
+must reject. It takes about three minutes.
 
     make signoff
 
