@@ -14,7 +14,7 @@ The synaptic connectivity decoder is delivered as one hardened block,
 automotive grade change. Its behaviour is given in the Olomao-SCD interface
 specification and its implementation in the Olomao-SCD implementation plan.
 
-The outline is 2,331.28 x 1,457.92 um (3.399 mm2), at 35% utilization, with
+The outline is 2,329.90 x 1,455.20 um (3.390 mm2), at 35% utilization, with
 the macros round a central logic court, each used on port 0 alone, and the
 bank queues in a band along the east edge (Olomao-SCD implementation plan,
 sections 3 and 8.2). The

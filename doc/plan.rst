@@ -330,15 +330,16 @@ the cell area. The outline frozen with the RTL is 2,242.04 x 1,400.80 um
 (3.141 mm2), and it stays the target after later netlist changes.
 
 On the target outline the macros cover 72% of the core and block met1 to
-met4, so that 151.2 um of height is left for the horizontal channels and
-192.7 um of width for the vertical gaps. With the pins on the edges that the
+met4, so that 151.2 um of height is left for the horizontal channels and 192.7
+um of width for the vertical gaps. With the pins on the edges that the
 requirements fix (section 8.3), no arrangement of the macros routes there
-(section 8.5). With the tables on port 0 alone (section 3) and the centre
-court of section 8.2, detailed routing is clean at 35% with two placement
-seeds, and the layout is built at 35%, which gives 2,331.28 x 1,457.92 um
-(3.399 mm2). At 45% the band would need 190.5 um of the 192.7 um of gap
-width to hold the queues at the density that routed, so this arrangement
-cannot reach the target. The 45% target stays open, and the floorplan check
+(section 8.5). With the tables on port 0 alone (section 3) and the centre court
+of section 8.2, detailed routing is clean at 35% with two placement seeds, and
+the layout is built at 35%, which gives 2,329.90 x 1,455.20 um (3.390 mm2) for
+the RTL of section 12. At 45% the band would need 190.5 um of the 192.7 um of
+gap width to hold the queues at the density that routed, so this arrangement
+cannot reach the target.
+The 45% target stays open, and the floorplan check
 and the outline goal report it as a miss.
 
 The channels and gaps take their first widths from the channel plan, and the
@@ -939,13 +940,13 @@ from it. The table gives the figures of the freeze and of the RTL that the
 layout is built from.
 
 ===================================  ==========================  ==========================
-Figure                               Freeze (2917394)            Layout (4870d21)
+Figure                               Freeze (2917394)            Layout (run R41)
 ===================================  ==========================  ==========================
-Synthesized standard-cell area       339,793 um2 (33,647 cells)  342,267 um2 (33,932 cells)
-Scan-inserted standard-cell area     389,296 um2                 391,976 um2
+Synthesized standard-cell area       339,793 um2 (33,647 cells)  341,167 um2 (33,776 cells)
+Scan-inserted standard-cell area     389,296 um2                 390,936 um2
 Die outline at 45%, 1.6:1            2,242.04 x 1,400.80 um      the same (3,140,650 um2)
-Layout outline (section 8.1)         ..                          2,331.28 x 1,457.92 um
-                                                                 (3,398,820 um2) at 35%
+Layout outline (section 8.1)         ..                          2,329.90 x 1,455.20 um
+                                                                 (3,390,470 um2) at 35%
 ===================================  ==========================  ==========================
 
 After the freeze every RTL change needs a reason from a report, a review or
@@ -958,6 +959,14 @@ table access itself and the chains along the channels from the review of
 that change (design review DR-47 and DR-56). Both passed the bench,
 coverage, mutants and equivalence, as ``runs/r18_port0_court.rst`` records
 for the second.
+
+Three defects were mended after release 1.4, each with a bench of its own
+that fails on the RTL before the mend: the weight fetch's read order and its
+faster drop (section 4.4, commits 0e4638d and 9f39d40), the APB side's core
+reset taken from the core's synchronized reset (section 6, commit 4f06af6),
+and port 0's address select set by a core reset (section 3, commit
+f319d37). Run R41 laid them out and passed the bench, coverage, mutants and
+equivalence (``runs/r20_rtl_mends.rst``).
 
 13. Hand-off views
 ==================

@@ -249,6 +249,11 @@ CM35S2  787b89d    sign-off        +0.199    0.00        +0.049  ..        0    
 CK35    93aa918    trunk repair    +0.058    0.00        +0.165  ..        0      ..            ``r19_clock_reach.rst``
 CK35S2  93aa918    trunk repair    +0.084    0.00        +0.147  ..        0      ..            ``r19_clock_reach.rst``
 R40     b62b71d    trunk repair    ..        ..          ..      ..        ..     ..            ``r19_clock_reach.rst``
+TN35    (tree)     global route    ..        ..          ..      11,174    ..     ..            ``r20_rtl_mends.rst``
+TN35S2  (tree)     sign-off        +0.803    0.00        +0.161  ..        0      ..            ``r20_rtl_mends.rst``
+RM1     5baada9    GDS             +0.041    0.00        +0.074  ..        0      ..            ``r20_rtl_mends.rst``
+H1      b83283a    sign-off        +0.152    0.00        +0.157  ..        0      ..            ``r20_rtl_mends.rst``
+R41     b83283a    sign-off        +0.392    0.00        +0.104  ..        0      463,443 um2   ``r20_rtl_mends.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -413,3 +418,11 @@ in the routed repair, and CK35 and CK35S2 in the trunk repair. Run R40 is
 ``make signoff SIGNOFF_ARGS=--record`` of commit b62b71d from a clean
 checkout, stopped in the trunk repair.
 
+Runs TN35 to R41 lay out the RTL with the mends of record 20
+(``r20_rtl_mends.rst``). TN35 and TN35S2 ran on commit 9600804 with the
+trunk repair's single pass a round and the tree's aim at 0.19 ns set in the
+environment. RM1 built the first two mends, H1 the final commit on the first
+seed, in the flow only and with sign-off's slack, electrical and clock
+groups. Run R41 is ``make signoff SIGNOFF_ARGS=--record`` of commit b83283a
+from a clean checkout. Sign-off's figures are given for TN35S2, H1 and R41,
+the flow's after the trunk repair for RM1.
