@@ -227,13 +227,13 @@ bench runs the clocks at their specified periods.
 4. Results
 ==========
 
-The sign-off bench check of run R21 (RTL of commit a1e0e1c, bench of commit
-9a91697) gave the results below. All twelve runs pass.
+The sign-off bench check of run R41 (commit b83283a) gave the results below.
+All twelve runs pass.
 
 ========================  ======  ================================
 Run                       Result  Figure
 ========================  ======  ================================
-``test=workload``         pass    ``updates_per_cycle`` 8.00
+``test=workload``         pass    ``updates_per_cycle`` 8.0000
 ``test=latency``          pass    ``latency_cycles`` 10
 ``test=bitmap``           pass
 ``test=random +seed=1``   pass
@@ -253,7 +253,8 @@ weight fetch was changed, the list of source 48 (alternating 9 and 1 targets,
 136 in all, weight base 7,722) gave 7.56 updates a cycle streamed on its own.
 The latency figure is set by a bitmap list whose first map word is empty.
 
-An enable write cut by a 4.1 ns ``rst_n`` pulse 2.9 ns into its setup phase
+In run R21 (RTL of commit a1e0e1c), an enable write cut by a 4.1 ns
+``rst_n`` pulse 2.9 ns into its setup phase
 ends with ``apb_pslverr`` and is carried out after the reset at 3 of the 5
 ``clk`` offsets. The interface specification, section 9.1, allows this for a
 write that ends with an error, so ``test=core_reset`` reads CTRL back and
@@ -266,7 +267,11 @@ holds ``spk_ready`` to the value read.
 With every run passing on the RTL of commit a1e0e1c, the bench caught all 30
 mutants drawn over all modules and all 20 in control logic, and no mutant
 survives. Two control mutants (93 and 103) were set aside as changing only
-idle RAM pins or reads that no output uses, and were drawn again.
+idle RAM pins or reads that no output uses, and were drawn again. In run R41
+the bench caught 28 of 30 and all 20 in control logic. Its survivors are
+mutant 6, a bit of the window that a list takes from the capture register,
+which the rate bench's capture streams catch (section 10), and mutant 21,
+``read_pending`` never reset, which earlier draws numbered 22 (section 9).
 
 Three checks were added for survivors of this and earlier draws. The
 STATUS.idle reads in ``test=table_access`` catch an idle flag that ignores a
