@@ -376,7 +376,7 @@ DR-61   The resistance per um held only for nets over    medium    Each wire is 
         1 mm, since vias and pin access add about                  its vias and pin access and a part per um
         350 ohm to any trunk net.                                  (300 ohm and 0.18 ohm/um on a trunk, 100 ohm
                                                                    and 2.2 ohm/um on a leaf).
-DR-62   A placement aim of 0.30 ns times the 1.45 of     medium    The tree builder aims at 0.16 ns, the stage     Clock transition check of runs CM35S2 and the
+DR-62   A placement aim of 0.30 ns times the 1.45 of     medium    The tree builder aims at 0.19 ns, the stage     Clock transition check of runs CM35S2 and the
         routing is over the limit, so the routed                   after the tree only sizes drivers, and the      record run
         repair carries the fix.                                    routed repair mends the rest. The text says
                                                                    so.

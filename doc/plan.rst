@@ -833,10 +833,11 @@ driver of the tree takes more than four inverters of size 16, and a branch
 into the band of more than about 1,000 um needs a repeater on the way. The
 flow meets this at three points:
 
-* the tree builder aims at 0.16 ns at the register pins. At 0.19 ns its
-  buffer inputs read up to 0.36 ns before routing, and at 0.12 ns up to
-  0.24 ns but with 1.5 ns more latency and 0.9 ns less setup at global
-  routing (run CS35S2);
+* the tree builder aims at 0.19 ns at the register pins, where its buffer
+  inputs read up to 0.36 ns before routing. At 0.16 ns the tree grows to
+  about 190 trunk nets, and at 0.12 ns its inputs read up to 0.24 ns but
+  with 1.5 ns more latency and 0.9 ns less setup at global routing (run
+  CS35S2);
 * after the tree, on placement estimates, a clock net whose loads read over
   0.30 ns at ss gets a larger driver, up to size 16. Repeaters added there,
   after the tree was balanced, left the SRAM clocks of P1 and W1 up to
@@ -847,20 +848,18 @@ flow meets this at three points:
   its farther half of loads, clear of the macros, and the round repairs
   hold as well as setup.
 
-With the aim of 0.16 ns the routed repair mended five clock nets of run
-CM35S2, and sign-off's parasitics read every clock pin at 0.355 ns or less
-at ss. The worst is the input of the root buffer, driven from the ``clk``
-port by the constraints' driving cell. The band still receives ``clk``
-0.172 ns after the court at ss: the tree builder balances on placement
-estimates, and routing adds more to the band's long branches than to the
-court's. The aim of 0.16 ns deepens the tree to 179 to 194 trunk nets,
-against 101 at 0.19 ns. Run CM35S2's trunk repair brought 182 of them to
-the rule in nine rounds, but the configuration as committed left six and
-eight trunks narrowed on the two seeds after 17 and 4 rounds of about 10
-minutes each (runs CK35 and CK35S2), so the trunk rule is not yet shown on
-it. The clock transition check of section 11 reads every clock pin in
-sign-off's parasitics at each corner, since sign-off's own electrical group
-judges clock pins only against the 0.8 ns data limit (``signoff/pending``).
+At the aim of 0.19 ns the routed repair of run R41 mended two clock nets, and
+sign-off's parasitics read every clock pin at 0.356 ns or less at ss, 0.229 ns
+at tt and 0.170 ns at ff. The tree has 87 trunk nets, which the trunk repair
+brought to the rule in 29 rounds, each routing every narrowed trunk in one
+pass of the router. At 0.16 ns the tree had about 190 trunk nets, and with a
+pass for each narrowed net the trunk repair did not finish on either seed
+(runs CK35 and CK35S2). The band receives ``clk`` 0.320 ns after the court at
+ss in run R41: the tree builder balances on placement estimates, and routing
+adds more to the band's long branches than to the court's. The clock
+transition check of section 11 reads every clock pin in sign-off's parasitics
+at each corner, since sign-off's own electrical group judges clock pins only
+against the 0.8 ns data limit (``signoff/pending``).
 
 10. Timing budgets
 ==================
