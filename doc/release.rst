@@ -156,7 +156,9 @@ Sustained rate           7.9975 updates a cycle on the bench's workload
                          group. The bench of this release failed only below
                          0.95 W and printed the rate to two places, so the
                          miss was reported as 8.00. The RTL after this release
-                         orders head and tail reads (plan section 4.4).
+                         orders head and tail reads and drops up to four old
+                         words a cycle (plan section 4.4), and gives 8.0000
+                         updates a cycle (78,024 in 9,753 cycles, run R41).
 Mutant 22                ``read_pending`` never reset survives the sign-off
                          draw; it is argued equivalent, not proved
                          (verification plan, section 8).
