@@ -107,10 +107,10 @@ before its first APB transfer, because earlier transfers can end with
 ``apb_pslverr``. A core reset ends only at the synchronizer's second
 ``clk`` edge, so if ``clk`` is stopped when ``rst_n`` rises, every transfer
 ends with ``apb_pslverr`` until ``clk`` runs, and the wait counts from the
-first ``clk`` edge. The first transfer after ``presetn`` rises is carried out
-normally. With ``scan_mode`` high both synchronizers are bypassed and the
-pins drive the resets directly, so ``scan_mode`` must be held at 0 in
-functional use.
+first ``clk`` edge. Once that wait has passed, the first transfer after
+``presetn`` rises is carried out normally. With ``scan_mode`` high both
+synchronizers are bypassed and the pins drive the resets directly, so
+``scan_mode`` must be held at 0 in functional use.
 
 4. Scan
 =======

@@ -244,7 +244,7 @@ its encoding and segment lengths. For a bitmap list that is a list whose first
 map word has a bit set. Words that emit nothing are read two a cycle like any
 other. A list whose first target comes from word m, counted from 0 with the
 mask of a bitmap list as word 0, has a latency of at most 10 + m/2 cycles,
-rounded down.
+rounded down, for a run-length list and 9 + m cycles for a bitmap list.
 
 7. Registers
 ============
@@ -356,15 +356,16 @@ changes.
 
 An APB transfer that is open when ``rst_n`` falls completes normally if the
 core had answered it before the reset, and otherwise ends with ``apb_pslverr``.
-A transfer that starts while the core is in reset or within 2 ``pclk`` cycles
-after ``rst_n`` rises ends with ``apb_pslverr``. A write that ends so may or
-may not have taken effect, even when the core carried it out after its own
-reset had ended, so software reads the register or table word back after such
-an error before it writes again. A read that ends without an error always
-returns the addressed word. Transfers that start 5 or more ``pclk`` cycles
-after ``rst_n`` rises are carried out normally, although the first of them can
-wait up to 8 ``pclk`` cycles longer than usual while an acknowledge of an
-aborted request dies away. A transfer that is open when ``rst_n`` falls, or
+A transfer that starts while the core is in reset ends with ``apb_pslverr``,
+and so does one that starts within 2 ``pclk`` cycles after ``rst_n`` rises,
+unless it is the first after ``presetn`` rises (section 9.2). A write that ends
+so may or may not have taken effect, even when the core carried it out after
+its own reset had ended, so software reads the register or table word back
+after such an error before it writes again. A read that ends without an error
+always returns the addressed word. Transfers that start 5 or more ``pclk``
+cycles after ``rst_n`` rises are carried out normally, although the first of
+them can wait up to 8 ``pclk`` cycles longer than usual while an acknowledge of
+an aborted request dies away. A transfer that is open when ``rst_n`` falls, or
 that starts while the core is in reset or less than 5 ``pclk`` cycles after
 ``rst_n`` rises, completes within 24 ``pclk`` cycles, counted in rising edges
 of ``pclk`` from the later of the edge that samples its setup phase and the
@@ -389,8 +390,9 @@ no effect, and no other word changes. A write that takes effect does so before
 the first transfer after ``presetn`` rises is carried out. That first
 transfer, even one whose setup phase is in the first ``pclk`` cycle, is
 carried out normally, although it can wait up to 8 ``pclk`` cycles longer than
-usual, unless it starts less than 5 ``pclk`` cycles after ``rst_n`` rises,
-when section 9.1 gives its outcome.
+usual, unless it starts while the core is in reset, when it ends with
+``apb_pslverr``, or less than 5 ``pclk`` cycles after ``rst_n`` rises, when it
+can also end with ``apb_pslverr``.
 
 10. Requests that meet
 ======================

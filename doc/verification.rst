@@ -82,6 +82,12 @@ Tables                   Every table read that ends without error returns the
 
 The 0.1 cycle between 1.9 and 2 ``pclk`` cycles is left unjudged, because the
 bench drives the setup phase 0.01 ns after a ``pclk`` edge.
+The bench holds the first transfer after ``presetn`` rises to the same rule,
+although the interface specification, section 9.1, lets that transfer be
+carried out. No case starts one there, since the power-on reset releases
+``presetn`` at the first ``pclk`` edge after ``rst_n`` and then waits 17
+``pclk`` cycles, so the bench is stricter than the specification in a case
+that it never drives.
 
 At the quiet points that a case marks, the bench waits until the updates of
 every accepted spike have arrived and STATUS.idle is 1. It then compares the
@@ -334,14 +340,16 @@ cycles after ``spk_ready`` falls. Scan is held off throughout, so the scan
 paths and the table guard in shift mode are left to the scan simulation.
 Runs known to fail are listed with their reason in ``signoff/pending``.
 
-The latency bound of the interface specification, section 6.4, cannot hold
-for a list whose first target lies behind many words that emit nothing,
-because list words are read two a cycle. A probe gave 11 cycles for a list
-of four segments of count 0 before a one-target segment, 19 cycles for twenty
-such segments, and 11 cycles for a bitmap list with two empty map words
-before its first target. These lists lie outside the bound, which the
-specification now states for lists whose first two words emit a target, so
-they are left out of ``test=latency``.
+The 10-cycle latency bound of the interface specification, section 6.4,
+covers lists whose first two words emit a target. A list whose first target
+lies behind words that emit nothing is bound there by the word m of that
+target: 10 + m/2 cycles for a run-length list, whose words are read two a
+cycle, and 9 + m for a bitmap list, whose map words are expanded one a cycle.
+A probe gave 11 cycles for a list of four segments of count 0 before a
+one-target segment (bound 12), 19 cycles for twenty such segments (bound 20),
+and 11 cycles for a bitmap list with two empty map words before its first
+target (bound 12). ``test=latency`` leaves such lists out, and no bench
+checks the bound on m.
 
 7. Netlist simulations
 ======================
