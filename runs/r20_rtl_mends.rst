@@ -81,6 +81,14 @@ Run H1 receives ``clk`` in the band 0.451 ns after the court (``make
 clock-regions``), against 0.117 ns in run TN35S2, so the band's arrival
 still follows the placement of the tree.
 
+Run CT2 is sign-off 1.6d's electrical group alone on run R41's build, with
+the constraints' ``set_max_transition -clock_path`` set to 0.3 ns in a
+scratch copy of the constraints. The group passed with no pin over, and
+named the SRAM write masks as the worst slews (0.2969 ns at ss against
+0.8 ns), while the project's check reads R41's clock pins up to 0.356 ns.
+The timer still leaves the clock-path limit unapplied, so the ``tool:`` row
+of the pending list stands.
+
 4. Record run
 =============
 

@@ -254,6 +254,7 @@ TN35S2  (tree)     sign-off        +0.803    0.00        +0.161  ..        0    
 RM1     5baada9    GDS             +0.041    0.00        +0.074  ..        0      ..            ``r20_rtl_mends.rst``
 H1      b83283a    sign-off        +0.152    0.00        +0.157  ..        0      ..            ``r20_rtl_mends.rst``
 R41     b83283a    sign-off        +0.392    0.00        +0.104  ..        0      463,443 um2   ``r20_rtl_mends.rst``
+CT2     b83283a    sign-off        ..        ..          ..      ..        ..     ..            ``r20_rtl_mends.rst``
 ======  =========  ==============  ========  ==========  ======  ========  =====  ============  ============================
 
 Run P1 used the RTL as it stood in the working tree before its first commit,
@@ -425,4 +426,5 @@ environment. RM1 built the first two mends, H1 the final commit on the first
 seed, in the flow only and with sign-off's slack, electrical and clock
 groups. Run R41 is ``make signoff SIGNOFF_ARGS=--record`` of commit b83283a
 from a clean checkout. Sign-off's figures are given for TN35S2, H1 and R41,
-the flow's after the trunk repair for RM1.
+the flow's after the trunk repair for RM1. Run CT2 is sign-off's electrical group
+alone on run R41's build with a clock-path limit of 0.3 ns.

@@ -51,13 +51,14 @@ because it is built on a 35% outline (2,329.90 x 1,455.20 um, 3.390 mm2)
 and not on the 45% one (3.141 mm2).
 
 Sign-off's electrical group judges clock pins against the 0.8 ns data limit
-only, since the timer that it runs leaves the constraints' `set_max_transition
--clock_path` unapplied (tried again with sign-off 1.6d). That gap stands as a
-`tool:` row in `signoff/pending`, and the project's clock transition check
-(`make check-clock-transition`, a step of `make signoff`) reads every clock
-pin at each corner in its place. Release 1.4's layout breaks the 0.4 ns
-clock limit at nine pins at ss, up to 0.494 ns (run CT1); run R41's worst
-clock pin reads 0.356 ns.
+only, since the timer that it runs leaves the constraints'
+`set_max_transition -clock_path` unapplied (tried again with sign-off 1.6d
+on run R41's layout, run CT2). That gap stands as a `tool:` row in
+`signoff/pending`, and the project's clock transition check (`make
+check-clock-transition`, a step of `make signoff`) reads every clock pin at
+each corner in its place. Release 1.4's layout breaks the 0.4 ns clock limit
+at nine pins at ss, up to 0.494 ns (run CT1); run R41's worst clock pin
+reads 0.356 ns.
 
 Two misses remain that sign-off does not judge. A stream of lists whose
 words hold fewer targets than two words a cycle can deliver, such as 0, 8
@@ -79,7 +80,7 @@ um2 (390,936 um2 with scan).
 | Python reference model and generated test cases | closed |
 | Murphi models of the handshake and the collision pipeline | closed, both pass (`make model`); the handshake model still takes the core reset from the pin, and a transfer met by a stopped `clk` is covered by simulation alone |
 | RTL at full size, W = 8 | frozen at commit 2917394; the changes after it are listed in plan section 12 |
-| Testbench, 16 runs | locked; all pass in the sign-off bench check of R41, the workload at 8.0000 updates a cycle |
+| Testbench, 16 runs | locked; all pass in the sign-off bench check of R41, the workload at 8.0000 updates a cycle; it holds the first transfer after `presetn` rises to an error within 1.9 `pclk` cycles after `rst_n` rises, stricter than the interface specification, section 9.1, in a case that none of its runs drives (verification plan, section 2) |
 | Rate bench | closed for the streams within the interface specification's conditions: the given 18-spike stream, lists that start from the capture register, the word drop, lists that read beyond their end and the same before an idle gap pass and reject their broken inputs, in CI; open for lists with empty words, 4.1290 and 5.5652 updates a cycle (`make rate-odd-words`, outside CI) |
 | Table port benches | closed: the macro pin bench, the disable bench and the table-write-reset bench (a core reset at every phase of a P0 write, the macro's pins watched) reject broken RTL copies, in CI |
 | Reset benches | closed: the core reset, APB reset and clock-stop benches (1,620 cases of a transfer after a core reset released with `clk` stopped) pass on the RTL and reject a broken copy each, in CI |
@@ -116,7 +117,7 @@ hold, unless stated.
 | APB clock | 25 MHz, asynchronous | met in both modes at every corner | R41 | b83283a |
 | Scan shift | 20 MHz | setup +22.21 ns, hold +0.104 ns (mode `shift`) | R41 | b83283a |
 | Sustained throughput | W = 8 updates a cycle | 8.0000 on the workload (78,024 updates in 9,753 cycles) and in each of its 52 sections; 4.1290 on lists of 0, 8 and 0 targets, outside the interface specification's condition on list length (miss) | R41 bench, `test=workload`; `make rate-odd-words` | b83283a |
-| Latency | at most 10 cycles | 10 | R41 bench, `test=latency` | b83283a |
+| Latency | at most 10 cycles | 10 for lists whose first two words emit a target; the bound of the interface specification, section 6.4, for lists whose first target lies behind empty words is checked by no bench | R41 bench, `test=latency` | b83283a |
 | Size | about 36,000 cells | 33,776 synthesized; 43,003 placed with repair, spares and the clock tree (463,443 um2) | R41 | b83283a |
 | Pin edges | spike link west, bank ports east in bank order, APB and scan north | met; floorplan check from the plan's pin table | R41 | b83283a |
 | Outline | 1.6:1 at 45% utilization | miss: 2,329.90 x 1,455.20 um (3.390 mm2) at 35%; detailed routing clean at 35% with two seeds, global routing overflowed at 36% with the second (CY36S2); the seventh attempt at 45% overflowed by 43,202 tracks at best (CE45) | R41, CY35, CY35S2, CY36S2, CE45 | b83283a; the CY and CE runs ran from working trees of release 1.4 |
